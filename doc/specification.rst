@@ -1,0 +1,734 @@
+Basalt-RX specification
+=======================
+
+Basalt-RX is a spread-ALOHA burst receiver for a LEO IoT gateway. It keeps a
+sliding window of received samples in twelve SRAMs, finds packets in it with a
+differential correlator, estimates each packet, sends its soft symbols to the
+FEC decoder, and subtracts the re-encoded replica from the window, so that
+weaker packets under it are found in a later pass. The block runs at 100 MHz in
+IHP SG13G2 and sits between the decoder (north) and the control subsystem
+(south).
+
+The ports and registers, and what is seen at them, are given in the interface
+specification. This document gives the function, the arithmetic, the rates, the
+floorplan and the clocking. Every rule written here as pseudocode is bit exact:
+the reference model in ``model/`` and the RTL follow it to the bit.
+
+Signal
+------
+
+* Chips at 256 kchip/s, two samples a chip, 512 ksps. A sample arrives on
+  average every 195.3 core cycles.
+* A packet is 4,096 chips (8,192 samples): a 128-chip preamble, then 248 BPSK
+  data symbols of 16 chips each. Data bit ``b`` is sent as ``1 - 2b``.
+* The chips are the first 4,096 outputs of one 13-bit Fibonacci LFSR with the
+  polynomial x^13 + x^4 + x^3 + x + 1, started at state 1 for every packet.
+  The chip is taken from bit 0 before each step.
+
+::
+
+    s = 1
+    for k in 0 .. 4095:
+        c[k] = 1 - 2 * (s & 1)
+        feedback = s[0] ^ s[1] ^ s[3] ^ s[4]
+        s = (s >> 1) | (feedback << 12)
+
+* The period is 8,191, so the chip before chip 0 is defined as
+  ``c[-1] = c[8190]``, which is the output of state 0x0003.
+* The chip pulse at the sample input is rectangular and lasts two samples.
+  This is an integration requirement on the front end (see the integration
+  notes): a front end that shapes chips with a band-limited pulse must filter
+  back to rectangular chips, or the replica will not match and cancellation
+  loses depth. The receiver times each packet to the nearest sample. With a
+  timing error of a fraction of a sample the replica misses the straddling
+  sample of each chip transition, which the model reports as a loss of depth
+  (section Model results).
+* Samples are 8-bit two's complement I and Q. The carrier is taken as 2 GHz or
+  above, so code Doppler stays under 0.1 chip over a packet and one timing
+  estimate serves the whole packet.
+
+Window
+------
+
+The receiver works on a window of 16,384 samples, two packet lengths, which
+advances by 8,192 samples at each step. Positions in the window are ring
+positions ``p`` from 0 to 16,383. Half ``h`` holds positions ``8192h`` to
+``8192h + 8191``.
+
+* The raw ring holds 16,384 samples of 8-bit I/Q in four macros. Raw word
+  ``v`` (0 to 4,095) holds positions ``4v`` to ``4v + 3``, the lowest position
+  in bits 15:0. Each sample is ``{I[7:0], Q[7:0]}``. Word ``v`` lives in raw
+  bank ``v[11:10]`` at address ``v[9:0]``, so raw half 0 is in banks 0 and 1.
+* The residual window holds the same 16,384 positions as 16-bit I/Q in eight
+  macros. Residual word ``w`` (0 to 8,191) holds positions ``2w`` (bits 31:0)
+  and ``2w + 1`` (bits 63:32). Each sample is ``{I[15:0], Q[15:0]}``. Word
+  ``w`` lives in residual bank ``w[2:0]`` at address ``w[12:3]``, so
+  sequential streams visit the banks in turn.
+* When the raw writer completes half ``h``, a window step begins. Seeding
+  copies raw half ``h`` into residual half ``h``, scaling each 8-bit value to
+  16 bits as ``value << 6``. After the step, half ``h`` is the newer half and
+  half ``1 - h`` the older.
+* The first seeding after reset, and after every enable, also writes zeros to
+  the other residual half, so that no pass searches stale or random words.
+* A packet is searched for in the step in which its first sample lies in the
+  older half. A pass therefore tries the 8,192 start positions of the older
+  half.
+
+Window-relative sample ``n`` (0 to 16,383, oldest first) is ring position
+``(n + 8192 * older) mod 16384``.
+
+Quantization
+~~~~~~~~~~~~
+
+The detector, the estimator and the canceller's loop read residual samples
+through one quantizer, which undoes the seeding scale::
+
+    q(x) = clamp(x >>> 6, -128, 127)        # x is one 16-bit component
+
+``>>>`` is an arithmetic shift (rounds toward minus infinity) throughout this
+document.
+
+Sample banks
+------------
+
+Each macro is an ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` behind the
+``sram_1024x64`` wrapper. A_DLY is tied to 1, the BIST inputs are tied
+inactive, A_BM is all ones, and A_MEN is held low while ``test_mode`` is high.
+
+Each macro has a bank port in the channel in front of its pins: the read
+capture register (no logic between A_DOUT and it), the write data and address
+registers, and the address mux. The residual banks are grouped into four
+channels of two (west north: banks 0 and 1, west south: 2 and 3, east north: 4
+and 5, east south: 6 and 7). The raw banks sit in the south channels (0 and 1
+west, 2 and 3 east). Each channel has a subtract-and-saturate unit for its
+residual banks, and pre-muxes its read data onto three 64-bit return buses:
+
+======================  =============================================================
+bus                     carries
+======================  =============================================================
+detector                detector reads of residual words
+packet                  estimator reads, seeder reads of raw words, debug reads
+cancel                  the residual word read by a canceller read-modify-write
+======================  =============================================================
+
+The third bus exists because the canceller and the estimator work on different
+packets at the same time and both read one word a cycle. Two granted reads on
+two banks of one channel would otherwise need the one packet bus in the same
+cycle (see the design review). There are twelve return buses into the logic
+block, three a channel.
+
+Bank arbiter
+~~~~~~~~~~~~
+
+The arbiter is one module in the logic block. Its decision is combinational
+from registered requests, and drives A_MEN, A_WEN and A_REN and the address
+mux select of all twelve macros in the same cycle.
+
+* Each cycle it grants each residual bank to the detector side or the packet
+  side. On the packet side the requesters are, in fixed priority: canceller
+  write-back, canceller read, estimator read, seeder write, debug window.
+* When both sides want one bank, the sides alternate strictly: the side that
+  lost the bank last time it was contended wins it now. Each bank keeps its own
+  alternation bit.
+* Each bank's side select is one kept net (``side_select``), so that stepping
+  B can change one gate per bank.
+* The raw banks arbitrate the sample writer (first), the seeder and the debug
+  window.
+
+A residual read-modify-write runs as follows, counted from the cycle in which
+the request is presented as a registered signal (E0):
+
+===== ===================================================================
+cycle event
+===== ===================================================================
+E0    read request registered, granted, A_MEN and A_REN driven
+E1    macro read (A_CLK to A_DOUT)
+E2    capture register holds the word; the replica word waits beside it
+E3    subtract and saturate done in the channel, write data registered,
+      write request presented and granted, A_WEN driven
+E4    macro has written the word
+===== ===================================================================
+
+One lost alternation on the read and one on the write give E6. The bound is
+that the word is written at most six cycles after the read request is first
+presented, which the RTL asserts and a proof on the arbiter shows.
+
+* Read data reach the logic block one cycle after capture: a read granted in
+  cycle g returns in a register of the logic block in cycle g + 3, for every
+  requester. Data return in request order.
+* Nothing interlocks detector or estimator reads against pending write-backs.
+  A read of a word whose read-modify-write is in flight returns the old or the
+  new value; the order is free there.
+* The subtract is ``new = clamp(old - replica, -32768, 32767)`` on each of the
+  four 16-bit components. Each channel's saturation detect is a kept net
+  (``saturated``) that stepping B will use.
+* Writes of the seeder go two words a cycle (two different banks), so seeding
+  takes 4,096 cycles, and 8,192 with the clear.
+
+Raw writer and step request
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* While the receiver is enabled, the writer takes every valid sample into a
+  four-sample word and writes it to the raw ring. Position 0 is the first
+  sample after an enable.
+* When the writer completes a half, it marks the half as waiting to be seeded.
+* If the writer reaches a half that is still waiting to be seeded, it drops
+  the sample (its position does not advance), pulses the overrun event and sets
+  the sticky overrun status bit.
+* The mark is cleared when the seeder has read the whole half.
+
+Differential detector
+---------------------
+
+The detector runs one pass over the window at a time, in groups of LANES
+consecutive start offsets. LANES is a parameter, a multiple of 4 from 8 to 32
+(section Cell estimate gives the choice).
+
+Differential product and code
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For quantized samples ``a = q(r[n])`` and ``b = q(r[n - 2])``::
+
+    dI[n] = aI*bI + aQ*bQ          # 17-bit signed
+    dQ[n] = aQ*bI - aI*bQ
+
+    code[k] = c[k] * c[k - 1]      # k = 0 .. 127, with c[-1] = c[8190]
+
+Correlation of offset ``t`` (window-relative, 0 to 8,191)::
+
+    C(t) = sum over k = 0 .. 127 of code[k] * d[t + 2k]     # 24-bit signed, I and Q
+
+Groups and lanes
+~~~~~~~~~~~~~~~~
+
+* Group ``g`` covers offsets ``t0 = g * LANES`` to ``t0 + LANES - 1``. Lane
+  ``l`` holds offset ``t0 + l``. Offsets past 8,191 in the last group are
+  masked (never candidates).
+* The group reads window-relative words ``t0/2 - 1`` to
+  ``t0/2 + LANES/2 + 126``, that is ``LANES/2 + 128`` reads. Word ``-1`` is
+  the newest word of the window, so the first product of a pass uses it.
+* Products enter a delay line of LANES + 2 entries. Lane ``l`` accumulates
+  ``code[k] * d[t0 + l + 2k]`` one chip a cycle for 128 cycles. The code is
+  broadcast to the lanes, and the delay-line taps reach them, through a
+  registered fan-out tree.
+* A pass is ``ceil(8192 / LANES)`` groups. With no stalls it takes
+  ``ceil(8192 / LANES) * (LANES/2 + 128)`` cycles plus the readout of the last
+  group: 69,632 + 10 at 16 lanes, 37,120 + 18 at 32.
+
+Energy, magnitude and threshold
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+    E   = sum over the 2 * (LANES/2 + 128) samples the group reads of aI^2 + aQ^2   # 24-bit
+    Ct  = C >>> 8                                  # 16-bit signed, I and Q
+    M   = CtI^2 + CtQ^2                            # 30-bit unsigned
+    Et  = E >> 8                                   # 16-bit unsigned
+    Th  = (THRESHOLD * Et^2) >> 16                 # THRESHOLD from the register file
+
+The test is scale free: ``M > Th`` is ``|C|^2 > (THRESHOLD / 65536) * E^2``
+to within the truncations, with the energy taken under the correlation itself.
+
+Two magnitude units read the lanes out two a cycle, in offset order, during
+the next group's fill.
+
+Peak search
+~~~~~~~~~~~
+
+The magnitudes stream in offset order across the groups. Offset ``t`` is a
+candidate when::
+
+    M[t] > Th[t]  and  M[t] >= M[t - 1]  and  M[t] > M[t + 1]
+
+with ``M[-1] = M[8192] = 0`` and each offset compared with the threshold of its
+own group. On a flat top (rectangular chips give two equal offsets) the later
+offset wins.
+
+A candidate carries its offset, a 16-bit key ``M[29:14]`` that orders the
+queue, and the correlation normalized to 12 bits for the coarse frequency::
+
+    s     = smallest of 0 .. 3 such that CtI >>> s and CtQ >>> s both lie in -2048 .. 2047
+    corrI = CtI >>> s
+    corrQ = CtQ >>> s
+
+Packet scheduler
+----------------
+
+The scheduler tracks up to four packets in flight between detection, the
+decoder round trip and cancellation. It is the only control-heavy unit.
+
+Candidates
+~~~~~~~~~~
+
+* A new candidate is converted to its ring position and compared with every
+  slot in flight, every queue entry and every retry entry. If it lies within
+  two samples (ring distance at most 2) of any of them, it is not entered. A
+  match with a retry entry updates that entry's position, key and correlation
+  and keeps its attempt count.
+* Otherwise it enters the 16-entry queue, ordered by key. When the queue is
+  full, the new candidate replaces the entry with the smallest key if its own
+  key is larger, and one candidate is dropped in either case. A drop counts in
+  the dropped counter and sets the sticky queue-overflow bit.
+
+Slots
+~~~~~
+
+Four slots follow a packet through ESTIMATE, DECODE, CANCEL and REPORT.
+
+* Dispatch takes an eligible retry entry first, then the queue head, whenever
+  a slot is free, the estimator is idle, the report path has room, and no step
+  is draining. Each dispatch gets the next value of a 4-bit sequence tag.
+* ESTIMATE ends when the estimator has sent the packet's last soft symbol. The
+  slot then waits in DECODE.
+* A decoder return whose header names a slot in DECODE with the same tag is
+  taken. Any other return is discarded whole and sets the sticky
+  protocol-error bit.
+* A return that passed moves the slot to CANCEL. A return that failed moves it
+  to REPORT and, if the packet has had fewer than three attempts, into the
+  eight-entry retry table. A full retry table drops the packet, which counts as
+  dropped.
+* A retry entry is eligible once a packet has been cancelled since its last
+  attempt.
+* Every attempt gives one report, in REPORT, after which the slot is free.
+
+Window step
+~~~~~~~~~~~
+
+When a raw half is waiting to be seeded, a step begins:
+
+#. The running pass stops, and its candidates not yet in the queue are dropped
+   and counted. Dispatch stops. The queue and the retry table are emptied, and
+   their entries are counted as missed, because their start positions lie in
+   the half that is about to be seeded.
+#. The estimator has up to ``EST_DEADLINE`` cycles to finish its packet. After
+   that it stops reading and sends the rest of the packet's symbols as zeros,
+   and the report marks it truncated.
+#. The canceller keeps taking decoder returns. It finishes the packet that it
+   is cancelling and starts no new one.
+#. When the estimator is idle and the canceller is between packets with no
+   write-back in flight, the seeder runs.
+#. The step counter advances, and pass 0 starts.
+
+Passes run while the step has time. Pass ``i + 1`` starts once pass ``i`` has
+finished, the queue is empty and no slot is in ESTIMATE or CANCEL. At most four
+passes run in a step. Passes that have not started when the next step begins
+are counted as skipped.
+
+A packet in flight across a step is clipped: its cancellation writes only
+words that are still in the window. With ``age`` the number of steps since its
+dispatch, age 0 writes every word of the packet, age 1 only words in the half
+that does not hold the packet's start, and age 2 or more none.
+
+Enable and disable
+~~~~~~~~~~~~~~~~~~
+
+* Writing ENABLE to 0 stops the raw writer, stops the pass, drops the queue and
+  the retry table (counted), and lets the slots in flight drain: the estimator
+  finishes its packet, decoder returns are taken and cancelled, and reports are
+  sent. When every slot is free and no bank access is pending, the receiver is
+  idle (STATUS.IDLE) and the debug window opens.
+* Writing ENABLE to 1 starts the receiver from the idle state as after reset:
+  the raw writer restarts at position 0, no half is waiting, and the first
+  seeding clears the other residual half. If ENABLE is written to 1 before the
+  drain ends, the restart waits for idle.
+
+Reports
+~~~~~~~
+
+One 64-bit report is sent for every attempt, through a four-entry report FIFO
+and the two-entry skid buffer at the east edge.
+
+=======  ==================================================================
+bits     field
+=======  ==================================================================
+63:50    ring position of the packet's first sample, after the timing choice
+49:46    sequence tag
+45:44    slot
+43:42    attempt (1 to 3)
+41       decoded (the decoder's pass flag)
+40       truncated at a step
+39       cancelled (at least one word was written)
+38:36    step counter at dispatch, low three bits
+35:32    zero
+31:16    frequency estimate, ``freq[23:8]`` (7.8125 Hz a count, signed)
+15:0     amplitude estimate ``A``
+=======  ==================================================================
+
+Coherent estimator
+------------------
+
+The estimator takes one packet at a time from a slot. Its input is the
+candidate's ring position ``t`` and its correlation ``corr``. Phases are 16-bit
+angles (65,536 a turn) or 24-bit NCO phases (2^24 a turn). Frequencies are
+24-bit signed phase steps a sample.
+
+Rotation and CORDIC
+~~~~~~~~~~~~~~~~~~~
+
+A sample is derotated by a 24-bit phase ``P`` through an 8-bit phase and a
+quarter-wave table of 64 entries::
+
+    TABLE[i] = round(127 * sin(2*pi*(i + 0.5) / 256))     # i = 0 .. 63
+    u = P[23:16]
+    sin8(u) = sign * TABLE[index]  with  index = u[5:0] for u[6] = 0, 63 - u[5:0] for u[6] = 1,
+                                         sign  = -1 when u[7] = 1
+    cos8(u) = sin8(u + 64)
+
+    derotate(a, P):  xI = aI*cos8 + aQ*sin8
+                     xQ = aQ*cos8 - aI*sin8                # a is quantized, x is 16-bit
+
+One CORDIC, shared inside the estimator, gives angle and magnitude in
+vectoring mode, one iteration a cycle::
+
+    ATAN = [8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1]
+    cordic(x, y):                       # x, y 16-bit signed
+        if x < 0:  X, Y, ang = -x, -y, 32768
+        else:      X, Y, ang =  x,  y, 0
+        X = X << 2;  Y = Y << 2        # 20-bit signed
+        for i in 0 .. 13:
+            if Y >= 0:  X, Y, ang = X + (Y >>> i), Y - (X >>> i), ang + ATAN[i]
+            else:       X, Y, ang = X - (Y >>> i), Y + (X >>> i), ang - ATAN[i]
+        return ang mod 65536, X >>> 2  # the magnitude carries the CORDIC gain 1.6468
+
+Wide values are brought to 16 bits first::
+
+    norm16(x, y) = (x >>> s, y >>> s) for the smallest s >= 0 that puts both in -32768 .. 32767
+
+Coarse frequency
+~~~~~~~~~~~~~~~~
+
+The differential peak's phase is the rotation over one chip (two samples)::
+
+    theta  = angle of cordic(corrI, corrQ)
+    fc     = sign_extend16(theta) * 128          # 24-bit phase step a sample
+
+Preamble sweeps
+~~~~~~~~~~~~~~~
+
+A sweep reads the words that hold samples ``t - 1`` to ``t + 256`` (130 reads,
+or 129 when ``t`` is odd) and derotates each sample ``t + j`` by ``P = f * j``
+(mod 2^24, ``j`` from -1). Chip ``k`` at timing phase ``p`` is the sum of its
+two samples::
+
+    u_p[k] = x[t + p + 2k] + x[t + p + 2k + 1]
+
+* Sweep 1 uses ``f = fc`` and all three phases ``p = -1, 0, +1``::
+
+      Y_p = sum over k = 0 .. 127 of c[k] * u_p[k]       # 24-bit, I and Q
+
+  It chooses ``p*`` with the largest ``|Y_p|^2`` (ties: 0 first, then -1) and
+  the packet start ``ts = t + p*``.
+* Sweep 2 restarts at ``ts`` (``p = 0`` from here on), with ``f = fc``, and
+  forms segment sums of four and of sixteen chips and their phase steps::
+
+      S4[m]  = sum over k = 4m .. 4m+3 of c[k] * u[k]          # m = 0 .. 31
+      S16[m] = sum over k = 16m .. 16m+15 of c[k] * u[k]       # m = 0 .. 7
+      D4     = sum over m = 1 .. 31 of S4[m] * conj(S4[m-1])
+      D16    = sum over m = 1 .. 7 of S16[m] * conj(S16[m-1])
+
+  The products use ``clamp(S4 >>> 7)`` and ``clamp(S16 >>> 9)``, clamped to
+  12-bit signed, to keep the multiplier small. D4 and D16 are 32-bit signed.
+* The four-chip step is unambiguous to 32 kHz and the sixteen-chip step to
+  8 kHz. The sixteen-chip step is unwrapped against four times the four-chip
+  step::
+
+      a4  = angle of cordic(norm16(D4)),   a16 = angle of cordic(norm16(D16))    # signed 16-bit
+      k   = (4*a4 - a16 + 32768) >>> 16                  # -2 .. 2
+      f   = fc + (a16 + 65536*k) * 8                     # mod 2^24
+
+* Sweep 3 restarts at ``ts`` with the final ``f`` and sums ``Y = sum c[k] * u[k]``
+  over the preamble::
+
+      phi0 = angle of cordic(norm16(Y))
+      A    = (magnitude of cordic(norm16(Y)) << s_Y) * 78 >> 16      # s_Y is norm16's shift
+
+  ``A`` is the packet's amplitude per sample in residual units (the seeding
+  scale of 64 and the table's 127 and two samples a chip are divided out, with
+  the CORDIC gain).
+
+Data despread and phase loop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The estimator then reads the words holding samples ``ts + 256`` to
+``ts + 8191``, chip by chip. An NCO gives each chip's two samples their
+phases::
+
+    P = (phi0 << 8) + f * 256        # phase of sample ts + 256
+    W = f
+    for each data symbol m = 0 .. 247:
+        if an update is due at this symbol: apply it (below)
+        for each of its 16 chips k:
+            u[k] = derotate(a[ts + 2k], P) + derotate(a[ts + 2k + 1], P + W)
+            P = P + 2W
+        z[m] = sum over its chips of c[k] * u[k]          # 21-bit, I and Q
+        soft[m] = clamp(zI[m] >>> 4, -32768, 32767)
+
+The decision-directed loop measures each symbol and corrects the NCO two
+symbols later, because the symbol after the measured one is already in the
+derotator's pipeline::
+
+    d[m]    = +1 if zI[m] >= 0 else -1
+    e[m]    = sign(d[m] * zQ[m])                  # -1, 0 or +1
+    at the start of symbol m + 2:  P = P + e[m] * 2^16,  W = W + e[m] * 2^5
+
+The phase step is 1.4 degrees and the frequency step 0.98 Hz. The loop gains
+are constants, chosen with the model (section Model results).
+
+Soft symbols
+~~~~~~~~~~~~
+
+The estimator sends a header word ``{10'b0, slot[1:0], tag[3:0]}`` and then
+``soft[0]`` to ``soft[247]``, 249 words a packet, on the soft-symbol port. A
+truncated packet sends zeros for the symbols it did not read. The estimator
+stalls, and its reads wait, while the port's skid buffer is full.
+
+Canceller
+---------
+
+The canceller takes the decoder's returns, and for each packet that decoded it
+spreads the returned bits with the chips, applies amplitude, timing, frequency
+and phase through its own NCO, and subtracts the replica from the residual
+banks in place.
+
+Returns
+~~~~~~~
+
+* A return is a header byte ``{slot[1:0], tag[3:0], pass, 1'b0}`` and 31
+  bytes of re-encoded bits. Bit ``i`` of byte ``j`` is the bit of symbol
+  ``8j + i``.
+* The canceller has two return buffers. It takes a return whenever a buffer is
+  free, including during a step, so a decoder that waits on ``renc_ready``
+  never blocks ``soft_ready`` for long.
+* It asks the scheduler about each header. A matching return that passed is
+  kept with its slot's parameters for cancellation. Any other return is read
+  and discarded.
+
+Replica
+~~~~~~~
+
+For a packet with start ``ts``, frequency ``f``, phase ``phi0`` and amplitude
+``A``, block ``m`` (16 chips, ``m`` = 0 to 255) carries ``d = +1`` in the
+preamble (``m < 8``) and ``1 - 2 * bit[m - 8]`` for data. Its NCO runs from
+chip 0::
+
+    P = phi0 << 8
+    W = f
+    for each block m = 0 .. 255:
+        if an update is due at this block: apply it (below)
+        for each of its 16 chips k:
+            for the chip's two samples j = 0, 1:
+                v = c[k] * d[m] * A                    # 17-bit signed
+                replicaI = (v * cos8(P + j*W)) >>> 7
+                replicaQ = (v * sin8(P + j*W)) >>> 7
+            P = P + 2W
+
+Replica words are built for residual words ``ts >> 1`` to
+``(ts + 8191) >> 1`` (4,096 or 4,097 words). A sample outside the packet gets
+a zero replica. Words that the step has taken out of the window (section
+Window step) are skipped without access. Replica words queue in an eight-word
+FIFO ahead of the read-modify-writes, and the FIFO's count is a register.
+
+Data-aided loop
+~~~~~~~~~~~~~~~
+
+The residual word that each read-modify-write reads (before the subtract)
+returns on the channel's cancel bus. The canceller measures each block against
+the replica's own phase::
+
+    z[m]  = sum over the block's samples s of c[k] * d[m] * derotate(q(r[s]), P_s)
+    e[m]  = sign(zQ[m])
+    at the start of block m + 2:  P = P + e[m] * 2^15,  W = W + e[m] * 2^4
+
+``P_s`` is the NCO phase of sample ``s`` in the replica above. If the words of
+block ``m`` have not all returned when block ``m + 2`` is due, replica
+generation waits, so the result never depends on stalls.
+
+Between packets
+~~~~~~~~~~~~~~~
+
+The canceller lets its in-flight read-modify-writes finish before it starts
+the next packet. It reports ``cnl_idle`` when it is between packets with no
+write-back in flight, which the step waits for.
+
+Register file and APB bridge
+----------------------------
+
+The APB3 bridge runs on ``pclk``. It passes each access to the registers on
+``clk`` with a four-phase request and acknowledge, each direction through a
+two-flop synchronizer. Address, write data and read data cross held, from
+registers that no reset clears, and are qualified by the handshake. The
+registers, the performance counters and the debug window are on ``clk``. The
+interface specification gives the map.
+
+Clocks, resets and test
+-----------------------
+
+* ``clk`` (100 MHz) drives everything but the APB bridge. ``pclk`` (50 MHz) is
+  asynchronous to it.
+* ``rst_n`` and ``presetn`` assert asynchronously and release through
+  two-flop reset synchronizers (``reset_sync``). ``test_mode`` bypasses the
+  synchronizers.
+* Modes ``func``, and ``shift`` at 20 MHz on both clock pins. Full scan, eight
+  chains: 0 to 6 on ``clk`` (balanced), 7 on ``pclk``. Chains are stitched by
+  placement, never cross clocks, and never end on a synchronizer's first
+  stage. ``scan_en`` opens every clock gate.
+* Clock gates (``clock_gate`` around sg13g2_slgcp_1) on the lane groups, the
+  estimator, the canceller, the register file and the bank ports' write
+  registers.
+
+Unit interfaces
+---------------
+
+Signals between units, all on ``clk``. Requests and valids are registered at
+their source. A read request is held until granted, and the grant is
+combinational in the cycle the request is seen.
+
+Sample banks
+~~~~~~~~~~~~
+
+====================  =====  ===  ======================================================
+signal                width  dir  meaning
+====================  =====  ===  ======================================================
+rx_enable             1      in   raw writer runs; its falling edge restarts it
+half_ready            2      out  raw half waiting to be seeded (level)
+seed_start            1      in   pulse: seed ``seed_half``
+seed_half             1      in   half to seed
+seed_clear            1      in   with seed_start: also clear the other half
+seed_busy             1      out  seeder running
+overrun               1      out  pulse: a sample was dropped
+det_rd_valid          1      in   detector read request
+det_rd_word           13     in   residual word
+det_rd_grant          1      out  read issued this cycle
+det_rdata_valid       1      out  read data, three cycles after the grant
+det_rdata             64     out
+est_rd_valid          1      in   estimator read, as above
+est_rd_word           13     in
+est_rd_grant          1      out
+est_rdata_valid       1      out
+est_rdata             64     out
+cnl_rmw_valid         1      in   canceller read-modify-write request
+cnl_rmw_word          13     in
+cnl_rmw_replica       64     in   replica word, same packing as a residual word
+cnl_rmw_grant         1      out
+cnl_rdata_valid       1      out  word before the subtract, three cycles after the grant
+cnl_rdata             64     out
+cnl_rmw_busy          1      out  a write-back is in flight
+dbg_valid             1      in   debug access (held until dbg_done)
+dbg_write             1      in
+dbg_bank              4      in   0 to 7 residual, 8 to 11 raw
+dbg_addr              10     in
+dbg_wdata             64     in
+dbg_done              1      out  pulse: access finished, read data valid
+dbg_rdata             64     out
+====================  =====  ===  ======================================================
+
+Differential detector
+~~~~~~~~~~~~~~~~~~~~~
+
+====================  =====  ===  ======================================================
+pass_start            1      in   pulse: start a pass
+pass_older            1      in   older half for this pass
+pass_abort            1      in   pulse: stop at once, nothing more is reported
+threshold             16     in   THRESHOLD register
+pass_busy             1      out
+pass_done             1      out  pulse: pass complete, last candidate already out
+cand_valid            1      out  pulse: one candidate
+cand_offset           13     out  window-relative offset 0 .. 8191
+cand_key              16     out
+cand_corr_i           12     out
+cand_corr_q           12     out
+det_rd_*                          to the sample banks
+====================  =====  ===  ======================================================
+
+Coherent estimator
+~~~~~~~~~~~~~~~~~~
+
+====================  =====  ===  ======================================================
+est_start             1      in   pulse: estimate a packet
+est_slot              2      in
+est_tag               4      in
+est_position          14     in   candidate ring position ``t``
+est_corr_i            12     in
+est_corr_q            12     in
+est_stop              1      in   pulse: the step deadline has passed
+est_busy              1      out  high from est_start to the last soft word sent
+est_done              1      out  pulse, with the results below
+est_res_position      14     out  ``ts``
+est_res_freq          24     out  ``f``
+est_res_phase         16     out  ``phi0``
+est_res_amp           16     out  ``A``
+est_res_truncated     1      out
+soft_valid/ready/data             stream to the north skid buffer (16-bit)
+est_rd_*                          to the sample banks
+====================  =====  ===  ======================================================
+
+Canceller
+~~~~~~~~~
+
+====================  =====  ===  ======================================================
+ret_valid/ready/data              stream from the north skid buffer (8-bit)
+hdr_valid             1      out  a header waits for lookup (held until hdr_done)
+hdr_slot              2      out
+hdr_tag               4      out
+hdr_pass              1      out
+hdr_done              1      in   pulse: lookup finished
+hdr_match             1      in   with hdr_done: keep this return
+hdr_position          14     in   with hdr_done: the slot's parameters
+hdr_freq              24     in
+hdr_phase             16     in
+hdr_amp               16     in
+hdr_epoch             3      in   step counter at dispatch
+step_epoch            3      in   step counter now
+cnl_hold              1      in   start no new packet (step or disable)
+cnl_idle              1      out  between packets and no write-back in flight
+cnl_active            1      out  a packet is being cancelled (for CANCEL_CYCLES)
+cnl_done              1      out  pulse: a packet's cancellation finished
+cnl_slot              2      out
+cnl_cancelled         1      out  with cnl_done: at least one word was written
+replica_count         4      out  replica FIFO count register (kept for stepping B)
+cnl_rmw_*, cnl_rdata*             to the sample banks
+====================  =====  ===  ======================================================
+
+Packet scheduler
+~~~~~~~~~~~~~~~~
+
+The scheduler drives the detector, estimator and canceller controls above,
+``seed_*`` and ``rx_enable`` of the sample banks, and the report stream to the
+east skid buffer (64-bit). To the register file it gives event pulses and
+figures:
+
+====================  =====  ======================================================
+signal                width  meaning
+====================  =====  ======================================================
+ev_step               1      a step began
+ev_candidate          1      a candidate entered the queue
+ev_dropped            1      a candidate or packet was dropped (one a pulse)
+ev_missed             5      entries emptied at a step or a disable (count this cycle)
+ev_skipped            3      passes skipped at a step (count this cycle)
+ev_report             1      a report was sent
+ev_protocol_error     1      a return was discarded
+ev_queue_overflow     1      the queue was full
+pass_cycles_valid     1      a pass completed
+pass_cycles           20     its length in cycles
+cancel_cycles_valid   1      a packet's cancellation completed
+cancel_cycles         16     its estimate plus cancel cycles
+idle                  1      disabled and drained
+====================  =====  ======================================================
+
+Rates and cycle counts
+----------------------
+
+* A pass at 16 lanes is 512 groups of 136 reads: 69,632 cycles with no
+  stalls, 6% above the requirement's approximate 65,500 because each group
+  re-reads its fill.
+* The estimator reads three preamble sweeps (390 words), runs four CORDIC
+  operations (15 cycles each) and despreads 3,968 chips at one word a chip:
+  about 4,450 cycles.
+* The canceller read-modify-writes 4,096 or 4,097 words at one a cycle:
+  about 4,110 cycles.
+* Despread plus cancel is therefore about 8,560 cycles against the
+  requirement's 9,000, a margin of 5%. Both streams must run without bubbles
+  apart from bank contention with the detector, which costs a cycle at most
+  for each detector group restart.
+* A step of four passes and 48 packets needs 4 x 69,642 + 48 x 8,560 = 689,000
+  cycles of the 1,600,000.
