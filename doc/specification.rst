@@ -732,3 +732,94 @@ Rates and cycle counts
   for each detector group restart.
 * A step of four passes and 48 packets needs 4 x 69,642 + 48 x 8,560 = 689,000
   cycles of the 1,600,000.
+
+Cell estimate
+-------------
+
+The plan's estimate by unit, before synthesis. LANES is set after the first
+synthesis to bring the total nearest 31,000 cells, and this table is then
+corrected from the real counts.
+
+=====================  ==================  ===============
+unit                   module              cells (plan)
+=====================  ==================  ===============
+sample banks           sample_banks        5,500
+differential detector  diff_detector       9,000
+coherent estimator     coherent_estimator  7,000
+canceller              canceller           4,500
+packet scheduler       packet_scheduler    3,000
+APB register file      apb_regfile         2,000
+total                                      31,000
+=====================  ==================  ===============
+
+Floorplan
+---------
+
+The outline is a 3:1 rectangle set by a starting utilization of 52%, counting
+standard cells after scan and the macros over the core. Each macro is
+784.48 x 336.46 um, so the twelve take 3.167 mm2. With the plan's 0.72 mm2 of
+cells the core is::
+
+    core area = (3.167 + 0.72) / 0.52 = 7.48 mm2
+    height    = sqrt(7.48 / 3)        = 1,579 um
+    width     = 3 x height            = 4,737 um
+
+The outline is fixed at RTL freeze from the real area.
+
+* Two macro blocks, west and east, each two columns by three rows with 40 um
+  between the columns (1,609 um a block), and the logic block between them
+  (4,737 - 2 x 1,609 = 1,519 um).
+* North row: residual banks, R0, pins facing south, flush with the north core
+  edge. Middle row: raw banks, R0, pins facing south. South row: residual
+  banks, MX, pins facing north, flush with the south core edge.
+* The rows take 3 x 336.46 = 1,009 um of the height. Channel N (about 200 um)
+  between the north and middle rows holds the north bank ports. Channel S
+  (the remaining 370 um) between the middle and south rows holds the raw and
+  south bank ports, which face each other. If the real area makes the core
+  shorter, the channels shrink, channel S first.
+* West block: residual banks 0 and 1 north (0 outer), raw banks 0 and 1
+  middle, residual banks 2 and 3 south. East block: residual banks 4 and 5
+  north (5 outer), raw banks 2 and 3 middle, residual banks 6 and 7 south.
+* The logic block holds the arbiter and the detector in its middle, the
+  estimator and the canceller toward the north (decoder pins), the scheduler
+  and the register file toward the south (APB pins). Twelve 64-bit return
+  buses enter it, three from each channel.
+* All traffic between the logic block and the banks runs east to west along
+  the channels, and over the macros on Metal5. Nothing crosses a macro row
+  north to south, because Metal1 to Metal4 are blocked there.
+* Pins: ``smp_*`` on the west edge at channel S, ``rpt_*`` on the east edge at
+  channel S, the decoder streams on the north edge of the logic block, APB,
+  clocks, resets and scan on its south edge.
+* Placement is kept out of channel areas that hold no port logic.
+
+Power grid
+~~~~~~~~~~
+
+Metal1 followpins, TopMetal1 straps north to south over the whole core (the
+block's supply pins), and Metal5 straps over each macro row crossing the
+macros' Metal4 supply pins. Rows join TopMetal1 through stacked vias.
+TopMetal2 is left to the chip. The static drop limit is 3% a rail, 36 mV at
+the typical corner.
+
+Timing budgets
+--------------
+
+At the slow corner (1.08 V, 125 C) with 5% OCV and 0.3 ns of setup
+uncertainty.
+
+* Clock: each bank port is one balanced sub-tree, with A_CLK tapped 0.5 to
+  1 ns ahead of the port's registers. That adds to the read path and covers
+  the SRAM's A_DIN hold (up to 1.05 ns at the slow corner) without delay
+  cells. Insertion is under 3 ns and skew under 300 ps over the other ``clk``
+  sinks.
+* SRAM read: A_CLK to A_DOUT is 7.3 to 7.5 ns, 7.8 ns derated. With the early
+  tap about 2 ns remain for setup, uncertainty, skew and a wire of under
+  50 um to the capture register.
+* Arbiter: clock to Q 0.5 ns, logic 3.0 ns, wire 1.5 ns, A_MEN setup
+  0.55 ns with its slew under 0.2 ns, 5.55 ns in all and 5.8 ns derated. With
+  0.3 ns of uncertainty and up to 1 ns of early A_CLK this is 7.1 ns. Of the
+  2.9 ns left, 1.5 ns is kept for stepping B.
+* Read-modify-write: the subtract sits in the channel, so the path from the
+  capture register to the write data register is local.
+* Ports: every input and output is registered at its edge, the samples and
+  the report ready in edge logic in the channels.

@@ -1,0 +1,167 @@
+Basalt-RX design review
+=======================
+
+The plan was reviewed before the RTL by working concrete cases through it.
+Each row gives the failing case, its severity, the fix, and the test or run
+that covers it. Rows 1 to 16 are from the first review of the plan; rows 17 to
+21 from a second review. A test named here is a run of the top-level
+testbench (``+test=NAME``); a study is in the reference model
+(``model/studies.py``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - A weak packet under a strong one fails on its first attempt, and its
+       later clean peak was dropped as already reported, so cancellation never
+       helped it.
+     - serious
+     - Failed packets enter an eight-entry retry table and are dispatched
+       again once any packet has been cancelled, up to three attempts, with a
+       report for each attempt.
+     - bench ``collision``
+   * - 2
+     - The threshold scaled with the square of the window energy while
+       ``|C|^2`` grows with the fourth power of amplitude, so one strong packet
+       raised false candidates at many offsets.
+     - serious
+     - The test compares ``|C|^2`` with a factor times the square of the
+       energy of the group's own samples.
+     - model study 1; bench ``strong_single``
+   * - 3
+     - A preamble-only frequency estimate loses coherence over the 16 ms
+       packet, so soft symbols and the replica lose their sign.
+     - serious
+     - Decision-directed loop in the estimator, data-aided loop in the
+       canceller, fine frequency from eight 16-chip segments.
+     - model study 2; bench ``doppler``
+   * - 4
+     - At a step, a decoder that holds a return and keeps ``soft_ready`` low
+       deadlocks with the estimator, the canceller and the step.
+     - serious
+     - The canceller keeps taking returns during the drain, the estimator
+       pads its packet with zeros after EST_DEADLINE, and seeding waits only
+       for the canceller's write-backs.
+     - bench ``step_drain``
+   * - 5
+     - A core reset alone mid-packet leaves the decoder holding half a frame,
+       and a stale return can be subtracted at a new packet's position.
+     - serious
+     - The decoder streams are in the core reset domain, headers carry a
+       4-bit tag, and an unmatched return is discarded with a sticky
+       protocol-error bit.
+     - bench ``reset_core``
+   * - 6
+     - Despreading reads one word a chip, about 4,100 reads, not 2,100.
+     - moderate
+     - Both streams run at one word a cycle; the budget is corrected.
+     - bench ``workload`` (``cancel_cycles``)
+   * - 7
+     - One magnitude unit reading the lanes after each group adds 7 cycles a
+       group.
+     - moderate
+     - Two magnitude units read two lanes a cycle during the next group's
+       fill.
+     - bench ``workload`` (``pass_cycles``)
+   * - 8
+     - After reset the other residual half holds stale or random words, which
+       exceed the threshold.
+     - moderate
+     - The first seeding after reset, and after every enable, clears the other
+       half; MEN is held low in test mode.
+     - bench ``reset_core``, ``registers``
+   * - 9
+     - Single flop-and-gate spare clusters need 3.2 to 3.8% of cell area to
+       meet the 100 um rule.
+     - moderate
+     - Gate clusters on a 100 um grid, sparser flop clusters near the
+       arbiter, canceller and register file.
+     - spare-cell script on the routed database
+   * - 10
+     - A_CLK cannot share a leaf with 64 registers under the kit's fanout
+       limit of 8.
+     - moderate
+     - Each bank port is one balanced sub-tree with A_CLK tapped 0.5 to 1 ns
+       ahead.
+     - sign-off timing; clock skew script
+   * - 11
+     - A read-modify-write through the logic block is a 3.2 to 6.6 mm round
+       trip.
+     - moderate
+     - Subtract and saturate in each channel; the replica is broadcast along
+       the channels.
+     - placed timing, channel subtract paths
+   * - 12
+     - A_DIN hold at the slow corner needs about 800 delay cells with
+       registers on the macro's own leaf.
+     - moderate
+     - The early A_CLK tap covers it.
+     - sign-off hold at both corners; hold buffer count in the run record
+   * - 13
+     - The arbiter budget left little margin once summed.
+     - moderate
+     - Full budget with MEN slew capped, 1.5 ns kept for stepping B.
+     - placed and routed arbiter paths
+   * - 14
+     - A per-block pre-mux would join channels N and S through the raw row.
+     - moderate
+     - Each channel has its own return buses.
+     - floorplan check, global route
+   * - 15
+     - Stepping B needs ungated spare flops, kept select nets and antenna
+       diodes.
+     - moderate
+     - Flop spares on ungated leaves, kept ``side_select`` nets, diodes in
+       gate clusters.
+     - stepping-B ECO run and its sign-off
+   * - 16
+     - Smaller points: a 12-bit LFSR repeats, LANES not dividing 8,192, no
+       debug path to the raw banks, a 16-word replica FIFO, the short pclk
+       chain, report bursts at a step, code Doppler below 2 GHz.
+     - minor
+     - 13-bit LFSR, last group masked, raw-arbiter debug requester, eight-word
+       FIFO, unbalanced chain 7 accepted, one report per attempt, carrier
+       assumption in the integration notes.
+     - bench ``registers``; floorplan check
+   * - 17
+     - The canceller and the estimator read two banks of one channel in one
+       cycle, and both words need the channel's one packet-side bus.
+     - serious
+     - A third 64-bit return bus per channel carries canceller reads; twelve
+       buses enter the logic block.
+     - bench ``workload`` (exact residual and soft symbols with both streams
+       running)
+   * - 18
+     - A packet still queued when the next pass finds it again gets a second
+       entry and is cancelled twice; a retry entry is duplicated the same way.
+     - serious
+     - New candidates are compared with the queue and the retry table as well
+       as the slots; a retry match updates the entry and keeps its attempts.
+     - bench ``collision``, ``strong_single``
+   * - 19
+     - With three overlapping packets the coarse frequency error exceeds the
+       8 kHz range of the sixteen-chip step for about 12% of packets.
+     - serious
+     - Sweep 2 also forms four-chip segments (32 kHz range) and unwraps the
+       sixteen-chip step against them.
+     - model study 3
+   * - 20
+     - The chip pulse was not stated, so a band-limited transmitter would
+       leave most of each packet after cancellation.
+     - moderate
+     - The rectangular two-sample pulse is an integration requirement. The
+       loss at a fractional timing error remains and is listed as open.
+     - model study 4
+   * - 21
+     - Disabling and re-enabling the receiver left stale samples and slots.
+     - moderate
+     - Disable drains every slot before the receiver reports idle and the
+       debug window opens; every enable restarts the raw half and clears the
+       other residual half.
+     - bench ``registers``
