@@ -213,7 +213,7 @@ Groups and lanes
   registered fan-out tree.
 * A pass is ``ceil(8192 / LANES)`` groups. With no stalls it takes
   ``ceil(8192 / LANES) * (LANES/2 + 128)`` cycles plus the readout of the last
-  group: 69,632 + 10 at 16 lanes, 37,120 + 18 at 32.
+  group: 69,632 + 10 at 16 lanes, 36,864 + 18 at 32.
 
 Energy, magnitude and threshold
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -221,10 +221,14 @@ Energy, magnitude and threshold
 ::
 
     E   = sum over the 2 * (LANES/2 + 128) samples the group reads of aI^2 + aQ^2   # 24-bit
-    Ct  = C >>> 8                                  # 16-bit signed, I and Q
+    Ct  = sign(C) * (|C| >> 8)                     # 16-bit signed, I and Q, toward zero
     M   = CtI^2 + CtQ^2                            # 30-bit unsigned
     Et  = E >> 8                                   # 16-bit unsigned
     Th  = (THRESHOLD * Et^2) >> 16                 # THRESHOLD from the register file
+
+``Ct`` rounds toward zero because ``Th`` truncates to 0 when a group's energy
+is small. A floored ``Ct`` of -1 would then pass the threshold on near-silent
+groups.
 
 The test is scale free: ``M > Th`` is ``|C|^2 > (THRESHOLD / 65536) * E^2``
 to within the truncations, with the energy taken under the correlation itself.
@@ -261,13 +265,14 @@ Candidates
 ~~~~~~~~~~
 
 * A new candidate is converted to its ring position and compared with every
-  slot in flight, every queue entry and every retry entry. If it lies within
+  slot in flight (at its ``ts`` once estimated, at its ``t`` before), every queue entry and every retry entry. If it lies within
   two samples (ring distance at most 2) of any of them, it is not entered. A
   match with a retry entry updates that entry's position, key and correlation
   and keeps its attempt count.
-* Otherwise it enters the 16-entry queue, ordered by key. When the queue is
-  full, the new candidate replaces the entry with the smallest key if its own
-  key is larger, and one candidate is dropped in either case. A drop counts in
+* Otherwise it enters the 16-entry queue, ordered by key, and among equal
+  keys by arrival. When the queue is full, the new candidate replaces the
+  newest of the entries with the smallest key if its own key is strictly
+  larger, and one candidate is dropped in either case. A drop counts in
   the dropped counter and sets the sticky queue-overflow bit.
 
 Slots
@@ -275,7 +280,7 @@ Slots
 
 Four slots follow a packet through ESTIMATE, DECODE, CANCEL and REPORT.
 
-* Dispatch takes an eligible retry entry first, then the queue head, whenever
+* Dispatch takes the oldest eligible retry entry first, then the queue head, whenever
   a slot is free, the estimator is idle, the report path has room, and no step
   is draining. Each dispatch gets the next value of a 4-bit sequence tag.
 * ESTIMATE ends when the estimator has sent the packet's last soft symbol. The
@@ -287,8 +292,8 @@ Four slots follow a packet through ESTIMATE, DECODE, CANCEL and REPORT.
   to REPORT and, if the packet has had fewer than three attempts, into the
   eight-entry retry table. A full retry table drops the packet, which counts as
   dropped.
-* A retry entry is eligible once a packet has been cancelled since its last
-  attempt.
+* A retry entry keeps the candidate position ``t`` and its correlation, and
+  is eligible once a packet has been cancelled since its last attempt.
 * Every attempt gives one report, in REPORT, after which the slot is free.
 
 Window step
@@ -307,7 +312,9 @@ When a raw half is waiting to be seeded, a step begins:
    is cancelling and starts no new one.
 #. When the estimator is idle and the canceller is between packets with no
    write-back in flight, the seeder runs.
-#. The step counter advances, and pass 0 starts.
+#. The step counter advances, and pass 0 starts as soon as seeding ends. After
+   a clearing seeding no pass runs in that step, because its older half holds
+   only zeros.
 
 Passes run while the step has time. Pass ``i + 1`` starts once pass ``i`` has
 finished, the queue is empty and no slot is in ESTIMATE or CANCEL. At most four
@@ -350,7 +357,7 @@ bits     field
 39       cancelled (at least one word was written)
 38:36    step counter at dispatch, low three bits
 35:32    zero
-31:16    frequency estimate, ``freq[23:8]`` (7.8125 Hz a count, signed)
+31:16    frequency estimate, ``fe[23:8]`` (7.8125 Hz a count, signed)
 15:0     amplitude estimate ``A``
 =======  ==================================================================
 
@@ -388,7 +395,7 @@ vectoring mode, one iteration a cycle::
         for i in 0 .. 13:
             if Y >= 0:  X, Y, ang = X + (Y >>> i), Y - (X >>> i), ang + ATAN[i]
             else:       X, Y, ang = X - (Y >>> i), Y + (X >>> i), ang - ATAN[i]
-        return ang mod 65536, X >>> 2  # the magnitude carries the CORDIC gain 1.6468
+        return ang mod 65536, X >>> 2  # 17-bit magnitude with the CORDIC gain 1.6468
 
 Wide values are brought to 16 bits first::
 
@@ -405,24 +412,23 @@ The differential peak's phase is the rotation over one chip (two samples)::
 Preamble sweeps
 ~~~~~~~~~~~~~~~
 
-A sweep reads the words that hold samples ``t - 1`` to ``t + 256`` (130 reads,
-or 129 when ``t`` is odd) and derotates each sample ``t + j`` by ``P = f * j``
-(mod 2^24, ``j`` from -1). Chip ``k`` at timing phase ``p`` is the sum of its
-two samples::
+A sweep reads the words that hold samples ``s - 1`` to ``s + 256`` around a
+start ``s`` (130 reads, or 129 when ``s`` is odd) and derotates each sample
+``s + j`` by ``P = f * j`` (mod 2^24, ``j`` from -1). Chip ``k`` at timing
+phase ``p`` is the sum of its two samples::
 
-    u_p[k] = x[t + p + 2k] + x[t + p + 2k + 1]
+    u_p[k] = x[s + p + 2k] + x[s + p + 2k + 1]
 
-* Sweep 1 uses ``f = fc`` and all three phases ``p = -1, 0, +1``::
+Frequency comes before timing. A timing phase one sample off halves the
+preamble sum but keeps its phase steps, while a coarse frequency error of a
+few kHz can null the coherent sum and pick the wrong timing phase (section
+Model results).
 
-      Y_p = sum over k = 0 .. 127 of c[k] * u_p[k]       # 24-bit, I and Q
+* Sweep 1 runs at the candidate's ``t`` (``p = 0``) with ``f = fc``, and forms
+  segment sums of four and of sixteen chips and their phase steps::
 
-  It chooses ``p*`` with the largest ``|Y_p|^2`` (ties: 0 first, then -1) and
-  the packet start ``ts = t + p*``.
-* Sweep 2 restarts at ``ts`` (``p = 0`` from here on), with ``f = fc``, and
-  forms segment sums of four and of sixteen chips and their phase steps::
-
-      S4[m]  = sum over k = 4m .. 4m+3 of c[k] * u[k]          # m = 0 .. 31
-      S16[m] = sum over k = 16m .. 16m+15 of c[k] * u[k]       # m = 0 .. 7
+      S4[m]  = sum over k = 4m .. 4m+3 of c[k] * u_0[k]          # m = 0 .. 31
+      S16[m] = sum over k = 16m .. 16m+15 of c[k] * u_0[k]       # m = 0 .. 7
       D4     = sum over m = 1 .. 31 of S4[m] * conj(S4[m-1])
       D16    = sum over m = 1 .. 7 of S16[m] * conj(S16[m-1])
 
@@ -436,8 +442,15 @@ two samples::
       k   = (4*a4 - a16 + 32768) >>> 16                  # -2 .. 2
       f   = fc + (a16 + 65536*k) * 8                     # mod 2^24
 
-* Sweep 3 restarts at ``ts`` with the final ``f`` and sums ``Y = sum c[k] * u[k]``
-  over the preamble::
+* Sweep 2 runs at ``t`` with the final ``f`` and all three phases
+  ``p = -1, 0, +1``::
+
+      Y_p = sum over k = 0 .. 127 of c[k] * u_p[k]       # 24-bit, I and Q
+
+  It chooses ``p*`` with the largest ``|Y_p|^2`` (ties: 0 first, then -1) and
+  the packet start ``ts = t + p*``.
+* Sweep 3 runs at ``ts`` (``p = 0``) with the final ``f`` and sums
+  ``Y = sum c[k] * u_0[k]`` over the preamble::
 
       phi0 = angle of cordic(norm16(Y))
       A    = (magnitude of cordic(norm16(Y)) << s_Y) * 78 >> 16      # s_Y is norm16's shift
@@ -469,10 +482,16 @@ derotator's pipeline::
 
     d[m]    = +1 if zI[m] >= 0 else -1
     e[m]    = sign(d[m] * zQ[m])                  # -1, 0 or +1
-    at the start of symbol m + 2:  P = P + e[m] * 2^16,  W = W + e[m] * 2^5
+    at the start of symbol m + 2:  P = P + e[m] * 2^17,  W = W + e[m] * 2^7
 
-The phase step is 1.4 degrees and the frequency step 0.98 Hz. The loop gains
-are constants, chosen with the model (section Model results).
+The phase step is 2.8 degrees and the frequency step 3.9 Hz. The loop gains
+are constants, chosen with the model (section Model results). W is kept
+modulo 2^24. A soft symbol of 0 counts as bit 0.
+
+The estimator's result frequency ``fe`` is W after the last symbol it read,
+without the two corrections still pending. It tracks the packet better than
+the preamble's ``f``, so the canceller starts from it and the report carries
+it.
 
 Soft symbols
 ~~~~~~~~~~~~
@@ -506,13 +525,13 @@ Returns
 Replica
 ~~~~~~~
 
-For a packet with start ``ts``, frequency ``f``, phase ``phi0`` and amplitude
+For a packet with start ``ts``, frequency ``fe``, phase ``phi0`` and amplitude
 ``A``, block ``m`` (16 chips, ``m`` = 0 to 255) carries ``d = +1`` in the
 preamble (``m < 8``) and ``1 - 2 * bit[m - 8]`` for data. Its NCO runs from
 chip 0::
 
     P = phi0 << 8
-    W = f
+    W = fe
     for each block m = 0 .. 255:
         if an update is due at this block: apply it (below)
         for each of its 16 chips k:
@@ -539,7 +558,10 @@ the replica's own phase::
     e[m]  = sign(zQ[m])
     at the start of block m + 2:  P = P + e[m] * 2^15,  W = W + e[m] * 2^4
 
-``P_s`` is the NCO phase of sample ``s`` in the replica above. If the words of
+``P_s`` is the NCO phase of sample ``s`` in the replica above. The sum takes
+only the packet's samples that were read, so a block that the step clipped
+whole gives ``e = 0``, and with an odd ``ts`` the sample before ``ts`` is
+neither subtracted nor measured. If the words of
 block ``m`` have not all returned when block ``m + 2`` is due, replica
 generation waits, so the result never depends on stalls.
 
@@ -654,7 +676,7 @@ est_stop              1      in   pulse: the step deadline has passed
 est_busy              1      out  high from est_start to the last soft word sent
 est_done              1      out  pulse, with the results below
 est_res_position      14     out  ``ts``
-est_res_freq          24     out  ``f``
+est_res_freq          24     out  ``fe``
 est_res_phase         16     out  ``phi0``
 est_res_amp           16     out  ``A``
 est_res_truncated     1      out

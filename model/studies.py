@@ -1,0 +1,342 @@
+#!/usr/bin/env python3
+import argparse
+import math
+import sys
+
+import basalt_model as model
+import numpy as np
+
+THRESHOLDS = (0x0500, 0x0A00, 0x1400)
+SNR_DB = (None, -10, -5, 0, 5, 10, 15, 20)
+DOPPLERS = (-50000, 0, 50000)
+
+
+def table(header, rows):
+    widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(str(cell).ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
+    for row in rows:
+        lines.append("  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip())
+    lines.append(rule)
+    return "\n".join(lines)
+
+
+def seeded_window(samples_i, samples_q):
+    window = model.seed(model.new_window(), samples_i[:model.HALF], samples_q[:model.HALF], 0, True)
+    return model.seed(window, samples_i[model.HALF:], samples_q[model.HALF:], 1, False)
+
+
+def stream_pair(rng, packets, sigma):
+    # Same noise with and without the packets, so their difference is the packets' own energy.
+    state = rng.randint(0, 2 ** 31)
+    with_packets = model.make_stream(2 * model.HALF, packets, sigma, np.random.RandomState(state))
+    noise = model.make_stream(2 * model.HALF, [], sigma, np.random.RandomState(state))
+    return seeded_window(*with_packets), seeded_window(*noise)
+
+
+def energy(window, positions):
+    return float(np.sum(window[:, positions].astype(float) ** 2))
+
+
+def depth_db(window, after, noise, ts):
+    positions = (ts + np.arange(model.PACKET_SAMPLES)) % model.WINDOW
+    before = energy(window - noise, positions)
+    left = energy(after - noise, positions)
+    return 10 * math.log10(before / max(left, 1.0))
+
+
+def true_candidate(window, start):
+    # Peak of the detector magnitude at the packet start, whatever the threshold says.
+    metrics = model.detector_metrics(window, 0)
+    offsets = [start, start + 1]
+    best = max(offsets, key=lambda t: metrics["magnitude"][t])
+    return model.make_candidate(metrics, best, 0)
+
+
+# STUDY 1: FALSE CANDIDATES AGAINST SIGNAL LEVEL
+def false_candidates(seeds, thresholds=THRESHOLDS):
+    sigma = 6.0
+    rows = []
+    for snr in SNR_DB:
+        counts = {threshold: [0, 0, 0, 0] for threshold in thresholds}
+        for seed in range(seeds):
+            rng = np.random.RandomState(10000 + seed)
+            start = rng.randint(300, 7800)
+            packets = []
+            if snr is not None:
+                amplitude = math.sqrt(10 ** (snr / 10) * 2 * sigma ** 2)
+                packets = [model.random_packet(rng, start, rng.uniform(-50000, 50000), amplitude)]
+            window = seeded_window(*model.make_stream(2 * model.HALF, packets, sigma, rng))
+            metrics = model.detector_metrics(window, 0)
+            for threshold in thresholds:
+                offsets = model.peak_offsets(metrics["magnitude"], model.threshold_levels(metrics["et"], threshold))
+                wrong = [t for t in offsets if not packets or abs(int(t) - start) > 2]
+                edge = [t for t in wrong if packets and -model.PREAMBLE_CHIPS * 2 <= t - start < -model.PREAMBLE_CHIPS]
+                counts[threshold][0] += len(wrong)
+                counts[threshold][1] += 1 if wrong else 0
+                counts[threshold][2] += len(edge)
+                counts[threshold][3] += 1 if packets and len(offsets) > len(wrong) else 0
+        row = ["noise only" if snr is None else f"{snr:+d}"]
+        for threshold in thresholds:
+            wrong, _, edge, _ = counts[threshold]
+            row.append(f"{wrong / seeds:.2f} ({edge / seeds:.2f})")
+        for threshold in thresholds:
+            found = counts[threshold][3]
+            row.append("" if snr is None else f"{100 * found / seeds:.0f}%")
+        rows.append(row)
+    header = ["SNR dB"] + [f"false 0x{threshold:04X}" for threshold in thresholds]
+    header += [f"found 0x{threshold:04X}" for threshold in thresholds]
+    return table(header, rows)
+
+
+def quantizer_floor(seeds):
+    rows = []
+    for sigma in (1.0, 2.0, 3.0, 4.0, 8.0):
+        counts = [0, 0, 0, 0]
+        for seed in range(seeds):
+            rng = np.random.RandomState(20000 + seed)
+            samples_i, samples_q = model.make_stream(2 * model.HALF, [], sigma, rng)
+            steady = seeded_window(samples_i, samples_q)
+
+            # First step after enable: half 0 seeded, half 1 cleared and searched
+            cleared = model.seed(model.new_window(), samples_i[:model.HALF], samples_q[:model.HALF], 0, True)
+            for column, toward_zero in ((0, False), (2, True)):
+                counts[column] += len(model.detect(steady, 0, toward_zero=toward_zero))
+                counts[column + 1] += len(model.detect(cleared, 1, toward_zero=toward_zero))
+        rows.append([f"{sigma:g}"] + [f"{count / seeds:.2f}" for count in counts])
+    return table(["noise sigma", "steady pass", "first pass after enable",
+                  "steady, Ct toward zero", "first, Ct toward zero"], rows)
+
+
+# STUDY 2: RESIDUAL ENERGY AFTER CANCELLATION
+LOOP_VARIANTS = [
+    ("specification", model.CANCELLER_PHASE_STEP, model.CANCELLER_FREQUENCY_STEP, False),
+    ("no loop", 0, 0, False),
+    ("phase only", model.CANCELLER_PHASE_STEP, 0, False),
+    ("half", model.CANCELLER_PHASE_STEP >> 1, model.CANCELLER_FREQUENCY_STEP >> 1, False),
+    ("double (the estimator's)", model.CANCELLER_PHASE_STEP << 1, model.CANCELLER_FREQUENCY_STEP << 1, False),
+    ("specification, from the estimator's final W", model.CANCELLER_PHASE_STEP,
+     model.CANCELLER_FREQUENCY_STEP, True),
+    ("double, from the estimator's final W", model.CANCELLER_PHASE_STEP << 1,
+     model.CANCELLER_FREQUENCY_STEP << 1, True),
+]
+
+
+def cancellation_depth(seeds, amplitude, sigma):
+    rows = []
+    results = {variant[0]: {doppler: [] for doppler in DOPPLERS} for variant in LOOP_VARIANTS}
+    truth = {doppler: [] for doppler in DOPPLERS}
+    errors = {doppler: [] for doppler in DOPPLERS}
+    for doppler in DOPPLERS:
+        for seed in range(seeds):
+            rng = np.random.RandomState(30000 + seed)
+            start = rng.randint(300, 7800)
+            packet = model.random_packet(rng, start, doppler, amplitude)
+            window, noise = stream_pair(rng, [packet], sigma)
+            candidate = true_candidate(window, start)
+            result = model.estimate(window, candidate.position, (candidate.corr_i, candidate.corr_q))
+            errors[doppler].append(model.hard_errors(result.soft, packet.bits))
+            for name, phase_step, frequency_step, loop_start in LOOP_VARIANTS:
+                frequency = result.loop_frequency if loop_start else result.f
+                after = model.cancel(window, result.ts, frequency, result.phi0, result.amplitude, packet.bits,
+                                     phase_step=phase_step, frequency_step=frequency_step)
+                results[name][doppler].append(depth_db(window, after, noise, result.ts))
+
+            # Known parameters, for the floor of the arithmetic
+            phase = int(round(packet.phase / (2 * math.pi) * 65536)) % 65536
+            frequency = int(round(doppler * (1 << 24) / model.SAMPLE_RATE)) & model.PHASE_MASK
+            scale = int(round(64 * amplitude * 128 / 127))
+            after = model.cancel(window, start, frequency, phase, scale, packet.bits, phase_step=0, frequency_step=0)
+            truth[doppler].append(depth_db(window, after, noise, start))
+    for name, *_ in LOOP_VARIANTS:
+        rows.append([name] + [f"{np.mean(results[name][d]):.1f} ({np.min(results[name][d]):.1f})" for d in DOPPLERS])
+    rows.append(["known parameters, no loop"] + [f"{np.mean(truth[d]):.1f} ({np.min(truth[d]):.1f})"
+                                                 for d in DOPPLERS])
+    rows.append(["estimator hard errors"] + [f"{np.mean(errors[d]):.1f}" for d in DOPPLERS])
+    return table(["canceller loop"] + [f"{d / 1000:+.0f} kHz" for d in DOPPLERS], rows)
+
+
+ESTIMATOR_VARIANTS = [
+    ("as specified", False, model.ESTIMATOR_PHASE_STEP, model.ESTIMATOR_FREQUENCY_STEP),
+    ("no loop", False, 0, 0),
+    ("loop steps 2^17 and 2^7", False, 1 << 17, 1 << 7),
+    ("frequency before timing", True, model.ESTIMATOR_PHASE_STEP, model.ESTIMATOR_FREQUENCY_STEP),
+    ("frequency before timing, loop steps 2^17 and 2^7", True, 1 << 17, 1 << 7),
+]
+
+
+def estimator_failures(seeds, sigma=4.0, amplitudes=(8, 6)):
+    rows = []
+    for name, frequency_first, phase_step, frequency_step in ESTIMATOR_VARIANTS:
+        row = [name]
+        for amplitude in amplitudes:
+            failed = 0
+            timing = 0
+            for doppler in DOPPLERS:
+                for seed in range(seeds):
+                    rng = np.random.RandomState(40000 + seed)
+                    start = rng.randint(300, 7800)
+                    packet = model.random_packet(rng, start, doppler, amplitude)
+                    window = seeded_window(*model.make_stream(2 * model.HALF, [packet], sigma, rng))
+                    candidate = true_candidate(window, start)
+                    result = model.estimate(window, candidate.position, (candidate.corr_i, candidate.corr_q),
+                                            phase_step=phase_step, frequency_step=frequency_step,
+                                            frequency_first=frequency_first)
+                    failed += model.hard_errors(result.soft, packet.bits) > model.FEC_MAX_ERRORS
+                    timing += result.ts != start
+            row += [f"{failed} of {3 * seeds}", f"{timing}"]
+        rows.append(row)
+    header = ["estimator"]
+    for amplitude in amplitudes:
+        snr = 10 * math.log10(amplitude ** 2 / (2 * sigma ** 2))
+        header += [f"failed at {snr:.1f} dB", "timing wrong"]
+    return table(header, rows)
+
+
+# STUDY 3: COARSE FREQUENCY UNDER INTERFERENCE
+FREQUENCY_VARIANTS = [
+    ("as specified", True, False),
+    ("sixteen-chip step only", False, False),
+    ("as specified, frequency before timing", True, True),
+    ("sixteen-chip step only, frequency before timing", False, True),
+]
+
+
+def frequency_slips(seeds):
+    amplitude = 40
+    counts = {name: [0, 0, []] for name, _, _ in FREQUENCY_VARIANTS}
+    coarse_errors = []
+    total = 0
+    for seed in range(seeds):
+        rng = np.random.RandomState(50000 + seed)
+        starts = sorted(rng.choice(np.arange(300, 4400, 300), 3, replace=False) + rng.randint(0, 300, 3))
+        packets = [model.random_packet(rng, int(start), rng.uniform(-50000, 50000), amplitude) for start in starts]
+        window = seeded_window(*model.make_stream(2 * model.HALF, packets, 0.0, rng))
+        for packet in packets:
+            candidate = true_candidate(window, packet.start)
+            total += 1
+            for name, four_chip, frequency_first in FREQUENCY_VARIANTS:
+                result = model.estimate(window, candidate.position, (candidate.corr_i, candidate.corr_q),
+                                        four_chip_step=four_chip, symbols_read=0, frequency_first=frequency_first)
+                error = model.frequency_hz(result.f) - packet.doppler_hz
+                counts[name][0] += abs(error) > 8000
+                counts[name][1] += result.ts != packet.start
+                counts[name][2].append(abs(error - 16000 * round(error / 16000)))
+            coarse_errors.append(abs(model.frequency_hz(result.coarse) - packet.doppler_hz))
+    rows = []
+    for name, _, _ in FREQUENCY_VARIANTS:
+        slips, timing, residual = counts[name]
+        rows.append([name, f"{slips} ({100 * slips / total:.1f}%)", f"{timing} ({100 * timing / total:.0f}%)",
+                     f"{np.sqrt(np.mean(np.square(residual))):.0f}"])
+    summary = (f"Coarse error over {total} packets: rms {np.sqrt(np.mean(np.square(coarse_errors))):.0f} Hz, "
+               f"largest {np.max(coarse_errors):.0f} Hz, over 8 kHz in {sum(e > 8000 for e in coarse_errors)}.")
+    header = ["estimator", "off by 16 kHz or more", "timing wrong", "rms error apart from slips (Hz)"]
+    return table(header, rows), summary
+
+
+# STUDY 4: DEPTH AGAINST FRACTIONAL TIMING
+def fractional_timing(seeds):
+    rows = []
+    for sigma in (0.0, 4.0):
+        row = [f"{sigma:g}"]
+        for fraction in (0.0, 0.25, 0.5, None):
+            depths = []
+            for seed in range(seeds):
+                rng = np.random.RandomState(60000 + seed)
+                start = rng.randint(300, 7800)
+                offset = rng.uniform(0, 1) if fraction is None else fraction
+                packet = model.random_packet(rng, start, rng.uniform(-50000, 50000), 30, fraction=offset)
+                window, noise = stream_pair(rng, [packet], sigma)
+                candidate = true_candidate(window, start)
+                result = model.estimate(window, candidate.position, (candidate.corr_i, candidate.corr_q))
+                after = model.cancel(window, result.ts, result.f, result.phi0, result.amplitude, packet.bits)
+                depths.append(depth_db(window, after, noise, start))
+            row.append(f"{np.mean(depths):.1f}")
+
+        # Replica one sample late, the cost of a wrong timing choice
+        depths = []
+        for seed in range(seeds):
+            rng = np.random.RandomState(60000 + seed)
+            start = rng.randint(300, 7800)
+            packet = model.random_packet(rng, start, rng.uniform(-50000, 50000), 30)
+            window, noise = stream_pair(rng, [packet], sigma)
+            candidate = true_candidate(window, start)
+            result = model.estimate(window, candidate.position, (candidate.corr_i, candidate.corr_q))
+            after = model.cancel(window, result.ts + 1, result.f, result.phi0, result.amplitude, packet.bits)
+            depths.append(depth_db(window, after, noise, start))
+        row.append(f"{np.mean(depths):.1f}")
+        rows.append(row)
+    header = ["noise sigma", "0 sample", "0.25 sample", "0.5 sample", "uniform 0 to 1", "replica 1 sample late"]
+    return table(header, rows)
+
+
+# STUDY 5: CYCLE COUNTS
+def cycle_counts():
+    estimate_cycles = 3 * 130 + 4 * 15 + (model.CHIPS - model.PREAMBLE_CHIPS)
+    cancel_cycles = model.PACKET_SAMPLES // 2 + 1
+    packet_cycles = estimate_cycles + cancel_cycles
+    rows = []
+    for lanes in range(8, 33, 4):
+        groups = -(-model.HALF // lanes)
+        reads = lanes // 2 + model.PREAMBLE_CHIPS
+        pass_length = groups * reads + lanes // 2 + 2
+        step = 4 * pass_length + 48 * packet_cycles
+        rows.append([lanes, groups, reads, f"{pass_length:,}", f"{pass_length / 65500 - 1:+.0%}",
+                     f"{step:,}", f"{step / 1600000:.0%}"])
+    counts = table(["LANES", "groups", "reads a group", "pass cycles", "against 65,500",
+                    "4 passes + 48 packets", "of 1.6M"], rows)
+    packet = table(["stage", "cycles"], [
+        ["three preamble sweeps (130 reads each)", 3 * 130],
+        ["four CORDIC operations", 4 * 15],
+        ["data despread (3,968 chips)", model.CHIPS - model.PREAMBLE_CHIPS],
+        ["estimator total", estimate_cycles],
+        ["cancellation (4,097 words at most)", cancel_cycles],
+        ["despread and cancel", packet_cycles],
+        ["margin against 9,000", f"{1 - packet_cycles / 9000:.1%}"],
+    ])
+    return counts, packet
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--study", type=int, nargs="*", default=[1, 2, 3, 4, 5])
+    parser.add_argument("--seeds", type=int, default=0, help="trials for each point, 0 for the defaults")
+    parser.add_argument("--thresholds", nargs="*", default=[f"0x{value:04X}" for value in THRESHOLDS],
+                        help="THRESHOLD values of study 1")
+    arguments = parser.parse_args()
+
+    def seeds(default):
+        return arguments.seeds or default
+
+    if 1 in arguments.study:
+        print("Study 1: false candidates per pass against signal level (noise sigma 6)\n")
+        print(false_candidates(seeds(100), [int(value, 0) for value in arguments.thresholds]))
+        print("\nNoise only, default threshold, by noise level\n")
+        print(quantizer_floor(seeds(40)))
+    if 2 in arguments.study:
+        for amplitude, sigma in ((30, 4.0), (12, 4.0)):
+            snr = 10 * math.log10(amplitude ** 2 / (2 * sigma ** 2))
+            print(f"\nStudy 2: cancellation depth in dB, mean (worst), amplitude {amplitude}, "
+                  f"noise sigma {sigma:g}, SNR {snr:.1f} dB\n")
+            print(cancellation_depth(seeds(12), amplitude, sigma))
+        print("\nEstimator: attempts over 12 hard errors, noise sigma 4, Doppler -50, 0 and +50 kHz\n")
+        print(estimator_failures(seeds(40)))
+    if 3 in arguments.study:
+        print("\nStudy 3: frequency slips, three overlapping packets of amplitude 40, no noise\n")
+        slips, summary = frequency_slips(seeds(100))
+        print(slips)
+        print("\n" + summary)
+    if 4 in arguments.study:
+        print("\nStudy 4: cancellation depth in dB against fractional timing, amplitude 30\n")
+        print(fractional_timing(seeds(24)))
+    if 5 in arguments.study:
+        counts, packet = cycle_counts()
+        print("\nStudy 5: pass cycles by LANES\n")
+        print(counts)
+        print("\nPer-packet cycles\n")
+        print(packet)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
