@@ -135,7 +135,7 @@ reset             minimum length   what it does alone
                                    SRAM contents stay, and the first seeding after the reset
                                    clears the other residual half. ``soft_valid``,
                                    ``renc_ready`` and ``rpt_valid`` are low from the assertion
-                                   until two ``clk`` edges after the release. The APB bridge
+                                   until the third ``clk`` edge after the release at least. The APB bridge
                                    completes every access that starts, or is waiting, while
                                    the core is in reset with PSLVERR and no effect.
 ``presetn``       4 ``pclk``       Returns the APB bridge to idle: ``apb_pready`` and

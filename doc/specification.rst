@@ -537,8 +537,8 @@ chip 0::
         for each of its 16 chips k:
             for the chip's two samples j = 0, 1:
                 v = c[k] * d[m] * A                    # 17-bit signed
-                replicaI = (v * cos8(P + j*W)) >>> 7
-                replicaQ = (v * sin8(P + j*W)) >>> 7
+                replicaI = clamp((v * cos8(P + j*W)) >>> 7, -32768, 32767)
+                replicaQ = clamp((v * sin8(P + j*W)) >>> 7, -32768, 32767)
             P = P + 2W
 
 Replica words are built for residual words ``ts >> 1`` to

@@ -405,8 +405,8 @@ def cancel(window, ts, f, phi0, amplitude, bits, age=0, phase_step=CANCELLER_PHA
         sample_phase = (phase + step * rate) & PHASE_MASK
         u = (sample_phase >> 16) & 0xFF
         value = chips[m] * signs[m] * amplitude
-        replica_i[m] = (value * cos8(u)) >> 7
-        replica_q[m] = (value * sin8(u)) >> 7
+        replica_i[m] = np.clip((value * cos8(u)) >> 7, -32768, 32767)
+        replica_q[m] = np.clip((value * sin8(u)) >> 7, -32768, 32767)
 
         # Data-aided loop on the words read before the subtract
         x_i, x_q = derotate(q_i[m], q_q[m], sample_phase)

@@ -46,19 +46,25 @@ def depth_db(window, after, noise, ts):
 
 
 def true_candidate(window, start):
-    # Peak of the detector magnitude at the packet start, whatever the threshold says.
+    # The detector's peak at the packet start, whatever the threshold says. A flat top goes to the later offset.
     metrics = model.detector_metrics(window, 0)
-    offsets = [start, start + 1]
-    best = max(offsets, key=lambda t: metrics["magnitude"][t])
+    magnitude = metrics["magnitude"]
+    best = start + 1 if magnitude[start + 1] >= magnitude[start] else start
     return model.make_candidate(metrics, best, 0)
+
+
+def rms(values):
+    return float(np.sqrt(np.mean(np.square(values))))
 
 
 # STUDY 1: FALSE CANDIDATES AGAINST SIGNAL LEVEL
 def false_candidates(seeds, thresholds=THRESHOLDS):
     sigma = 6.0
     rows = []
+    ahead = []
     for snr in SNR_DB:
-        counts = {threshold: [0, 0, 0, 0] for threshold in thresholds}
+        counts = {threshold: [0, 0, 0] for threshold in thresholds}
+        keys = []
         for seed in range(seeds):
             rng = np.random.RandomState(10000 + seed)
             start = rng.randint(300, 7800)
@@ -68,25 +74,33 @@ def false_candidates(seeds, thresholds=THRESHOLDS):
                 packets = [model.random_packet(rng, start, rng.uniform(-50000, 50000), amplitude)]
             window = seeded_window(*model.make_stream(2 * model.HALF, packets, sigma, rng))
             metrics = model.detector_metrics(window, 0)
+            if packets:
+                keys.append(int(np.max(metrics["magnitude"][start - 2:start + 3])) >> 14)
             for threshold in thresholds:
                 offsets = model.peak_offsets(metrics["magnitude"], model.threshold_levels(metrics["et"], threshold))
-                wrong = [t for t in offsets if not packets or abs(int(t) - start) > 2]
+                wrong = [int(t) for t in offsets if not packets or abs(int(t) - start) > 2]
                 edge = [t for t in wrong if packets and -model.PREAMBLE_CHIPS * 2 <= t - start < -model.PREAMBLE_CHIPS]
                 counts[threshold][0] += len(wrong)
-                counts[threshold][1] += 1 if wrong else 0
-                counts[threshold][2] += len(edge)
-                counts[threshold][3] += 1 if packets and len(offsets) > len(wrong) else 0
+                counts[threshold][1] += len(edge)
+                counts[threshold][2] += 1 if packets and len(offsets) > len(wrong) else 0
+                if snr == SNR_DB[-1] and threshold == model.THRESHOLD:
+                    ahead += [start - t for t in wrong]
         row = ["noise only" if snr is None else f"{snr:+d}"]
         for threshold in thresholds:
-            wrong, _, edge, _ = counts[threshold]
+            wrong, edge, _ = counts[threshold]
             row.append(f"{wrong / seeds:.2f} ({edge / seeds:.2f})")
         for threshold in thresholds:
-            found = counts[threshold][3]
+            found = counts[threshold][2]
             row.append("" if snr is None else f"{100 * found / seeds:.0f}%")
+        row.append(f"{int(np.median(keys))}" if keys else "")
         rows.append(row)
     header = ["SNR dB"] + [f"false 0x{threshold:04X}" for threshold in thresholds]
-    header += [f"found 0x{threshold:04X}" for threshold in thresholds]
-    return table(header, rows)
+    header += [f"found 0x{threshold:04X}" for threshold in thresholds] + ["key"]
+    summary = f"False candidates at {SNR_DB[-1]:+d} dB and 0x{model.THRESHOLD:04X}: {len(ahead)}"
+    if ahead:
+        summary += (f", {min(ahead)} to {max(ahead)} samples ahead of the start "
+                    f"(median {int(np.median(ahead))})")
+    return table(header, rows), summary + "."
 
 
 def quantizer_floor(seeds):
@@ -98,27 +112,24 @@ def quantizer_floor(seeds):
             samples_i, samples_q = model.make_stream(2 * model.HALF, [], sigma, rng)
             steady = seeded_window(samples_i, samples_q)
 
-            # First step after enable: half 0 seeded, half 1 cleared and searched
+            # Step after a clearing seeding: half 0 seeded, half 1 cleared and searched
             cleared = model.seed(model.new_window(), samples_i[:model.HALF], samples_q[:model.HALF], 0, True)
-            for column, toward_zero in ((0, False), (2, True)):
+            for column, toward_zero in ((0, True), (2, False)):
                 counts[column] += len(model.detect(steady, 0, toward_zero=toward_zero))
                 counts[column + 1] += len(model.detect(cleared, 1, toward_zero=toward_zero))
         rows.append([f"{sigma:g}"] + [f"{count / seeds:.2f}" for count in counts])
-    return table(["noise sigma", "steady pass", "first pass after enable",
-                  "steady, Ct toward zero", "first, Ct toward zero"], rows)
+    return table(["noise sigma", "as specified", "cleared half searched", "Ct floored",
+                  "Ct floored, cleared half searched"], rows)
 
 
 # STUDY 2: RESIDUAL ENERGY AFTER CANCELLATION
 LOOP_VARIANTS = [
-    ("specification", model.CANCELLER_PHASE_STEP, model.CANCELLER_FREQUENCY_STEP, False),
-    ("no loop", 0, 0, False),
-    ("phase only", model.CANCELLER_PHASE_STEP, 0, False),
-    ("half", model.CANCELLER_PHASE_STEP >> 1, model.CANCELLER_FREQUENCY_STEP >> 1, False),
-    ("double (the estimator's)", model.CANCELLER_PHASE_STEP << 1, model.CANCELLER_FREQUENCY_STEP << 1, False),
-    ("specification, from the estimator's final W", model.CANCELLER_PHASE_STEP,
-     model.CANCELLER_FREQUENCY_STEP, True),
-    ("double, from the estimator's final W", model.CANCELLER_PHASE_STEP << 1,
-     model.CANCELLER_FREQUENCY_STEP << 1, True),
+    ("as specified", model.CANCELLER_PHASE_STEP, model.CANCELLER_FREQUENCY_STEP, True),
+    ("canceller from the preamble's f", model.CANCELLER_PHASE_STEP, model.CANCELLER_FREQUENCY_STEP, False),
+    ("no loop", 0, 0, True),
+    ("phase loop only", model.CANCELLER_PHASE_STEP, 0, True),
+    ("loop steps 2^14 and 2^3", model.CANCELLER_PHASE_STEP >> 1, model.CANCELLER_FREQUENCY_STEP >> 1, True),
+    ("loop steps 2^16 and 2^5", model.CANCELLER_PHASE_STEP << 1, model.CANCELLER_FREQUENCY_STEP << 1, True),
 ]
 
 
@@ -127,6 +138,8 @@ def cancellation_depth(seeds, amplitude, sigma):
     results = {variant[0]: {doppler: [] for doppler in DOPPLERS} for variant in LOOP_VARIANTS}
     truth = {doppler: [] for doppler in DOPPLERS}
     errors = {doppler: [] for doppler in DOPPLERS}
+    preamble_error = {doppler: [] for doppler in DOPPLERS}
+    loop_error = {doppler: [] for doppler in DOPPLERS}
     for doppler in DOPPLERS:
         for seed in range(seeds):
             rng = np.random.RandomState(30000 + seed)
@@ -136,6 +149,8 @@ def cancellation_depth(seeds, amplitude, sigma):
             candidate = true_candidate(window, start)
             result = model.estimate(window, candidate.position, (candidate.corr_i, candidate.corr_q))
             errors[doppler].append(model.hard_errors(result.soft, packet.bits))
+            preamble_error[doppler].append(model.frequency_hz(result.f) - doppler)
+            loop_error[doppler].append(model.frequency_hz(result.loop_frequency) - doppler)
             for name, phase_step, frequency_step, loop_start in LOOP_VARIANTS:
                 frequency = result.loop_frequency if loop_start else result.f
                 after = model.cancel(window, result.ts, frequency, result.phi0, result.amplitude, packet.bits,
@@ -153,38 +168,44 @@ def cancellation_depth(seeds, amplitude, sigma):
     rows.append(["known parameters, no loop"] + [f"{np.mean(truth[d]):.1f} ({np.min(truth[d]):.1f})"
                                                  for d in DOPPLERS])
     rows.append(["estimator hard errors"] + [f"{np.mean(errors[d]):.1f}" for d in DOPPLERS])
-    return table(["canceller loop"] + [f"{d / 1000:+.0f} kHz" for d in DOPPLERS], rows)
+    rows.append(["f error rms (worst), Hz"] + [f"{rms(preamble_error[d]):.0f} ({np.max(np.abs(preamble_error[d])):.0f})"
+                                               for d in DOPPLERS])
+    rows.append(["fe error rms (worst), Hz"] + [f"{rms(loop_error[d]):.0f} ({np.max(np.abs(loop_error[d])):.0f})"
+                                                for d in DOPPLERS])
+    return table(["canceller"] + [f"{d / 1000:+.0f} kHz" for d in DOPPLERS], rows)
 
 
+# STUDY 3: ESTIMATOR LOOP AND SWEEP ORDER
 ESTIMATOR_VARIANTS = [
-    ("as specified", False, model.ESTIMATOR_PHASE_STEP, model.ESTIMATOR_FREQUENCY_STEP),
-    ("no loop", False, 0, 0),
-    ("loop steps 2^17 and 2^7", False, 1 << 17, 1 << 7),
-    ("frequency before timing", True, model.ESTIMATOR_PHASE_STEP, model.ESTIMATOR_FREQUENCY_STEP),
-    ("frequency before timing, loop steps 2^17 and 2^7", True, 1 << 17, 1 << 7),
+    ("as specified", True, model.ESTIMATOR_PHASE_STEP, model.ESTIMATOR_FREQUENCY_STEP),
+    ("timing before frequency", False, model.ESTIMATOR_PHASE_STEP, model.ESTIMATOR_FREQUENCY_STEP),
+    ("loop steps 2^16 and 2^5", True, 1 << 16, 1 << 5),
+    ("timing before frequency, loop steps 2^16 and 2^5", False, 1 << 16, 1 << 5),
 ]
 
 
 def estimator_failures(seeds, sigma=4.0, amplitudes=(8, 6)):
-    rows = []
-    for name, frequency_first, phase_step, frequency_step in ESTIMATOR_VARIANTS:
-        row = [name]
-        for amplitude in amplitudes:
-            failed = 0
-            timing = 0
-            for doppler in DOPPLERS:
-                for seed in range(seeds):
-                    rng = np.random.RandomState(40000 + seed)
-                    start = rng.randint(300, 7800)
-                    packet = model.random_packet(rng, start, doppler, amplitude)
-                    window = seeded_window(*model.make_stream(2 * model.HALF, [packet], sigma, rng))
-                    candidate = true_candidate(window, start)
+    failed = {(name, amplitude): 0 for name, *_ in ESTIMATOR_VARIANTS for amplitude in amplitudes}
+    timing = dict(failed)
+    for amplitude in amplitudes:
+        for doppler in DOPPLERS:
+            for seed in range(seeds):
+                rng = np.random.RandomState(40000 + seed)
+                start = rng.randint(300, 7800)
+                packet = model.random_packet(rng, start, doppler, amplitude)
+                window = seeded_window(*model.make_stream(2 * model.HALF, [packet], sigma, rng))
+                candidate = true_candidate(window, start)
+                for name, frequency_first, phase_step, frequency_step in ESTIMATOR_VARIANTS:
                     result = model.estimate(window, candidate.position, (candidate.corr_i, candidate.corr_q),
                                             phase_step=phase_step, frequency_step=frequency_step,
                                             frequency_first=frequency_first)
-                    failed += model.hard_errors(result.soft, packet.bits) > model.FEC_MAX_ERRORS
-                    timing += result.ts != start
-            row += [f"{failed} of {3 * seeds}", f"{timing}"]
+                    failed[name, amplitude] += model.hard_errors(result.soft, packet.bits) > model.FEC_MAX_ERRORS
+                    timing[name, amplitude] += result.ts != start
+    rows = []
+    for name, *_ in ESTIMATOR_VARIANTS:
+        row = [name]
+        for amplitude in amplitudes:
+            row += [f"{failed[name, amplitude]} of {len(DOPPLERS) * seeds}", f"{timing[name, amplitude]}"]
         rows.append(row)
     header = ["estimator"]
     for amplitude in amplitudes:
@@ -193,12 +214,11 @@ def estimator_failures(seeds, sigma=4.0, amplitudes=(8, 6)):
     return table(header, rows)
 
 
-# STUDY 3: COARSE FREQUENCY UNDER INTERFERENCE
+# STUDY 4: FINE FREQUENCY UNDER INTERFERENCE
 FREQUENCY_VARIANTS = [
-    ("as specified", True, False),
-    ("sixteen-chip step only", False, False),
-    ("as specified, frequency before timing", True, True),
-    ("sixteen-chip step only, frequency before timing", False, True),
+    ("as specified", True, True),
+    ("sixteen-chip step only", False, True),
+    ("timing before frequency", True, False),
 ]
 
 
@@ -227,18 +247,19 @@ def frequency_slips(seeds):
     for name, _, _ in FREQUENCY_VARIANTS:
         slips, timing, residual = counts[name]
         rows.append([name, f"{slips} ({100 * slips / total:.1f}%)", f"{timing} ({100 * timing / total:.0f}%)",
-                     f"{np.sqrt(np.mean(np.square(residual))):.0f}"])
-    summary = (f"Coarse error over {total} packets: rms {np.sqrt(np.mean(np.square(coarse_errors))):.0f} Hz, "
+                     f"{rms(residual):.0f}"])
+    summary = (f"Coarse error over {total} packets: rms {rms(coarse_errors):.0f} Hz, "
                f"largest {np.max(coarse_errors):.0f} Hz, over 8 kHz in {sum(e > 8000 for e in coarse_errors)}.")
     header = ["estimator", "off by 16 kHz or more", "timing wrong", "rms error apart from slips (Hz)"]
     return table(header, rows), summary
 
 
-# STUDY 4: DEPTH AGAINST FRACTIONAL TIMING
+# STUDY 5: DEPTH AGAINST FRACTIONAL TIMING
 def fractional_timing(seeds):
     rows = []
     for sigma in (0.0, 4.0):
         row = [f"{sigma:g}"]
+        late = []
         for fraction in (0.0, 0.25, 0.5, None):
             depths = []
             for seed in range(seeds):
@@ -249,28 +270,23 @@ def fractional_timing(seeds):
                 window, noise = stream_pair(rng, [packet], sigma)
                 candidate = true_candidate(window, start)
                 result = model.estimate(window, candidate.position, (candidate.corr_i, candidate.corr_q))
-                after = model.cancel(window, result.ts, result.f, result.phi0, result.amplitude, packet.bits)
+                after = model.cancel(window, result.ts, result.loop_frequency, result.phi0, result.amplitude,
+                                     packet.bits)
                 depths.append(depth_db(window, after, noise, start))
-            row.append(f"{np.mean(depths):.1f}")
 
-        # Replica one sample late, the cost of a wrong timing choice
-        depths = []
-        for seed in range(seeds):
-            rng = np.random.RandomState(60000 + seed)
-            start = rng.randint(300, 7800)
-            packet = model.random_packet(rng, start, rng.uniform(-50000, 50000), 30)
-            window, noise = stream_pair(rng, [packet], sigma)
-            candidate = true_candidate(window, start)
-            result = model.estimate(window, candidate.position, (candidate.corr_i, candidate.corr_q))
-            after = model.cancel(window, result.ts + 1, result.f, result.phi0, result.amplitude, packet.bits)
-            depths.append(depth_db(window, after, noise, start))
-        row.append(f"{np.mean(depths):.1f}")
+                # Replica one sample late, the cost of a wrong timing choice
+                if fraction == 0.0:
+                    after = model.cancel(window, result.ts + 1, result.loop_frequency, result.phi0,
+                                         result.amplitude, packet.bits)
+                    late.append(depth_db(window, after, noise, start))
+            row.append(f"{np.mean(depths):.1f}")
+        row.append(f"{np.mean(late):.1f}")
         rows.append(row)
     header = ["noise sigma", "0 sample", "0.25 sample", "0.5 sample", "uniform 0 to 1", "replica 1 sample late"]
     return table(header, rows)
 
 
-# STUDY 5: CYCLE COUNTS
+# STUDY 6: CYCLE COUNTS
 def cycle_counts():
     estimate_cycles = 3 * 130 + 4 * 15 + (model.CHIPS - model.PREAMBLE_CHIPS)
     cancel_cycles = model.PACKET_SAMPLES // 2 + 1
@@ -299,7 +315,7 @@ def cycle_counts():
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--study", type=int, nargs="*", default=[1, 2, 3, 4, 5])
+    parser.add_argument("--study", type=int, nargs="*", default=[1, 2, 3, 4, 5, 6])
     parser.add_argument("--seeds", type=int, default=0, help="trials for each point, 0 for the defaults")
     parser.add_argument("--thresholds", nargs="*", default=[f"0x{value:04X}" for value in THRESHOLDS],
                         help="THRESHOLD values of study 1")
@@ -310,8 +326,10 @@ def main():
 
     if 1 in arguments.study:
         print("Study 1: false candidates per pass against signal level (noise sigma 6)\n")
-        print(false_candidates(seeds(100), [int(value, 0) for value in arguments.thresholds]))
-        print("\nNoise only, default threshold, by noise level\n")
+        candidates, summary = false_candidates(seeds(100), [int(value, 0) for value in arguments.thresholds])
+        print(candidates)
+        print("\n" + summary)
+        print("\nNoise only, default threshold, candidates per pass by noise level\n")
         print(quantizer_floor(seeds(40)))
     if 2 in arguments.study:
         for amplitude, sigma in ((30, 4.0), (12, 4.0)):
@@ -319,19 +337,20 @@ def main():
             print(f"\nStudy 2: cancellation depth in dB, mean (worst), amplitude {amplitude}, "
                   f"noise sigma {sigma:g}, SNR {snr:.1f} dB\n")
             print(cancellation_depth(seeds(12), amplitude, sigma))
-        print("\nEstimator: attempts over 12 hard errors, noise sigma 4, Doppler -50, 0 and +50 kHz\n")
-        print(estimator_failures(seeds(40)))
     if 3 in arguments.study:
-        print("\nStudy 3: frequency slips, three overlapping packets of amplitude 40, no noise\n")
+        print("\nStudy 3: estimator attempts over 12 hard errors, noise sigma 4, Doppler -50, 0 and +50 kHz\n")
+        print(estimator_failures(seeds(40)))
+    if 4 in arguments.study:
+        print("\nStudy 4: frequency slips, three overlapping packets of amplitude 40, no noise\n")
         slips, summary = frequency_slips(seeds(100))
         print(slips)
         print("\n" + summary)
-    if 4 in arguments.study:
-        print("\nStudy 4: cancellation depth in dB against fractional timing, amplitude 30\n")
-        print(fractional_timing(seeds(24)))
     if 5 in arguments.study:
+        print("\nStudy 5: cancellation depth in dB against fractional timing, amplitude 30\n")
+        print(fractional_timing(seeds(24)))
+    if 6 in arguments.study:
         counts, packet = cycle_counts()
-        print("\nStudy 5: pass cycles by LANES\n")
+        print("\nStudy 6: pass cycles by LANES\n")
         print(counts)
         print("\nPer-packet cycles\n")
         print(packet)

@@ -13,28 +13,37 @@ module port_skid #(
 );
 
     logic             skid_valid;
+    logic             skid_valid_next;
     logic [WIDTH-1:0] skid_data;
     logic             take;
     logic             give;
 
-    // in_ready is a register, so a word may arrive in the cycle after the
-    // buffer filled; the skid entry holds it.
-    assign in_ready = !skid_valid;
     assign take = in_valid && in_ready;
     assign give = out_valid && out_ready;
+
+    // A word may still arrive in the cycle after the buffer filled, because
+    // in_ready is a register; the skid entry holds it.
+    always_comb begin
+        skid_valid_next = skid_valid;
+        if (give || !out_valid) begin
+            skid_valid_next = 1'b0;
+        end else if (take) begin
+            skid_valid_next = 1'b1;
+        end
+    end
 
     // CONTROL
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             out_valid <= 1'b0;
             skid_valid <= 1'b0;
+            in_ready <= 1'b0;
         end else begin
             if (give || !out_valid) begin
                 out_valid <= skid_valid || take;
-                skid_valid <= 1'b0;
-            end else if (take) begin
-                skid_valid <= 1'b1;
             end
+            skid_valid <= skid_valid_next;
+            in_ready <= !skid_valid_next;
         end
     end
 
