@@ -3,17 +3,33 @@ Basalt-RX model results
 
 The reference model in ``model/`` follows the pseudocode of the specification
 to the bit. We ran it on single packets, on overlapping packets and on noise
-alone to check the detector threshold, the two phase loops, the fine frequency
-estimate and the cycle budget. Every table below was printed by::
+alone to set the detector threshold, the order of the preamble sweeps and the
+gains of the two phase loops, and to check the cycle budget. Every table below
+was printed by::
 
     python3 model/studies.py
 
-which takes about 40 seconds on one core. ``--study N`` runs one study and
+which takes under a minute on one core. ``--study N`` runs one study and
 ``--seeds N`` changes the number of trials a point. The signal-to-noise ratio
 (SNR) is the packet's power over the noise power, both a sample. Each packet
 starts at a random sample of the older half and has a random carrier phase.
-The detector and estimator results use the specification's arithmetic
-unchanged, and the rows marked as changes use the model's study options.
+The estimator starts from the detector's own peak at the packet start, which
+is the start or one sample after it (a flat top goes to the later offset).
+
+The specification was changed after an earlier run of these studies, and the
+tables now show it as it stands. The row or column "as specified" is the
+specification, and every other row is labelled by what differs from it. Each
+change is listed below with the section whose results led to it.
+
+===============================================  ==========================
+change                                           results in section
+===============================================  ==========================
+``Ct`` rounds toward zero                        Detection threshold
+no pass in a step whose seeding cleared          Detection threshold
+frequency (sweep 1) before timing (sweep 2)      Estimator, Interference
+estimator loop steps 2^17 and 2^7                Estimator
+canceller starts from the loop frequency ``fe``  Cancellation depth
+===============================================  ==========================
 
 Detection threshold
 -------------------
@@ -21,57 +37,146 @@ Detection threshold
 One packet at a random Doppler within 50 kHz in noise of sigma 6, 100 trials a
 row. A false candidate is one more than two samples from the packet start. The
 figure in brackets counts the false candidates that lie 128 to 256 samples
-ahead of the start. The table was made with the default ``--thresholds`` and,
-for the values quoted in the text, with ``--thresholds 0x0800 0x0C00 0x1000``.
+ahead of the start. The last column is the median queue key of the packet's
+own peak.
 
-==========  ============  ============  ============  ============  ============  ============
-SNR dB      false 0x0500  false 0x0A00  false 0x1400  found 0x0500  found 0x0A00  found 0x1400
-==========  ============  ============  ============  ============  ============  ============
-noise only  0.33 (0.00)   0.00 (0.00)   0.00 (0.00)
--10         0.28 (0.01)   0.00 (0.00)   0.00 (0.00)   0%            0%            0%
--5          0.28 (0.00)   0.00 (0.00)   0.00 (0.00)   41%           0%            0%
-+0          0.29 (0.00)   0.00 (0.00)   0.00 (0.00)   100%          99%           14%
-+5          0.51 (0.17)   0.00 (0.00)   0.00 (0.00)   100%          100%          100%
-+10         1.67 (1.33)   0.00 (0.00)   0.00 (0.00)   100%          100%          100%
-+15         3.36 (3.04)   0.00 (0.00)   0.00 (0.00)   100%          100%          100%
-+20         4.49 (4.20)   0.24 (0.24)   0.01 (0.01)   100%          100%          100%
-==========  ============  ============  ============  ============  ============  ============
+==========  ============  ============  ============  ============  ============  ============  ==========
+SNR dB      false 0x0500  false 0x0A00  false 0x1400  found 0x0500  found 0x0A00  found 0x1400  packet key
+==========  ============  ============  ============  ============  ============  ============  ==========
+noise only  0.07 (0.00)   0.00 (0.00)   0.00 (0.00)
+-10         0.05 (0.00)   0.00 (0.00)   0.00 (0.00)   0%            0%            0%            0
+-5          0.05 (0.00)   0.00 (0.00)   0.00 (0.00)   38%           0%            0%            0
++0          0.10 (0.00)   0.00 (0.00)   0.00 (0.00)   100%          99%           13%           0
++5          0.30 (0.15)   0.00 (0.00)   0.00 (0.00)   100%          100%          100%          0
++10         1.42 (1.23)   0.00 (0.00)   0.00 (0.00)   100%          100%          100%          8
++15         3.13 (2.96)   0.00 (0.00)   0.00 (0.00)   100%          100%          100%          80
++20         4.29 (4.15)   0.23 (0.23)   0.00 (0.00)   100%          100%          100%          791
+==========  ============  ============  ============  ============  ============  ============  ==========
 
-The scaling of the threshold with the square of the group energy works: a
-strong packet no longer lifts its own off-peak correlation over the threshold.
-What remains at high SNR is the packet's leading edge. About 250 samples ahead
-of the start, a lane's window holds only the first two or three chips, and the
-group energy counts little more than those samples, so ``|C| / E`` can reach
-0.3 there. At 0x0A00 one packet in four at +20 dB gives such a candidate. It
-costs an estimator run and up to two retries, and it never decodes.
+The same run prints::
 
-We recommend keeping 0x0A00 as the default. It is the lowest of the values
-tried that gives no false candidate on noise alone and finds 99% of packets at
-0 dB. 0x0800 gains sensitivity only below 0 dB and gives leading-edge
-candidates from +15 dB (0.19 a pass). 0x0C00 removes them up to +15 dB but
-finds 97% at 0 dB, and 0x1000 finds 55%.
+    False candidates at +20 dB and 0x0A00: 23, 249 to 252 samples ahead of the start (median 250).
 
-The truncation ``Ct = C >>> 8`` rounds toward minus infinity, so any negative
-correlation gives a magnitude of at least 1, while ``Th`` truncates to 0 when
-``THRESHOLD * Et^2 < 65536``. Groups with little energy then pass on noise. On
-noise alone at the default threshold (40 trials a row):
+Scaling the threshold with the square of the group energy works: a strong
+packet does not lift its own off-peak correlation over the threshold. What
+remains at high SNR is the packet's leading edge. About 250 samples ahead of
+the start, a lane's window holds only the first two or three chips, and the
+group energy counts little more than those samples, so ``|C| / E`` can pass
+the threshold there. At 0x0A00 one packet in four at +20 dB gives such a
+candidate.
 
-===========  ===========  =======================  ======================  =====================
-noise sigma  steady pass  first pass after enable  steady, Ct toward zero  first, Ct toward zero
-===========  ===========  =======================  ======================  =====================
-1            2310.53      69.17                    0.00                    0.00
-2            151.25       60.60                    0.00                    0.00
-3            0.05         26.07                    0.00                    0.03
-4            0.00         14.03                    0.00                    0.35
-8            0.00         4.78                     0.00                    1.15
-===========  ===========  =======================  ======================  =====================
+We keep 0x0A00 as the reset value. It is the lowest of the values tried that
+gives no false candidate on noise alone, and it finds 99% of packets at 0 dB.
+The values in between were run with::
 
-The first pass after an enable searches the cleared half, and its last groups
-read only the first samples of the new half. If it runs to its end, it fills
-the queue with false candidates at any noise level. A front end with noise
-under 3 LSB rms floods every pass. Truncating ``Ct`` toward zero removes the
-steady case. The first pass after an enable can find nothing real, so we
-propose that it is not run.
+    python3 model/studies.py --study 1 --thresholds 0x0800 0x0C00 0x1000
+
+0x0800 finds 3% at -5 dB, where 0x0A00 finds none, and gives leading-edge
+candidates from +5 dB (0.17 a pass at +15 dB, 0.73 at +20 dB). 0x0C00 still
+gives 0.16 a pass at +20 dB and finds 97% at 0 dB, and 0x1000 finds 55% at
+0 dB.
+
+On noise alone at the reset threshold, 40 trials a row, the table below gives
+the candidates of one pass. "Cleared half searched" is a pass in the step after
+a clearing seeding, over the half that was cleared.
+
+===========  ============  =====================  ==========  =================================
+noise sigma  as specified  cleared half searched  Ct floored  Ct floored, cleared half searched
+===========  ============  =====================  ==========  =================================
+1            0.00          0.00                   2310.53     69.17
+2            0.00          0.00                   151.25      60.60
+3            0.00          0.03                   0.05        26.07
+4            0.00          0.35                   0.00        14.03
+8            0.00          1.15                   0.00        4.78
+===========  ============  =====================  ==========  =================================
+
+A floored ``Ct`` gives a magnitude of at least 1 for any negative correlation,
+while ``Th`` truncates to 0 when ``THRESHOLD * Et^2 < 65536``. Groups with
+little energy then pass on noise, and a front end with noise under 3 LSB rms
+floods every pass. Rounding ``Ct`` toward zero removes this. The pass over a
+cleared half still gives false candidates in its last groups, which read the
+first samples of the new half, and it can find no packet because the half
+holds only zeros. The specification therefore runs no pass in that step.
+
+Estimator
+---------
+
+Attempts that fail the decoder stand-in (more than 12 of 248 hard decisions
+wrong), 40 seeds at each of -50, 0 and +50 kHz, noise sigma 4. The timing
+columns count attempts whose ``ts`` is not the packet start. "Sweep 1
+repeated at ts" is a change we propose below.
+
+================================================  ================  ============  ================  ============
+estimator                                         failed at 3.0 dB  timing wrong  failed at 0.5 dB  timing wrong
+================================================  ================  ============  ================  ============
+as specified                                      0 of 120          0             6 of 120          0
+timing before frequency                           4 of 120          7             8 of 120          21
+loop steps 2^16 and 2^5                           13 of 120         0             26 of 120         0
+timing before frequency, loop steps 2^16 and 2^5  6 of 120          7             20 of 120         21
+sweep 1 repeated at ts                            0 of 120          0             0 of 120          0
+================================================  ================  ============  ================  ============
+
+The same run prints::
+
+    As specified at 3.0 dB: f error rms 50 Hz (56 candidates at the start), 107 Hz (64 a sample late).
+    As specified at 0.5 dB: f error rms 65 Hz (57 candidates at the start), 144 Hz (63 a sample late).
+    Failed at 0.5 dB: 6, 6 of them a sample late, f error 259 to 313 Hz, fe error at most 5 Hz, first wrong symbol 15 to 34.
+    The repeated sweep 2 moved ts in 0 of 240 attempts.
+
+The last row but one is the earlier specification. It chose the timing phase
+from a coherent sum over the whole preamble at the coarse frequency, and that
+sum has its first null 2 kHz from the carrier, so the choice was often made on
+noise (7 and 21 wrong). Estimating the frequency first, at the candidate's
+``t``, fixes the timing, but for the half of the candidates that lie a sample
+late it forms the segment sums from samples that straddle the chips. Their
+frequency error is then twice that of the candidates at the start (107 against
+50 Hz rms at 3 dB), which the loop steps of 2^16 and 2^5 cannot pull in
+(13 failures). Steps of 2^17 and 2^7 (2.8 degrees and 3.9 Hz a symbol) can,
+and the two changes together remove every failure at 3 dB.
+
+At 0.5 dB, the edge of detection, six attempts still fail, all of them with a
+late candidate and a frequency error of 260 to 310 Hz. The loop ends on the
+right frequency (``fe`` within 5 Hz) but slips on the way, and the decisions
+after the slip are wrong. Repeating sweep 1 at ``ts``, between sweeps 2 and 3,
+gives the fine estimate on-time samples and removes all six. It costs one more
+sweep of 130 reads and two CORDIC operations, 160 cycles a packet, which takes
+the despread-and-cancel count from 8,515 to 8,675 cycles (section Cycle
+counts) and the margin against 9,000 from 5.4% to 3.6%. It is needed only when
+``ts`` differs from ``t``. The specification does not have it yet.
+
+Interference
+------------
+
+Three packets of amplitude 40 with random Doppler within 50 kHz, starting at
+random points of the first 4,400 samples and at least 300 samples apart, no
+noise, 100 trials (300 packets). Each packet is estimated from the detector
+peak at its start on the window that holds all three, so each sees the other
+two, together up to 3 dB above its own power. Only the specified estimator and
+the repeated sweep despread the data, to keep the run short.
+
+================================  =====================  ============  ===============================  ===================
+estimator                         off by 16 kHz or more  timing wrong  rms error apart from slips (Hz)  over 12 hard errors
+================================  =====================  ============  ===============================  ===================
+as specified                      1 (0.3%)               1 (0%)        448                              49 (16.3%)
+sixteen-chip step only            6 (2.0%)               4 (1%)        448
+timing before frequency           8 (2.7%)               62 (21%)      1222
+sweep 1 repeated at ts            1 (0.3%)               1 (0%)        273                              14 (4.7%)
+known start, frequency and phase                                                                        0 (0.0%)
+================================  =====================  ============  ===============================  ===================
+
+The coarse error over the 300 packets was 3,044 Hz rms and 16,629 Hz at most,
+and over 8 kHz for 9 packets. With timing chosen at the coarse frequency, one
+packet in five got the wrong timing phase, and a replica one sample late
+removes nothing (section Fractional timing), so such a packet would stay in
+the window even when it decodes. With frequency first the four-chip step cuts
+the slips from 2.0% to 0.3%.
+
+The interference shows the estimator's limit. With the true start, frequency
+and phase every packet despreads within the decoder's margin, but the
+specified estimator fails 16% of first attempts, and 4.7% with sweep 1
+repeated at ``ts``. The retry table recovers such a packet once another
+packet has been cancelled, but when every packet of an overlap fails, their
+retries wait for a cancellation elsewhere in the window.
 
 Cancellation depth
 ------------------
@@ -79,137 +184,88 @@ Cancellation depth
 The depth is the ratio of the packet's energy in the window before and after
 its cancellation, over the packet's span. The packet's energy is taken as the
 difference between the seeded window and the same noise seeded alone. Twelve
-noise seeds a column; the figure in brackets is the worst seed. The last row
-but one cancels with the true start, frequency, phase and amplitude, which shows
-the floor of the arithmetic and of the 8-bit rounding.
+noise seeds a column, and the figure in brackets is the worst seed. The row of
+known parameters cancels with the true start, frequency, phase and amplitude,
+which shows the floor set by the 8-bit rounding of the samples and the
+arithmetic. The last two rows are the errors of the preamble's ``f`` and the
+estimator's final loop frequency ``fe``.
 
 Amplitude 30, noise sigma 4, SNR 14.5 dB:
 
-===========================================  ===========  ===========  ===========
-canceller loop                               -50 kHz      +0 kHz       +50 kHz
-===========================================  ===========  ===========  ===========
-specification                                30.3 (28.5)  30.3 (28.5)  30.2 (27.9)
-no loop                                      8.1 (-0.5)   6.9 (-1.9)   12.8 (1.1)
-phase only                                   29.5 (28.1)  29.5 (27.2)  29.9 (27.1)
-half                                         30.3 (27.6)  30.1 (22.7)  30.7 (28.4)
-double (the estimator's)                     28.1 (27.0)  28.1 (27.4)  27.9 (26.5)
-specification, from the estimator's final W  30.4 (28.8)  30.6 (28.8)  30.2 (28.0)
-double, from the estimator's final W         28.1 (27.0)  28.2 (27.4)  27.8 (26.0)
-known parameters, no loop                    33.7 (33.0)  33.4 (31.7)  33.7 (33.0)
-estimator hard errors                        0.0          0.0          0.0
-===========================================  ===========  ===========  ===========
+===============================  ===========  ===========  ===========
+canceller                        -50 kHz      +0 kHz       +50 kHz
+===============================  ===========  ===========  ===========
+as specified                     30.3 (28.6)  30.5 (28.8)  30.1 (28.1)
+canceller from the preamble's f  29.1 (23.1)  28.2 (12.2)  30.0 (28.1)
+no loop                          12.0 (4.4)   19.5 (9.2)   18.0 (7.2)
+phase loop only                  30.2 (28.3)  30.4 (28.7)  30.1 (27.9)
+loop steps 2^14 and 2^3          31.0 (29.0)  31.2 (29.4)  30.9 (28.6)
+loop steps 2^16 and 2^5          28.3 (27.6)  28.2 (27.4)  27.9 (26.7)
+known parameters, no loop        33.7 (33.0)  33.4 (31.7)  33.7 (33.0)
+estimator hard errors            0.0          0.0          0.0
+f error rms (worst), Hz          24 (47)      26 (62)      13 (31)
+fe error rms (worst), Hz         6 (10)       4 (7)        4 (8)
+===============================  ===========  ===========  ===========
 
 Amplitude 12, noise sigma 4, SNR 6.5 dB:
 
-===========================================  ===========  ===========  ===========
-canceller loop                               -50 kHz      +0 kHz       +50 kHz
-===========================================  ===========  ===========  ===========
-specification                                22.8 (14.7)  20.4 (9.2)   24.0 (21.0)
-no loop                                      0.6 (-3.8)   0.0 (-3.7)   5.1 (-3.5)
-phase only                                   15.1 (-1.8)  11.9 (-3.2)  21.0 (5.5)
-half                                         16.3 (-0.3)  13.0 (-2.7)  21.7 (8.6)
-double (the estimator's)                     23.8 (22.3)  23.1 (21.1)  23.4 (21.9)
-specification, from the estimator's final W  24.9 (23.1)  24.7 (23.3)  24.4 (22.7)
-double, from the estimator's final W         23.9 (22.6)  23.7 (22.6)  23.5 (22.0)
-known parameters, no loop                    26.5 (26.3)  26.4 (24.7)  26.4 (26.3)
-estimator hard errors                        0.0          0.0          0.0
-===========================================  ===========  ===========  ===========
+===============================  ===========  ===========  ===========
+canceller                        -50 kHz      +0 kHz       +50 kHz
+===============================  ===========  ===========  ===========
+as specified                     24.6 (23.1)  24.2 (23.2)  24.4 (22.7)
+canceller from the preamble's f  15.2 (-4.7)  14.9 (-3.5)  21.8 (9.4)
+no loop                          15.1 (8.3)   15.9 (4.4)   14.4 (4.7)
+phase loop only                  24.6 (23.2)  24.2 (22.9)  24.3 (22.6)
+loop steps 2^14 and 2^3          24.8 (23.0)  24.3 (21.5)  24.7 (22.9)
+loop steps 2^16 and 2^5          23.8 (22.7)  23.5 (22.6)  23.5 (21.8)
+known parameters, no loop        26.5 (26.3)  26.4 (24.7)  26.4 (26.3)
+estimator hard errors            0.0          0.0          0.0
+f error rms (worst), Hz          59 (115)     76 (165)     33 (65)
+fe error rms (worst), Hz         4 (7)        4 (8)        5 (11)
+===============================  ===========  ===========  ===========
 
-Without a loop the replica drifts off the packet and adds as much as it
-removes, so the data-aided loop is needed. The specification's steps (2^15 and
-2^4 a block) are best at 14.5 dB, within 3.5 dB of the floor at all three
-Doppler values. At 6.5 dB they are too slow for the preamble's frequency error,
-and one seed in twelve keeps only 9 dB. The canceller then starts from the
-preamble frequency ``f``, although the estimator's own loop has already found
-a better one over the data. Starting the canceller's NCO from the estimator's
-final ``W`` with the specified steps gives the best depth at both levels (24.4
-to 24.9 dB, worst 22.7 dB, at 6.5 dB). We propose that change. Doubling the
-canceller's steps instead gives 23.1 to 23.8 dB at 6.5 dB and loses 2 dB at
-14.5 dB.
+Started from the preamble's ``f``, the canceller's loop (2^15 and 2^4 a
+block) is too slow for an error of up to 165 Hz, and at 6.5 dB the replica of
+the worst seed adds more energy than it removes (-4.7 dB). The estimator's
+loop has already tracked the packet over its data, and ``fe`` is within 11 Hz
+at both levels. Started from ``fe``, the canceller comes within 1.9 to 3.6 dB
+of the floor at every Doppler and both levels. The worst case at 6.5 dB over
+more seeds is 21.8 dB (at 0 kHz, 120 packets), from::
 
-Estimator loop
---------------
+    python3 model/studies.py --study 2 --seeds 40
 
-Attempts that fail the decoder stand-in (more than 12 of 248 hard decisions
-wrong), 40 seeds at each of -50, 0 and +50 kHz, noise sigma 4. The timing
-columns count attempts whose ``ts`` is not the packet start.
+which gives a mean of 24.3 to 24.6 dB and the worst seeds 22.3, 21.8 and
+22.6 dB at -50, 0 and +50 kHz.
 
-================================================  ================  ============  ================  ============
-estimator                                         failed at 3.0 dB  timing wrong  failed at 0.5 dB  timing wrong
-================================================  ================  ============  ================  ============
-as specified                                      8 of 120          10            19 of 120         27
-no loop                                           94 of 120         10            102 of 120        27
-loop steps 2^17 and 2^7                           6 of 120          10            9 of 120          27
-frequency before timing                           12 of 120         0             23 of 120         0
-frequency before timing, loop steps 2^17 and 2^7  0 of 120          0             6 of 120          0
-================================================  ================  ============  ================  ============
-
-The decision-directed loop is needed, and with it the specified estimator fails
-7% of attempts at 3 dB, where the despread symbols still have an SNR of 18 dB.
-Two faults add up:
-
-* Sweep 1 chooses the timing phase from a coherent sum over the whole preamble
-  at the coarse frequency. That sum has its first null 2 kHz from the carrier,
-  and the coarse error is 1.4 kHz rms at 3 dB, so the choice is often made on
-  noise.
-* The sixteen-chip fine estimate leaves 84 Hz rms at 3 dB, and the attempts
-  that fail with the right timing have 140 to 250 Hz, which turns the phase by
-  3 to 6 degrees a symbol. The loop's phase step is 1.4 degrees and its
-  frequency step 0.98 Hz a symbol, so it cannot pull such an error in before
-  the decisions go wrong.
-
-Running sweep 2 (fine frequency) before sweep 1 (timing, now at the fine
-frequency) fixes the timing, and loop steps of 2^17 and 2^7 fix the pull-in.
-Together they remove every failure at 3 dB. The sweeps read the same words in
-the same number of cycles.
-
-Frequency under interference
-----------------------------
-
-Three packets of amplitude 40 with random Doppler within 50 kHz, starting at
-random points of the first 4,400 samples and at least 300 samples apart, no
-noise, 100 trials (300 packets). Each packet is estimated from the detector
-peak at its start on the window that holds all three.
-
-===============================================  =====================  ============  ===============================
-estimator                                        off by 16 kHz or more  timing wrong  rms error apart from slips (Hz)
-===============================================  =====================  ============  ===============================
-as specified                                     8 (2.7%)               64 (21%)      1221
-sixteen-chip step only                           7 (2.3%)               64 (21%)      1221
-as specified, frequency before timing            1 (0.3%)               1 (0%)        448
-sixteen-chip step only, frequency before timing  6 (2.0%)               4 (1%)        448
-===============================================  =====================  ============  ===============================
-
-The coarse error over the 300 packets was 3,046 Hz rms and 16,621 Hz at most,
-and over 8 kHz for 9 packets. As specified, the four-chip step makes no
-difference, because the slips come from a wrong timing choice and not from the
-unwrap. Once the timing is chosen at the fine frequency, the four-chip step
-cuts the slips from 2.0% to 0.3%. Under this interference the specified order
-picks the wrong timing phase for one packet in five. A replica one sample
-late removes nothing (section Fractional timing), so such a packet stays in the
-window even when it decodes.
+The loop is still needed: without it the replica drifts by the remaining few
+hertz over 16 ms and the depth falls to 12 to 20 dB. Once the start is ``fe``,
+the loop's frequency step adds nothing that the table can show, and steps of
+2^14 and 2^3 gain 0.7 to 0.8 dB at 14.5 dB but lose 1.7 dB on the worst seed
+at 6.5 dB. We keep 2^15 and 2^4.
 
 Fractional timing
 -----------------
 
 One packet of amplitude 30, 24 seeds a column, delayed by a part of a sample
-with rectangular chips, each sample the mean of the waveform over its interval.
-The last column cancels an undelayed packet with the replica one sample late,
-as after a wrong timing choice.
+with rectangular chips, each sample the mean of the waveform over its
+interval. The last column cancels an undelayed packet with the replica one
+sample late, as after a wrong timing choice.
 
 ===========  ========  ===========  ==========  ==============  =====================
 noise sigma  0 sample  0.25 sample  0.5 sample  uniform 0 to 1  replica 1 sample late
 ===========  ========  ===========  ==========  ==============  =====================
 0            32.5      12.4         6.0         14.5            0.1
-4            29.8      12.3         6.0         14.3            0.1
+4            29.9      12.3         6.0         14.3            0.1
 ===========  ========  ===========  ==========  ==============  =====================
 
 A replica timed to the nearest sample misses the straddling sample of every
-chip transition. The loss goes as the square of the timing error, about 12 dB
-of depth at a quarter sample and 6 dB at half a sample, independent of noise.
-Packets of random timing average 14 dB. This limit holds for any front end
-that does not align each packet to the sample grid, and it matters more to the
-cancellation than the loop gains.
+chip transition. The residual grows as the square of the timing error, and the
+depth falls to about 12 dB at a quarter sample and 6 dB at half a sample,
+independent of noise. Packets of random timing average 14 dB. The chip pulse
+rule of the integration notes (rectangular chips of two samples) makes the
+replica's shape right but does not align the packets to the sample grid, so
+this loss remains with any front end that obeys it. It limits the cancellation
+far more than the loop gains do.
 
 Cycle counts
 ------------
@@ -242,15 +298,42 @@ margin against 9,000                    5.4%
 ======================================  ======
 
 These counts have no stalls, pipeline fill or bank contention, which the
-specification puts at about 45 cycles a packet (8,560). At 32 lanes the pass is
-36,864 + 18 cycles.
+specification puts at about 45 cycles a packet (8,560). At 32 lanes the pass
+is 36,864 + 18 cycles. The order of the sweeps does not change the count.
+
+What remains weak
+-----------------
+
+* **Leading-edge false candidate.** At +20 dB and the reset threshold, 0.23
+  false candidates a pass, 249 to 252 samples ahead of the start. Each costs
+  an estimator run of about 4,450 cycles and up to two retries, and never
+  decodes. No threshold tried removes it without losing packets at 0 dB.
+* **Estimator at low SNR and under interference.** Six of 120 attempts fail at
+  0.5 dB, all with a candidate one sample late, and 16% of first attempts fail
+  under two other packets of equal power. Repeating sweep 1 at ``ts`` removes
+  the failures at 0.5 dB and leaves 4.7% under interference, for 160 cycles a
+  packet.
+* **Cancellation depth at 6.5 dB.** 24.2 to 24.6 dB on average, about 2 dB
+  below the floor of the 8-bit samples. The worst is 22.7 dB in the default
+  run and 21.8 dB over 120 packets. At 14.5 dB the worst is 28.1 dB, and
+  27.6 dB over 120 packets.
+* **Fractional timing.** With nearest-sample timing the depth is about 12 dB
+  at a quarter sample, 6 dB at half a sample and 14 dB on average for random
+  timing, whatever the chip pulse. A replica that weights the straddling
+  sample by an estimated fraction would recover it. We have not modelled one.
+* **Queue key.** The key ``M[29:14]`` is 0 for every packet up to +5 dB at
+  noise sigma 6, so weak candidates are queued in order of arrival, and on an
+  overflow a weak new candidate never replaces a weak old one.
 
 What was not run
 ----------------
 
-* The studies use single packets except for the frequency study. The
+* The studies use single packets except for the interference study. The
   multi-packet behaviour of the scheduler is covered only by the test cases.
 * The scheduler's timing in the model is approximate (Reference model, section
   Scheduler timing), so the studies say nothing about cycle-level ordering.
 * Sample counts are small (12 to 100 trials a point), so figures under about
   5% are rough.
+* The proposed fourth sweep was run in the studies by running the estimator
+  again from ``ts``. Its second timing choice never moved ``ts``, so on these
+  trials that is the same as a fourth sweep, but the model has no such option.

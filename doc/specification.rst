@@ -42,7 +42,7 @@ Signal
   loses depth. The receiver times each packet to the nearest sample. With a
   timing error of a fraction of a sample the replica misses the straddling
   sample of each chip transition, which the model reports as a loss of depth
-  (section Model results).
+  (the model results, section Changes).
 * Samples are 8-bit two's complement I and Q. The carrier is taken as 2 GHz or
   above, so code Doppler stays under 0.1 chip over a packet and one timing
   estimate serves the whole packet.
@@ -248,8 +248,13 @@ with ``M[-1] = M[8192] = 0`` and each offset compared with the threshold of its
 own group. On a flat top (rectangular chips give two equal offsets) the later
 offset wins.
 
-A candidate carries its offset, a 16-bit key ``M[29:14]`` that orders the
-queue, and the correlation normalized to 12 bits for the coarse frequency::
+A candidate carries its offset, a 16-bit key that orders the queue, and the
+correlation normalized to 12 bits for the coarse frequency. The key is a
+floating-point form of ``M``, so that weak peaks near the threshold still
+order among themselves::
+
+    key   = 0 if M = 0, else ((e + 1) << 11) | (((M << 11) >> e) & 0x7FF)
+            with e the position of M's leading one (0 .. 29)
 
     s     = smallest of 0 .. 3 such that CtI >>> s and CtQ >>> s both lie in -2048 .. 2047
     corrI = CtI >>> s
@@ -485,7 +490,7 @@ derotator's pipeline::
     at the start of symbol m + 2:  P = P + e[m] * 2^17,  W = W + e[m] * 2^7
 
 The phase step is 2.8 degrees and the frequency step 3.9 Hz. The loop gains
-are constants, chosen with the model (section Model results). W is kept
+are constants, chosen with the model (the model results, section Changes). W is kept
 modulo 2^24. A soft symbol of 0 counts as bit 0.
 
 The estimator's result frequency ``fe`` is W after the last symbol it read,
@@ -754,6 +759,23 @@ Rates and cycle counts
   for each detector group restart.
 * A step of four passes and 48 packets needs 4 x 69,642 + 48 x 8,560 = 689,000
   cycles of the 1,600,000.
+
+Model results
+-------------
+
+The studies of the reference model are in the Basalt-RX model results
+document, each with the command that made it. They set these points of the
+plan: the threshold's reset value (0x0A00), the order of the estimator's
+sweeps (frequency before timing), the estimator's loop steps, the rounding of
+``Ct`` toward zero, no pass in a clearing step, and the canceller's start from
+``fe``. They also list what remains weak:
+
+* a false candidate about 250 samples ahead of a packet at +20 dB (0.23 a
+  pass), which costs an estimate and never decodes;
+* a doubled fine-frequency error when the candidate is one sample late, which
+  causes the failures seen at 0.5 dB;
+* a cancellation depth of 6 dB at half a sample of timing error, because the
+  replica is timed to the nearest sample.
 
 Cell estimate
 -------------

@@ -231,11 +231,20 @@ def normalized_corr(ct_i, ct_q):
     return corr_i, corr_q
 
 
+def queue_key(magnitude):
+    # Floating key: leading-one position plus the 11 bits below it, so weak peaks still order
+    if magnitude == 0:
+        return 0
+    exponent = magnitude.bit_length() - 1
+    mantissa = ((magnitude << 11) >> exponent) & 0x7FF
+    return ((exponent + 1) << 11) | mantissa
+
+
 def make_candidate(metrics, offset, older):
     magnitude = int(metrics["magnitude"][offset])
     corr_i, corr_q = normalized_corr(metrics["ct_i"][offset], metrics["ct_q"][offset])
     return Candidate(offset=int(offset), position=(int(offset) + HALF * older) % WINDOW,
-                     key=(magnitude >> 14) & 0xFFFF, corr_i=corr_i, corr_q=corr_q, magnitude=magnitude)
+                     key=queue_key(magnitude), corr_i=corr_i, corr_q=corr_q, magnitude=magnitude)
 
 
 def detect(window, older, threshold=THRESHOLD, lanes=LANES, toward_zero=True):

@@ -76,6 +76,10 @@ def false_candidates(seeds, thresholds=THRESHOLDS):
             metrics = model.detector_metrics(window, 0)
             if packets:
                 keys.append(int(np.max(metrics["magnitude"][start - 2:start + 3])) >> 14)
+            if snr == SNR_DB[-1]:
+                level = model.threshold_levels(metrics["et"], model.THRESHOLD)
+                offsets = model.peak_offsets(metrics["magnitude"], level)
+                ahead += [start - int(t) for t in offsets if abs(int(t) - start) > 2]
             for threshold in thresholds:
                 offsets = model.peak_offsets(metrics["magnitude"], model.threshold_levels(metrics["et"], threshold))
                 wrong = [int(t) for t in offsets if not packets or abs(int(t) - start) > 2]
@@ -83,8 +87,6 @@ def false_candidates(seeds, thresholds=THRESHOLDS):
                 counts[threshold][0] += len(wrong)
                 counts[threshold][1] += len(edge)
                 counts[threshold][2] += 1 if packets and len(offsets) > len(wrong) else 0
-                if snr == SNR_DB[-1] and threshold == model.THRESHOLD:
-                    ahead += [start - t for t in wrong]
         row = ["noise only" if snr is None else f"{snr:+d}"]
         for threshold in thresholds:
             wrong, edge, _ = counts[threshold]
@@ -95,7 +97,7 @@ def false_candidates(seeds, thresholds=THRESHOLDS):
         row.append(f"{int(np.median(keys))}" if keys else "")
         rows.append(row)
     header = ["SNR dB"] + [f"false 0x{threshold:04X}" for threshold in thresholds]
-    header += [f"found 0x{threshold:04X}" for threshold in thresholds] + ["key"]
+    header += [f"found 0x{threshold:04X}" for threshold in thresholds] + ["packet key"]
     summary = f"False candidates at {SNR_DB[-1]:+d} dB and 0x{model.THRESHOLD:04X}: {len(ahead)}"
     if ahead:
         summary += (f", {min(ahead)} to {max(ahead)} samples ahead of the start "
@@ -177,16 +179,20 @@ def cancellation_depth(seeds, amplitude, sigma):
 
 # STUDY 3: ESTIMATOR LOOP AND SWEEP ORDER
 ESTIMATOR_VARIANTS = [
-    ("as specified", True, model.ESTIMATOR_PHASE_STEP, model.ESTIMATOR_FREQUENCY_STEP),
-    ("timing before frequency", False, model.ESTIMATOR_PHASE_STEP, model.ESTIMATOR_FREQUENCY_STEP),
-    ("loop steps 2^16 and 2^5", True, 1 << 16, 1 << 5),
-    ("timing before frequency, loop steps 2^16 and 2^5", False, 1 << 16, 1 << 5),
+    ("as specified", True, model.ESTIMATOR_PHASE_STEP, model.ESTIMATOR_FREQUENCY_STEP, False),
+    ("timing before frequency", False, model.ESTIMATOR_PHASE_STEP, model.ESTIMATOR_FREQUENCY_STEP, False),
+    ("loop steps 2^16 and 2^5", True, 1 << 16, 1 << 5, False),
+    ("timing before frequency, loop steps 2^16 and 2^5", False, 1 << 16, 1 << 5, False),
+    ("sweep 1 repeated at ts", True, model.ESTIMATOR_PHASE_STEP, model.ESTIMATOR_FREQUENCY_STEP, True),
 ]
 
 
 def estimator_failures(seeds, sigma=4.0, amplitudes=(8, 6)):
     failed = {(name, amplitude): 0 for name, *_ in ESTIMATOR_VARIANTS for amplitude in amplitudes}
     timing = dict(failed)
+    frequency_errors = {(amplitude, late): [] for amplitude in amplitudes for late in (0, 1)}
+    failures = {amplitude: [] for amplitude in amplitudes}
+    moved = 0
     for amplitude in amplitudes:
         for doppler in DOPPLERS:
             for seed in range(seeds):
@@ -195,12 +201,34 @@ def estimator_failures(seeds, sigma=4.0, amplitudes=(8, 6)):
                 packet = model.random_packet(rng, start, doppler, amplitude)
                 window = seeded_window(*model.make_stream(2 * model.HALF, [packet], sigma, rng))
                 candidate = true_candidate(window, start)
-                for name, frequency_first, phase_step, frequency_step in ESTIMATOR_VARIANTS:
-                    result = model.estimate(window, candidate.position, (candidate.corr_i, candidate.corr_q),
-                                            phase_step=phase_step, frequency_step=frequency_step,
-                                            frequency_first=frequency_first)
-                    failed[name, amplitude] += model.hard_errors(result.soft, packet.bits) > model.FEC_MAX_ERRORS
+                corr = (candidate.corr_i, candidate.corr_q)
+                for name, frequency_first, phase_step, frequency_step, repeat in ESTIMATOR_VARIANTS:
+                    # The repeat runs the estimator again from the specified ts, so it is the specified result
+                    # where ts is t. Where its sweep 2 keeps ts, it equals a fourth sweep at ts before sweep 3.
+                    position = candidate.position
+                    if repeat:
+                        position = specified.ts
+                    if repeat and position == candidate.position:
+                        result = specified
+                    else:
+                        result = model.estimate(window, position, corr, phase_step=phase_step,
+                                                frequency_step=frequency_step, frequency_first=frequency_first)
+                    moved += repeat and result.ts != position
+                    errors = model.hard_errors(result.soft, packet.bits)
+                    failed[name, amplitude] += errors > model.FEC_MAX_ERRORS
                     timing[name, amplitude] += result.ts != start
+                    if name != ESTIMATOR_VARIANTS[0][0]:
+                        continue
+                    specified = result
+
+                    # Where the specified estimator goes wrong
+                    late = candidate.position - start
+                    error = model.frequency_hz(result.f) - doppler
+                    frequency_errors[amplitude, late].append(error)
+                    if errors > model.FEC_MAX_ERRORS:
+                        wrong = np.nonzero((np.asarray(result.soft) < 0) != (packet.bits != 0))[0]
+                        fe_error = model.frequency_hz(result.loop_frequency) - doppler
+                        failures[amplitude].append((late, abs(error), abs(fe_error), wrong[0]))
     rows = []
     for name, *_ in ESTIMATOR_VARIANTS:
         row = [name]
@@ -211,22 +239,38 @@ def estimator_failures(seeds, sigma=4.0, amplitudes=(8, 6)):
     for amplitude in amplitudes:
         snr = 10 * math.log10(amplitude ** 2 / (2 * sigma ** 2))
         header += [f"failed at {snr:.1f} dB", "timing wrong"]
-    return table(header, rows)
+    lines = []
+    for amplitude in amplitudes:
+        snr = 10 * math.log10(amplitude ** 2 / (2 * sigma ** 2))
+        line = (f"As specified at {snr:.1f} dB: f error rms {rms(frequency_errors[amplitude, 0]):.0f} Hz "
+                f"({len(frequency_errors[amplitude, 0])} candidates at the start), "
+                f"{rms(frequency_errors[amplitude, 1]):.0f} Hz ({len(frequency_errors[amplitude, 1])} a sample late)")
+        lines.append(line + ".")
+        if failures[amplitude]:
+            late, error, fe_error, first = np.array(failures[amplitude]).T
+            lines.append(f"Failed at {snr:.1f} dB: {late.size}, {late.sum():.0f} of them a sample late, "
+                         f"f error {error.min():.0f} to {error.max():.0f} Hz, "
+                         f"fe error at most {fe_error.max():.0f} Hz, "
+                         f"first wrong symbol {first.min():.0f} to {first.max():.0f}.")
+    lines.append(f"The repeated sweep 2 moved ts in {moved} of {len(amplitudes) * len(DOPPLERS) * seeds} attempts.")
+    return table(header, rows), "\n".join(lines)
 
 
 # STUDY 4: FINE FREQUENCY UNDER INTERFERENCE
 FREQUENCY_VARIANTS = [
-    ("as specified", True, True),
-    ("sixteen-chip step only", False, True),
-    ("timing before frequency", True, False),
+    ("as specified", True, True, False),
+    ("sixteen-chip step only", False, True, False),
+    ("timing before frequency", True, False, False),
+    ("sweep 1 repeated at ts", True, True, True),
 ]
 
 
 def frequency_slips(seeds):
     amplitude = 40
-    counts = {name: [0, 0, []] for name, _, _ in FREQUENCY_VARIANTS}
+    counts = {variant[0]: [0, 0, [], 0] for variant in FREQUENCY_VARIANTS}
     coarse_errors = []
     total = 0
+    known = 0
     for seed in range(seeds):
         rng = np.random.RandomState(50000 + seed)
         starts = sorted(rng.choice(np.arange(300, 4400, 300), 3, replace=False) + rng.randint(0, 300, 3))
@@ -234,23 +278,45 @@ def frequency_slips(seeds):
         window = seeded_window(*model.make_stream(2 * model.HALF, packets, 0.0, rng))
         for packet in packets:
             candidate = true_candidate(window, packet.start)
+            corr = (candidate.corr_i, candidate.corr_q)
             total += 1
-            for name, four_chip, frequency_first in FREQUENCY_VARIANTS:
-                result = model.estimate(window, candidate.position, (candidate.corr_i, candidate.corr_q),
-                                        four_chip_step=four_chip, symbols_read=0, frequency_first=frequency_first)
+            for name, four_chip, frequency_first, repeat in FREQUENCY_VARIANTS:
+                # Only the specified estimator and the repeat despread the data, to keep the run short
+                symbols = model.SYMBOLS if frequency_first and four_chip else 0
+                position = candidate.position
+                if repeat:
+                    position = specified.ts
+                if repeat and position == candidate.position:
+                    result = specified
+                else:
+                    result = model.estimate(window, position, corr, four_chip_step=four_chip,
+                                            symbols_read=symbols, frequency_first=frequency_first)
+                if name == FREQUENCY_VARIANTS[0][0]:
+                    specified = result
                 error = model.frequency_hz(result.f) - packet.doppler_hz
                 counts[name][0] += abs(error) > 8000
                 counts[name][1] += result.ts != packet.start
                 counts[name][2].append(abs(error - 16000 * round(error / 16000)))
+                if symbols:
+                    counts[name][3] += model.hard_errors(result.soft, packet.bits) > model.FEC_MAX_ERRORS
             coarse_errors.append(abs(model.frequency_hz(result.coarse) - packet.doppler_hz))
+
+            # Despread with the true start, frequency and phase, for the floor set by the interference
+            frequency = int(round(packet.doppler_hz * (1 << 24) / model.SAMPLE_RATE)) & model.PHASE_MASK
+            phase = int(round(packet.phase / (2 * math.pi) * 65536)) % 65536
+            soft, _ = model.despread(window, packet.start, frequency, phase)
+            known += model.hard_errors(soft, packet.bits) > model.FEC_MAX_ERRORS
     rows = []
-    for name, _, _ in FREQUENCY_VARIANTS:
-        slips, timing, residual = counts[name]
+    for name, four_chip, frequency_first, _ in FREQUENCY_VARIANTS:
+        slips, timing, residual, failed = counts[name]
+        decoded = f"{failed} ({100 * failed / total:.1f}%)" if frequency_first and four_chip else ""
         rows.append([name, f"{slips} ({100 * slips / total:.1f}%)", f"{timing} ({100 * timing / total:.0f}%)",
-                     f"{rms(residual):.0f}"])
+                     f"{rms(residual):.0f}", decoded])
+    rows.append(["known start, frequency and phase", "", "", "", f"{known} ({100 * known / total:.1f}%)"])
     summary = (f"Coarse error over {total} packets: rms {rms(coarse_errors):.0f} Hz, "
                f"largest {np.max(coarse_errors):.0f} Hz, over 8 kHz in {sum(e > 8000 for e in coarse_errors)}.")
-    header = ["estimator", "off by 16 kHz or more", "timing wrong", "rms error apart from slips (Hz)"]
+    header = ["estimator", "off by 16 kHz or more", "timing wrong", "rms error apart from slips (Hz)",
+              "over 12 hard errors"]
     return table(header, rows), summary
 
 
@@ -339,9 +405,11 @@ def main():
             print(cancellation_depth(seeds(12), amplitude, sigma))
     if 3 in arguments.study:
         print("\nStudy 3: estimator attempts over 12 hard errors, noise sigma 4, Doppler -50, 0 and +50 kHz\n")
-        print(estimator_failures(seeds(40)))
+        failures, summary = estimator_failures(seeds(40))
+        print(failures)
+        print("\n" + summary)
     if 4 in arguments.study:
-        print("\nStudy 4: frequency slips, three overlapping packets of amplitude 40, no noise\n")
+        print("\nStudy 4: fine frequency under interference, three overlapping packets of amplitude 40, no noise\n")
         slips, summary = frequency_slips(seeds(100))
         print(slips)
         print("\n" + summary)
