@@ -37,7 +37,20 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload +case=workload",
+      "+test=collision +case=collision",
+      "+test=single +case=strong_single",
+      "+test=decode +case=doppler_pos +case2=doppler_neg",
+      "+test=decode +case=ring_wrap",
+      "+test=decode +case=step_drain +step_at_word=32",
+      "+test=step +case=collision",
+      "+test=disable +case=collision",
+      "+test=core_reset +case=strong_single",
+      "+test=apb_reset +case=strong_single",
+      "+test=queue +case=noise_low_threshold",
+      "+test=registers"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/basalt_model.py",

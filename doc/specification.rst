@@ -42,7 +42,7 @@ Signal
   loses depth. The receiver times each packet to the nearest sample. With a
   timing error of a fraction of a sample the replica misses the straddling
   sample of each chip transition, which the model reports as a loss of depth
-  (the model results, section Changes).
+  (the model results, section Fractional timing).
 * Samples are 8-bit two's complement I and Q. The carrier is taken as 2 GHz or
   above, so code Doppler stays under 0.1 chip over a packet and one timing
   estimate serves the whole packet.
@@ -426,8 +426,8 @@ phase ``p`` is the sum of its two samples::
 
 Frequency comes before timing. A timing phase one sample off halves the
 preamble sum but keeps its phase steps, while a coarse frequency error of a
-few kHz can null the coherent sum and pick the wrong timing phase (section
-Model results).
+few kHz can null the coherent sum and pick the wrong timing phase (the model
+results, sections Estimator and Interference).
 
 * Sweep 1 runs at the candidate's ``t`` (``p = 0``) with ``f = fc``, and forms
   segment sums of four and of sixteen chips and their phase steps::
@@ -490,7 +490,7 @@ derotator's pipeline::
     at the start of symbol m + 2:  P = P + e[m] * 2^17,  W = W + e[m] * 2^7
 
 The phase step is 2.8 degrees and the frequency step 3.9 Hz. The loop gains
-are constants, chosen with the model (the model results, section Changes). W is kept
+are constants, chosen with the model (the model results, section Estimator). W is kept
 modulo 2^24. A soft symbol of 0 counts as bit 0.
 
 The estimator's result frequency ``fe`` is W after the last symbol it read,
