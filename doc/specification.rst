@@ -125,8 +125,11 @@ from registered requests, and drives A_MEN, A_WEN and A_REN and the address
 mux select of all twelve macros in the same cycle.
 
 * Each cycle it grants each residual bank to the detector side or the packet
-  side. On the packet side the requesters are, in fixed priority: canceller
-  write-back, canceller read, estimator read, seeder write, debug window.
+  side. On the packet side the requesters are, in fixed priority: a write
+  (canceller write-back, seeder write or debug write, which share the bank
+  port's write register and never overlap), canceller read, estimator read,
+  debug read. Raw reads of the seeder and the debug window wait while the
+  estimator reads, and debug accesses wait for the seeder.
 * When both sides want one bank, the sides alternate strictly: the side that
   lost the bank last time it was contended wins it now. Each bank keeps its own
   alternation bit.
@@ -163,7 +166,8 @@ presented, which the RTL asserts and a proof on the arbiter shows.
   four 16-bit components. Each channel's saturation detect is a kept net
   (``saturated``) that stepping B will use.
 * Writes of the seeder go two words a cycle (two different banks), so seeding
-  takes 4,096 cycles, and 8,192 with the clear.
+  a half takes 2,048 cycles, and 4,096 with the clear, which follows the copy.
+  After reset the detector side wins the first contention on each bank.
 
 Raw writer and step request
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,0 +1,913 @@
+// Packet scheduler: candidate queue, packet slots, retry table, window steps and reports.
+module packet_scheduler (
+    input  logic        clk,
+    input  logic        rst_n,
+
+    // REGISTER FILE
+    input  logic        ctrl_enable,
+    input  logic [15:0] est_deadline,
+
+    // SAMPLE BANKS
+    output logic        rx_enable,
+    input  logic [1:0]  half_ready,
+    output logic        seed_start,
+    output logic        seed_half,
+    output logic        seed_clear,
+    input  logic        seed_busy,
+
+    // DETECTOR
+    output logic        pass_start,
+    output logic        pass_older,
+    output logic        pass_abort,
+    input  logic        pass_busy,
+    input  logic        pass_done,
+    input  logic        cand_valid,
+    input  logic [12:0] cand_offset,
+    input  logic [15:0] cand_key,
+    input  logic [11:0] cand_corr_i,
+    input  logic [11:0] cand_corr_q,
+
+    // ESTIMATOR
+    output logic        est_start,
+    output logic [1:0]  est_slot,
+    output logic [3:0]  est_tag,
+    output logic [13:0] est_position,
+    output logic [11:0] est_corr_i,
+    output logic [11:0] est_corr_q,
+    output logic        est_stop,
+    input  logic        est_busy,
+    input  logic        est_done,
+    input  logic [13:0] est_res_position,
+    input  logic [23:0] est_res_freq,
+    input  logic [15:0] est_res_phase,
+    input  logic [15:0] est_res_amp,
+    input  logic        est_res_truncated,
+
+    // CANCELLER
+    input  logic        hdr_valid,
+    input  logic [1:0]  hdr_slot,
+    input  logic [3:0]  hdr_tag,
+    input  logic        hdr_pass,
+    output logic        hdr_done,
+    output logic        hdr_match,
+    output logic [13:0] hdr_position,
+    output logic [23:0] hdr_freq,
+    output logic [15:0] hdr_phase,
+    output logic [15:0] hdr_amp,
+    output logic [2:0]  hdr_epoch,
+    output logic [2:0]  step_epoch,
+    output logic        cnl_hold,
+    input  logic        cnl_idle,
+    input  logic        cnl_active,
+    input  logic        cnl_done,
+    input  logic [1:0]  cnl_slot,
+    input  logic        cnl_cancelled,
+
+    // REPORTS
+    output logic        rpt_valid,
+    input  logic        rpt_ready,
+    output logic [63:0] rpt_data,
+
+    // EVENTS AND FIGURES
+    output logic        ev_step,
+    output logic        ev_candidate,
+    output logic        ev_dropped,
+    output logic [4:0]  ev_missed,
+    output logic [2:0]  ev_skipped,
+    output logic        ev_report,
+    output logic        ev_protocol_error,
+    output logic        ev_queue_overflow,
+    output logic        pass_cycles_valid,
+    output logic [19:0] pass_cycles,
+    output logic        cancel_cycles_valid,
+    output logic [15:0] cancel_cycles,
+    output logic        idle
+);
+
+    localparam int QUEUE_DEPTH = 16;
+    localparam int RETRY_DEPTH = 8;
+    localparam int SLOTS = 4;
+    localparam int REPORT_DEPTH = 4;
+    localparam logic [2:0] PASSES = 3'd4;
+    localparam logic [1:0] MAX_ATTEMPTS = 2'd3;
+
+    localparam logic [2:0] SLOT_FREE = 3'd0;
+    localparam logic [2:0] SLOT_ESTIMATE = 3'd1;
+    localparam logic [2:0] SLOT_DECODE = 3'd2;
+    localparam logic [2:0] SLOT_CANCEL = 3'd3;
+    localparam logic [2:0] SLOT_REPORT = 3'd4;
+
+    typedef enum logic [3:0] {
+        IDLE,
+        RUN,
+        STEP_FLUSH,
+        STEP_SETTLE,
+        STEP_DRAIN,
+        SEED_WAIT,
+        SEED_RUN,
+        STOP_FLUSH,
+        STOP_DRAIN
+    } control_t;
+
+    // Ring distance of at most two samples from the candidate. With c = candidate + 2 the test
+    // (c - position) mod 16384 <= 4 splits at bit 2 into two equalities, which is about half the
+    // size of a subtractor for each of the 28 entries.
+    function automatic logic near(input logic [11:0] upper, input logic [11:0] upper_less,
+                                  input logic [1:0] lower, input logic [13:0] position);
+        near = (position[13:2] == upper && lower >= position[1:0])
+               || (position[13:2] == upper_less && lower <= position[1:0]);
+    endfunction
+
+    // CONTROL STATE
+    // half_ready and est_busy come from far units and only gate slow decisions, so they are
+    // registered here before they fan out.
+    logic [1:0]  half_waiting;
+    logic        est_running;
+    control_t    state;
+    control_t    state_next;
+    logic        running;
+    logic        flush;                   // queue, retry table and candidate emptied
+    logic        expected_half;           // raw half the next step seeds
+    logic        first_seed;
+    logic [2:0]  passes_started;
+    logic        pass_running;
+    logic [15:0] deadline_count;
+    logic        stop_sent;
+    logic        step_begin;
+    logic        seed_ready;
+    logic        drained;
+    logic        next_pass;
+    logic        first_pass;
+
+    // CANDIDATE
+    logic        candidate_held;
+    logic        candidate_live;               // taken while a pass of ours was running
+    logic [13:0] candidate_position;
+    logic [11:0] near_upper;              // (candidate + 2) >> 2
+    logic [11:0] near_upper_less;         // near_upper - 1
+    logic [1:0]  near_lower;              // (candidate + 2) & 3
+    logic [15:0] candidate_key;
+    logic [23:0] candidate_corr;
+
+    // QUEUE
+    // Entries stay where they were written. Each keeps its rank in key order (0 is dispatched
+    // next, ties in order of arrival), so an insert or a dispatch moves four bits an entry
+    // instead of 54.
+    logic        queue_valid    [QUEUE_DEPTH];
+    logic [3:0]  queue_rank     [QUEUE_DEPTH];
+    logic [4:0]  queue_count;
+    logic [13:0] queue_position [QUEUE_DEPTH];
+    logic [15:0] queue_key      [QUEUE_DEPTH];
+    logic [23:0] queue_corr     [QUEUE_DEPTH];
+
+    // RETRY TABLE
+    logic        retry_valid    [RETRY_DEPTH];
+    logic        retry_eligible [RETRY_DEPTH];
+    logic [13:0] retry_position [RETRY_DEPTH];
+    logic [23:0] retry_corr     [RETRY_DEPTH];
+    logic [1:0]  retry_attempts [RETRY_DEPTH];
+
+    // SLOTS
+    logic [2:0]  slot_state       [SLOTS];
+    logic [3:0]  slot_tag         [SLOTS];
+    logic [13:0] slot_position    [SLOTS];   // candidate position, then the estimated start
+    logic [23:0] slot_corr        [SLOTS];
+    logic [1:0]  slot_attempt     [SLOTS];
+    logic [2:0]  slot_epoch       [SLOTS];
+    logic [23:0] slot_freq        [SLOTS];
+    logic [15:0] slot_phase       [SLOTS];
+    logic [15:0] slot_amp         [SLOTS];
+    logic        slot_truncated   [SLOTS];
+    logic        slot_decoded     [SLOTS];
+    logic        slot_cancelled   [SLOTS];
+    logic        slot_cancel_seen [SLOTS];   // a packet was cancelled since dispatch
+    logic [15:0] slot_est_cycles  [SLOTS];
+
+    // REPORT FIFO, HEAD AT ENTRY 0
+    logic        report_valid [REPORT_DEPTH];
+    logic [63:0] report_entry [REPORT_DEPTH];
+
+    // SLOT SUMMARY
+    logic [SLOTS-1:0] slot_is_free;
+    logic [SLOTS-1:0] slot_in_estimate;
+    logic [SLOTS-1:0] slot_in_cancel;
+    logic [SLOTS-1:0] slot_in_report;
+    logic [1:0]       free_index;
+    logic [1:0]       report_index;
+    logic             estimator_idle;
+
+    always_comb begin
+        for (int s = 0; s < SLOTS; s++) begin
+            slot_is_free[s] = slot_state[s] == SLOT_FREE;
+            slot_in_estimate[s] = slot_state[s] == SLOT_ESTIMATE;
+            slot_in_cancel[s] = slot_state[s] == SLOT_CANCEL;
+            slot_in_report[s] = slot_state[s] == SLOT_REPORT;
+        end
+        free_index = 2'd0;
+        report_index = 2'd0;
+        for (int s = SLOTS - 1; s >= 0; s--) begin
+            if (slot_is_free[s]) begin
+                free_index = 2'(s);
+            end
+            if (slot_in_report[s]) begin
+                report_index = 2'(s);
+            end
+        end
+    end
+
+    assign estimator_idle = !est_running && slot_in_estimate == '0;
+
+    // CANDIDATE MATCHING
+    logic [QUEUE_DEPTH-1:0] near_queue;
+    logic [QUEUE_DEPTH-1:0] key_above;
+    logic [QUEUE_DEPTH-1:0] queue_last;
+    logic [QUEUE_DEPTH-1:0] queue_target;
+    logic [4:0]             insert_rank;
+    logic [RETRY_DEPTH-1:0] near_retry;
+    logic [SLOTS-1:0]       near_slot;
+    logic [2:0]             retry_hit_index;
+    logic                   place;
+    logic                   candidate_lost;
+    logic                   enter;
+    logic                   entered;
+    logic                   queue_full;
+    logic                   retry_hit;
+
+    always_comb begin
+        for (int i = 0; i < QUEUE_DEPTH; i++) begin
+            near_queue[i] = queue_valid[i] && near(near_upper, near_upper_less, near_lower, queue_position[i]);
+            key_above[i] = queue_valid[i] && queue_key[i] >= candidate_key;
+            queue_last[i] = queue_valid[i] && queue_rank[i] == 4'd15;
+        end
+        for (int j = 0; j < RETRY_DEPTH; j++) begin
+            near_retry[j] = retry_valid[j] && near(near_upper, near_upper_less, near_lower, retry_position[j]);
+        end
+        for (int s = 0; s < SLOTS; s++) begin
+            near_slot[s] = !slot_is_free[s] && near(near_upper, near_upper_less, near_lower, slot_position[s]);
+        end
+        retry_hit_index = 3'd0;
+        for (int j = RETRY_DEPTH - 1; j >= 0; j--) begin
+            if (near_retry[j]) begin
+                retry_hit_index = 3'(j);
+            end
+        end
+    end
+
+    assign place = candidate_held && candidate_live && running;
+    assign candidate_lost = candidate_held && !place;
+    assign queue_full = queue_count[4];
+    assign enter = place && near_slot == '0 && near_queue == '0 && near_retry == '0;
+    assign entered = enter && !(queue_full && (queue_last & key_above) != '0);
+    assign retry_hit = place && near_slot == '0 && near_queue == '0 && near_retry != '0;
+
+    // A full queue gives the place of its last entry to the new candidate.
+    always_comb begin
+        insert_rank = 5'd0;
+        for (int i = 0; i < QUEUE_DEPTH; i++) begin
+            insert_rank = insert_rank + {4'd0, key_above[i]};
+        end
+        queue_target = '0;
+        if (queue_full) begin
+            queue_target = queue_last;
+        end else begin
+            for (int i = QUEUE_DEPTH - 1; i >= 0; i--) begin
+                if (!queue_valid[i]) begin
+                    queue_target = '0;
+                    queue_target[i] = 1'b1;
+                end
+            end
+        end
+    end
+
+    // DISPATCH
+    logic [RETRY_DEPTH-1:0] retry_ready;
+    logic [2:0]             retry_pick;
+    logic                   dispatch;
+    logic                   take_retry;
+    logic                   take_queue;
+    logic [13:0]            dispatch_position;
+    logic [23:0]            dispatch_corr;
+    logic [1:0]             dispatch_attempt;
+
+    always_comb begin
+        for (int j = 0; j < RETRY_DEPTH; j++) begin
+            retry_ready[j] = retry_valid[j] && retry_eligible[j];
+        end
+        retry_pick = 3'd0;
+        for (int j = RETRY_DEPTH - 1; j >= 0; j--) begin
+            if (retry_ready[j]) begin
+                retry_pick = 3'(j);
+            end
+        end
+    end
+
+    // A step or a disable that begins this cycle stops dispatch already.
+    assign dispatch = running && ctrl_enable && !half_waiting[expected_half] && !candidate_held
+                      && slot_is_free != '0 && estimator_idle && !report_valid[REPORT_DEPTH-1]
+                      && (retry_ready != '0 || queue_count != 5'd0);
+    assign take_retry = dispatch && retry_ready != '0;
+    assign take_queue = dispatch && retry_ready == '0;
+
+    logic [3:0] queue_head;
+
+    always_comb begin
+        queue_head = 4'd0;
+        for (int i = QUEUE_DEPTH - 1; i >= 0; i--) begin
+            if (queue_valid[i] && queue_rank[i] == 4'd0) begin
+                queue_head = 4'(i);
+            end
+        end
+    end
+
+    always_comb begin
+        if (take_retry) begin
+            dispatch_position = retry_position[retry_pick];
+            dispatch_corr = retry_corr[retry_pick];
+            dispatch_attempt = retry_attempts[retry_pick] + 2'd1;
+        end else begin
+            dispatch_position = queue_position[queue_head];
+            dispatch_corr = queue_corr[queue_head];
+            dispatch_attempt = 2'd1;
+        end
+    end
+
+    // RETURN LOOKUP
+    // The header is registered here first, so the long route from the canceller ends in a
+    // flop and not in the slot multiplexers. A return can only meet its slot still in ESTIMATE
+    // if the decoder answers within a few cycles of the last soft word; the lookup then waits
+    // for est_done instead of failing.
+    logic       lookup_pending;
+    logic [1:0] lookup_slot;
+    logic [3:0] lookup_tag;
+    logic       lookup_pass;
+    logic lookup_wait;
+    logic lookup;
+    logic lookup_found;
+    logic lookup_fail;
+    logic retry_wanted;
+    logic retry_insert;
+    logic retry_overflow;
+    logic [2:0] retry_free_index;
+    logic [RETRY_DEPTH-1:0] retry_used;
+    logic retry_full;
+
+    assign lookup_wait = slot_state[lookup_slot] == SLOT_ESTIMATE && slot_tag[lookup_slot] == lookup_tag;
+    assign lookup = lookup_pending && !candidate_held && !lookup_wait;
+    assign lookup_found = slot_state[lookup_slot] == SLOT_DECODE && slot_tag[lookup_slot] == lookup_tag;
+    assign lookup_fail = lookup && lookup_found && !lookup_pass;
+
+    // Only a packet of the running step is retried: one dispatched before the step began
+    // starts in the half that the step seeds.
+    assign retry_wanted = lookup_fail && running && slot_attempt[lookup_slot] != MAX_ATTEMPTS
+                          && slot_epoch[lookup_slot] == step_epoch;
+    assign retry_full = retry_used == '1;
+    assign retry_insert = retry_wanted && !retry_full;
+    assign retry_overflow = retry_wanted && retry_full;
+
+    always_comb begin
+        retry_free_index = 3'd0;
+        for (int j = RETRY_DEPTH - 1; j >= 0; j--) begin
+            retry_used[j] = retry_valid[j];
+            if (!retry_used[j]) begin
+                retry_free_index = 3'(j);
+            end
+        end
+    end
+
+    // SLOT EVENTS
+    logic estimate_finish;
+    logic cancel_finish;
+    logic cancel_event;                     // the residual has changed
+    logic report_push;
+    logic report_pop;
+
+    assign estimate_finish = est_done && slot_state[est_slot] == SLOT_ESTIMATE;
+    assign cancel_finish = cnl_done && slot_state[cnl_slot] == SLOT_CANCEL;
+    assign cancel_event = cnl_done && cnl_cancelled;
+    assign report_push = slot_in_report != '0 && !report_valid[REPORT_DEPTH-1];
+    assign report_pop = report_valid[0] && rpt_ready;
+
+    // CONTROL SEQUENCE
+    assign running = state == RUN;
+    assign flush = state == STEP_FLUSH || state == STOP_FLUSH;
+    assign step_begin = running && ctrl_enable && half_waiting[expected_half];
+    assign seed_ready = estimator_idle && cnl_idle && !pass_busy;
+    assign drained = slot_is_free == '1 && !est_running && !pass_busy && !seed_busy && cnl_idle;
+    assign first_pass = state == SEED_RUN && !seed_busy && rx_enable && ctrl_enable;
+    assign next_pass = running && ctrl_enable && !half_waiting[expected_half] && !pass_running
+                       && !pass_busy && passes_started != PASSES && queue_count == 5'd0 && !candidate_held
+                       && slot_in_estimate == '0 && slot_in_cancel == '0;
+
+    always_comb begin
+        state_next = state;
+        case (state)
+            IDLE: begin
+                if (ctrl_enable) begin
+                    state_next = RUN;
+                end
+            end
+            RUN: begin
+                if (!ctrl_enable) begin
+                    state_next = STOP_FLUSH;
+                end else if (half_waiting[expected_half]) begin
+                    state_next = STEP_FLUSH;
+                end
+            end
+            STEP_FLUSH: begin
+                if (ctrl_enable) begin
+                    state_next = STEP_SETTLE;
+                end else begin
+                    state_next = STOP_FLUSH;
+                end
+            end
+            STEP_SETTLE: begin
+                if (ctrl_enable) begin
+                    state_next = STEP_DRAIN;
+                end else begin
+                    state_next = STOP_FLUSH;
+                end
+            end
+            STEP_DRAIN: begin
+                if (!ctrl_enable) begin
+                    state_next = STOP_FLUSH;
+                end else if (seed_ready) begin
+                    state_next = SEED_WAIT;
+                end
+            end
+            SEED_WAIT: begin
+                if (seed_busy) begin
+                    state_next = SEED_RUN;
+                end
+            end
+            SEED_RUN: begin
+                if (first_pass) begin
+                    state_next = RUN;
+                end else if (!seed_busy) begin
+                    state_next = STOP_FLUSH;
+                end
+            end
+            STOP_FLUSH: begin
+                state_next = STOP_DRAIN;
+            end
+            STOP_DRAIN: begin
+                if (drained) begin
+                    state_next = IDLE;
+                end
+            end
+            default: begin
+                state_next = IDLE;
+            end
+        endcase
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            half_waiting <= 2'b00;
+            est_running <= 1'b0;
+            state <= IDLE;
+            idle <= 1'b1;
+            cnl_hold <= 1'b1;
+            rx_enable <= 1'b0;
+            expected_half <= 1'b0;
+            first_seed <= 1'b1;
+            passes_started <= PASSES;
+            seed_start <= 1'b0;
+            seed_half <= 1'b0;
+            seed_clear <= 1'b0;
+            pass_start <= 1'b0;
+            pass_older <= 1'b0;
+            pass_abort <= 1'b0;
+            pass_running <= 1'b0;
+            step_epoch <= 3'd0;
+            deadline_count <= 16'd0;
+            stop_sent <= 1'b0;
+            est_stop <= 1'b0;
+        end else begin
+            half_waiting <= half_ready;
+            est_running <= est_busy;
+            state <= state_next;
+            idle <= state_next == IDLE;
+            cnl_hold <= state_next == IDLE || state_next == STEP_FLUSH || state_next == STEP_SETTLE
+                        || state_next == STEP_DRAIN || state_next == SEED_WAIT || state_next == SEED_RUN;
+
+            // Once dropped, rx_enable stays low until the drain ends, so a seeding in progress
+            // finishes and the receiver then stops.
+            if (state == IDLE && ctrl_enable) begin
+                rx_enable <= 1'b1;
+                expected_half <= 1'b0;
+                first_seed <= 1'b1;
+                passes_started <= PASSES;
+            end else if (!ctrl_enable) begin
+                rx_enable <= 1'b0;
+            end
+
+            // seeding
+            seed_start <= state == STEP_DRAIN && state_next == SEED_WAIT;
+            if (state == STEP_DRAIN && state_next == SEED_WAIT) begin
+                seed_half <= expected_half;
+                seed_clear <= first_seed;
+                first_seed <= 1'b0;
+            end
+
+            // passes
+            pass_start <= first_pass || next_pass;
+            pass_abort <= state_next == STEP_FLUSH || state_next == STOP_FLUSH;
+            if (first_pass) begin
+                pass_older <= !expected_half;
+                expected_half <= !expected_half;
+                step_epoch <= step_epoch + 3'd1;
+                passes_started <= 3'd1;
+            end else if (next_pass) begin
+                passes_started <= passes_started + 3'd1;
+            end
+            if (first_pass || next_pass) begin
+                pass_running <= 1'b1;
+            end else if (state_next == STEP_FLUSH || state_next == STOP_FLUSH || pass_done) begin
+                pass_running <= 1'b0;
+            end
+
+            // estimator deadline
+            if (step_begin) begin
+                deadline_count <= est_deadline;
+                stop_sent <= 1'b0;
+            end else if (deadline_count != 16'd0) begin
+                deadline_count <= deadline_count - 16'd1;
+            end
+            est_stop <= 1'b0;
+            if ((state == STEP_FLUSH || state == STEP_SETTLE || state == STEP_DRAIN)
+                && deadline_count == 16'd0 && !stop_sent && !estimator_idle) begin
+                est_stop <= 1'b1;
+                stop_sent <= 1'b1;
+            end
+        end
+    end
+
+    // CANDIDATE REGISTER
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            candidate_held <= 1'b0;
+            candidate_live <= 1'b0;
+        end else begin
+            candidate_held <= cand_valid;
+            candidate_live <= pass_running;
+        end
+    end
+
+    logic [13:0] candidate_ahead;
+
+    assign candidate_ahead = {pass_older, cand_offset} + 14'd2;
+
+    always_ff @(posedge clk) begin
+        if (cand_valid) begin
+            candidate_position <= {pass_older, cand_offset};
+            {near_upper, near_lower} <= candidate_ahead;
+            near_upper_less <= candidate_ahead[13:2] - 12'd1;
+            candidate_key <= cand_key;
+            candidate_corr <= {cand_corr_i, cand_corr_q};
+        end
+    end
+
+    // QUEUE UPDATE
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            queue_count <= 5'd0;
+            for (int i = 0; i < QUEUE_DEPTH; i++) begin
+                queue_valid[i] <= 1'b0;
+            end
+        end else begin
+            if (flush) begin
+                queue_count <= 5'd0;
+            end else if (take_queue) begin
+                queue_count <= queue_count - 5'd1;
+            end else if (entered && !queue_full) begin
+                queue_count <= queue_count + 5'd1;
+            end
+            for (int i = 0; i < QUEUE_DEPTH; i++) begin
+                if (flush || (take_queue && queue_head == 4'(i))) begin
+                    queue_valid[i] <= 1'b0;
+                end else if (entered && queue_target[i]) begin
+                    queue_valid[i] <= 1'b1;
+                end
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int i = 0; i < QUEUE_DEPTH; i++) begin
+            if (entered && queue_target[i]) begin
+                queue_rank[i] <= insert_rank[3:0];
+                queue_position[i] <= candidate_position;
+                queue_key[i] <= candidate_key;
+                queue_corr[i] <= candidate_corr;
+            end else if (entered && !key_above[i]) begin
+                queue_rank[i] <= queue_rank[i] + 4'd1;
+            end else if (take_queue) begin
+                queue_rank[i] <= queue_rank[i] - 4'd1;
+            end
+        end
+    end
+
+    // RETRY TABLE UPDATE
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int j = 0; j < RETRY_DEPTH; j++) begin
+                retry_valid[j] <= 1'b0;
+            end
+        end else begin
+            for (int j = 0; j < RETRY_DEPTH; j++) begin
+                if (flush || (take_retry && retry_pick == 3'(j))) begin
+                    retry_valid[j] <= 1'b0;
+                end else if (retry_insert && retry_free_index == 3'(j)) begin
+                    retry_valid[j] <= 1'b1;
+                end
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int j = 0; j < RETRY_DEPTH; j++) begin
+            if (retry_insert && retry_free_index == 3'(j)) begin
+                retry_eligible[j] <= slot_cancel_seen[lookup_slot] || cancel_event;
+                retry_position[j] <= slot_position[lookup_slot];
+                retry_corr[j] <= slot_corr[lookup_slot];
+                retry_attempts[j] <= slot_attempt[lookup_slot];
+            end else begin
+                if (cancel_event) begin
+                    retry_eligible[j] <= 1'b1;
+                end
+                if (retry_hit && retry_hit_index == 3'(j)) begin
+                    retry_position[j] <= candidate_position;
+                    retry_corr[j] <= candidate_corr;
+                end
+            end
+        end
+    end
+
+    // SLOT STATE
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int s = 0; s < SLOTS; s++) begin
+                slot_state[s] <= SLOT_FREE;
+            end
+        end else begin
+            for (int s = 0; s < SLOTS; s++) begin
+                if (dispatch && free_index == 2'(s)) begin
+                    slot_state[s] <= SLOT_ESTIMATE;
+                end
+                if (estimate_finish && est_slot == 2'(s)) begin
+                    slot_state[s] <= SLOT_DECODE;
+                end
+                if (lookup && lookup_found && lookup_slot == 2'(s)) begin
+                    slot_state[s] <= lookup_pass ? SLOT_CANCEL : SLOT_REPORT;
+                end
+                if (cancel_finish && cnl_slot == 2'(s)) begin
+                    slot_state[s] <= SLOT_REPORT;
+                end
+                if (report_push && report_index == 2'(s)) begin
+                    slot_state[s] <= SLOT_FREE;
+                end
+            end
+        end
+    end
+
+    // SLOT CONTENTS
+    logic [15:0] est_count;
+    logic [3:0]  tag_count;
+
+    always_ff @(posedge clk) begin
+        for (int s = 0; s < SLOTS; s++) begin
+            if (dispatch && free_index == 2'(s)) begin
+                slot_tag[s] <= tag_count;
+                slot_position[s] <= dispatch_position;
+                slot_corr[s] <= dispatch_corr;
+                slot_attempt[s] <= dispatch_attempt;
+                slot_epoch[s] <= step_epoch;
+                slot_cancel_seen[s] <= 1'b0;
+            end else if (cancel_event) begin
+                slot_cancel_seen[s] <= 1'b1;
+            end
+            if (estimate_finish && est_slot == 2'(s)) begin
+                slot_position[s] <= est_res_position;
+                slot_freq[s] <= est_res_freq;
+                slot_phase[s] <= est_res_phase;
+                slot_amp[s] <= est_res_amp;
+                slot_truncated[s] <= est_res_truncated;
+                slot_est_cycles[s] <= est_count;
+            end
+            if (lookup && lookup_found && lookup_slot == 2'(s)) begin
+                slot_decoded[s] <= lookup_pass;
+                slot_cancelled[s] <= 1'b0;
+            end
+            if (cancel_finish && cnl_slot == 2'(s)) begin
+                slot_cancelled[s] <= cnl_cancelled;
+            end
+        end
+    end
+
+    // ESTIMATOR START
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            est_start <= 1'b0;
+            est_slot <= 2'd0;
+            est_tag <= 4'd0;
+            tag_count <= 4'd0;
+        end else begin
+            est_start <= dispatch;
+            if (dispatch) begin
+                est_slot <= free_index;
+                est_tag <= tag_count;
+                tag_count <= tag_count + 4'd1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (dispatch) begin
+            est_position <= dispatch_position;
+            {est_corr_i, est_corr_q} <= dispatch_corr;
+        end
+    end
+
+    // LOOKUP ANSWER
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            lookup_pending <= 1'b0;
+            lookup_slot <= 2'd0;
+            lookup_tag <= 4'd0;
+            lookup_pass <= 1'b0;
+            hdr_done <= 1'b0;
+            hdr_match <= 1'b0;
+        end else begin
+            if (hdr_valid && !hdr_done && !lookup_pending) begin
+                lookup_pending <= 1'b1;
+                lookup_slot <= hdr_slot;
+                lookup_tag <= hdr_tag;
+                lookup_pass <= hdr_pass;
+            end else if (lookup) begin
+                lookup_pending <= 1'b0;
+            end
+            hdr_done <= lookup;
+            hdr_match <= lookup && lookup_found && lookup_pass;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (lookup) begin
+            hdr_position <= slot_position[lookup_slot];
+            hdr_freq <= slot_freq[lookup_slot];
+            hdr_phase <= slot_phase[lookup_slot];
+            hdr_amp <= slot_amp[lookup_slot];
+            hdr_epoch <= slot_epoch[lookup_slot];
+        end
+    end
+
+    // REPORT FIFO
+    logic [63:0] report_word;
+    logic        shifted_valid [REPORT_DEPTH];
+    logic [63:0] shifted_entry [REPORT_DEPTH];
+    logic        push_here     [REPORT_DEPTH];
+
+    assign report_word = {slot_position[report_index],
+                          slot_tag[report_index],
+                          report_index,
+                          slot_attempt[report_index],
+                          slot_decoded[report_index],
+                          slot_truncated[report_index],
+                          slot_cancelled[report_index],
+                          slot_epoch[report_index],
+                          4'd0,
+                          slot_freq[report_index][23:8],
+                          slot_amp[report_index]};
+
+    always_comb begin
+        for (int r = 0; r < REPORT_DEPTH; r++) begin
+            if (report_pop) begin
+                shifted_valid[r] = r < REPORT_DEPTH - 1 ? report_valid[(r+1)%REPORT_DEPTH] : 1'b0;
+                shifted_entry[r] = report_entry[(r+1)%REPORT_DEPTH];
+            end else begin
+                shifted_valid[r] = report_valid[r];
+                shifted_entry[r] = report_entry[r];
+            end
+        end
+        for (int r = 0; r < REPORT_DEPTH; r++) begin
+            push_here[r] = report_push && !shifted_valid[r] && (r == 0 || shifted_valid[(r+REPORT_DEPTH-1)%REPORT_DEPTH]);
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int r = 0; r < REPORT_DEPTH; r++) begin
+                report_valid[r] <= 1'b0;
+            end
+        end else begin
+            for (int r = 0; r < REPORT_DEPTH; r++) begin
+                report_valid[r] <= shifted_valid[r] || push_here[r];
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int r = 0; r < REPORT_DEPTH; r++) begin
+            report_entry[r] <= push_here[r] ? report_word : shifted_entry[r];
+        end
+    end
+
+    assign rpt_valid = report_valid[0];
+    assign rpt_data = report_entry[0];
+
+    // CYCLE FIGURES
+    logic [19:0] pass_count;
+    logic [15:0] cancel_count;
+    logic [15:0] cancel_count_next;
+    logic        cancel_figure;             // cancel_finish, one cycle later
+    logic [1:0]  cancel_slot;
+    logic [15:0] cancel_part;
+    logic [16:0] cancel_sum;
+
+    assign cancel_count_next = cnl_active && cancel_count != '1 ? cancel_count + 16'd1 : cancel_count;
+    assign cancel_sum = {1'b0, slot_est_cycles[cancel_slot]} + {1'b0, cancel_part};
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pass_count <= 20'd0;
+            est_count <= 16'd0;
+            cancel_count <= 16'd0;
+            cancel_figure <= 1'b0;
+            cancel_slot <= 2'd0;
+            cancel_part <= 16'd0;
+            pass_cycles_valid <= 1'b0;
+            pass_cycles <= 20'd0;
+            cancel_cycles_valid <= 1'b0;
+            cancel_cycles <= 16'd0;
+        end else begin
+            if (first_pass || next_pass) begin
+                pass_count <= 20'd0;
+            end else if (pass_running && pass_count != '1) begin
+                pass_count <= pass_count + 20'd1;
+            end
+            if (dispatch) begin
+                est_count <= 16'd0;
+            end else if (est_count != '1) begin
+                est_count <= est_count + 16'd1;
+            end
+            cancel_count <= cnl_done ? 16'd0 : cancel_count_next;
+            cancel_figure <= cancel_finish;
+            if (cancel_finish) begin
+                cancel_slot <= cnl_slot;
+                cancel_part <= cancel_count_next;
+            end
+
+            pass_cycles_valid <= pass_running && pass_done;
+            if (pass_running && pass_done) begin
+                pass_cycles <= pass_count;
+            end
+            cancel_cycles_valid <= cancel_figure;
+            if (cancel_figure) begin
+                cancel_cycles <= cancel_sum[15:0] | {16{cancel_sum[16]}};
+            end
+        end
+    end
+
+    // EVENTS
+    logic [4:0] missed_count;
+
+    always_comb begin
+        missed_count = queue_count;
+        for (int j = 0; j < RETRY_DEPTH; j++) begin
+            missed_count = missed_count + {4'd0, retry_valid[j]};
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ev_step <= 1'b0;
+            ev_candidate <= 1'b0;
+            ev_dropped <= 1'b0;
+            ev_missed <= 5'd0;
+            ev_skipped <= 3'd0;
+            ev_report <= 1'b0;
+            ev_protocol_error <= 1'b0;
+            ev_queue_overflow <= 1'b0;
+        end else begin
+            ev_step <= step_begin;
+            ev_skipped <= step_begin ? PASSES - passes_started : 3'd0;
+            ev_candidate <= entered;
+            ev_queue_overflow <= enter && queue_full;
+            ev_dropped <= (enter && queue_full) || candidate_lost || retry_overflow;
+            ev_missed <= flush ? missed_count : 5'd0;
+            ev_report <= report_pop;
+            ev_protocol_error <= lookup && !lookup_found;
+        end
+    end
+
+    // ASSERTIONS
+    always_comb begin
+        if (rst_n) begin
+            assert ((slot_in_estimate & (slot_in_estimate - 4'd1)) == 4'd0);
+            for (int i = 0; i < QUEUE_DEPTH; i++) begin
+                assert (!queue_valid[i] || {1'b0, queue_rank[i]} < queue_count);
+            end
+        end
+    end
+
+endmodule
