@@ -140,9 +140,10 @@ reset             minimum length   what it does alone
                                    the core is in reset with PSLVERR and no effect.
 ``presetn``       4 ``pclk``       Returns the APB bridge to idle: ``apb_pready`` and
                   cycles (80 ns)   ``apb_pslverr`` low. A transfer in flight is abandoned. Its
-                                   register access either completed before the reset or does
-                                   not happen. Core registers keep their values, and the
-                                   receiver keeps running.
+                                   register access either happens, at the latest two ``clk``
+                                   cycles after the assertion, or does not happen. Core
+                                   registers keep their values, and the receiver keeps
+                                   running.
 ================  ===============  =============================================================
 
 The minimum lengths cover the handshake between the clocks. ``rst_n`` must
@@ -162,6 +163,8 @@ After a reset ends:
   first ``pclk`` cycle after the release completes with PSLVERR and no effect.
   Samples are taken from the third ``clk`` edge after the release if CTRL.ENABLE
   is set, which it is not after a reset.
+* Both released together: the first access may complete with PSLVERR or
+  normally, depending on the phase of the clocks; the outcome is free there.
 * ``presetn``: the bridge leaves reset two ``pclk`` edges after the release.
   An access that starts in the first cycle after the release is held with
   ``apb_pready`` low until then, and completes normally.

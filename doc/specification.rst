@@ -276,8 +276,8 @@ Candidates
 * A new candidate is converted to its ring position and compared with every
   slot in flight (at its ``ts`` once estimated, at its ``t`` before), every queue entry and every retry entry. If it lies within
   two samples (ring distance at most 2) of any of them, it is not entered. A
-  match with a retry entry updates that entry's position, key and correlation
-  and keeps its attempt count.
+  match with a retry entry (and no slot or queue entry) updates that entry's
+  position and correlation and keeps its attempt count.
 * Otherwise it enters the 16-entry queue, ordered by key, and among equal
   keys by arrival. When the queue is full, the new candidate replaces the
   newest of the entries with the smallest key if its own key is strictly
@@ -289,7 +289,8 @@ Slots
 
 Four slots follow a packet through ESTIMATE, DECODE, CANCEL and REPORT.
 
-* Dispatch takes the oldest eligible retry entry first, then the queue head, whenever
+* Dispatch takes the eligible retry entry of lowest table index first, then
+  the queue head, into the lowest free slot, whenever
   a slot is free, the estimator is idle, the report path has room, and no step
   is draining. Each dispatch gets the next value of a 4-bit sequence tag.
 * ESTIMATE ends when the estimator has sent the packet's last soft symbol. The
@@ -302,7 +303,10 @@ Four slots follow a packet through ESTIMATE, DECODE, CANCEL and REPORT.
   eight-entry retry table. A full retry table drops the packet, which counts as
   dropped.
 * A retry entry keeps the candidate position ``t`` and its correlation, and
-  is eligible once a packet has been cancelled since its last attempt.
+  is eligible once a packet has been cancelled since its last attempt was
+  dispatched. A failed packet enters the table only if it was dispatched in
+  the current step and no step or disable is draining, because otherwise its
+  start lies in a half that is seeded again.
 * Every attempt gives one report, in REPORT, after which the slot is free.
 
 Window step
@@ -710,7 +714,7 @@ hdr_phase             16     in
 hdr_amp               16     in
 hdr_epoch             3      in   step counter at dispatch
 step_epoch            3      in   step counter now
-cnl_hold              1      in   start no new packet (step or disable)
+cnl_hold              1      in   start no new packet (step; low during a disable drain)
 cnl_idle              1      out  between packets and no write-back in flight
 cnl_active            1      out  a packet is being cancelled (for CANCEL_CYCLES)
 cnl_done              1      out  pulse: a packet's cancellation finished
