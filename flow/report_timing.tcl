@@ -1,0 +1,60 @@
+set timing_report $::env(REPORT_DIR)/$::env(STAGE)_timing.rpt
+set summary {}
+
+# SLACK BY CLOCK
+foreach clock {clk pclk} {
+    set worst 0.0
+    set total 0.0
+    set count 0
+    foreach path [find_timing_paths -path_delay max -path_group $clock -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack] {
+        set slack [sta::time_sta_ui [$path slack]]
+        if {$count == 0} {
+            set worst $slack
+        }
+        if {$slack < 0} {
+            set total [expr {$total + $slack}]
+        }
+        incr count
+    }
+    set hold [find_timing_paths -path_delay min -path_group $clock -group_path_count 1]
+    set hold_slack [expr {[llength $hold] ? [sta::time_sta_ui [[lindex $hold 0] slack]] : "none"}]
+    lappend summary [format "TIMING %s wns_ns %.3f tns_ns %.3f endpoints %d hold_wns_ns %s" $clock $worst $total $count $hold_slack]
+}
+
+# NAMED PATHS
+set macros [get_cells -hierarchical -filter "ref_name == $macro_cell" *]
+set named [dict create \
+    sram_read [list -through [get_pins -of_objects $macros -filter "lib_pin_name =~ A_DOUT*"]] \
+    arbiter [list -to [get_pins -of_objects $macros -filter "lib_pin_name =~ A_?EN"]] \
+    channel_subtract [list -through [get_nets -quiet $::env(PATH_CHANNEL)]] \
+    lane_broadcast [list -to [get_cells -quiet $::env(PATH_LANES)]] \
+    inputs [list -from [all_inputs -no_clocks]] \
+    outputs [list -to [all_outputs]]]
+set file [open $timing_report w]
+dict for {name selection} $named {
+    set objects [lindex $selection 1]
+    if {![llength $objects]} {
+        lappend summary "PATH $name none: the pattern matches no object"
+        continue
+    }
+    set paths [find_timing_paths -path_delay max {*}$selection -group_path_count 1 -sort_by_slack]
+    if {![llength $paths]} {
+        lappend summary "PATH $name none: no constrained path"
+        continue
+    }
+    set path [lindex $paths 0]
+    lappend summary [format "PATH %s slack_ns %.3f from %s to %s" $name [sta::time_sta_ui [$path slack]] \
+        [get_full_name [[[$path path] start_path] pin]] [get_full_name [$path pin]]]
+    puts $file "==== $name"
+    close $file
+    report_checks -path_delay max {*}$selection -fields {capacitance slew fanout} -digits 3 >> $timing_report
+    set file [open $timing_report a]
+}
+close $file
+
+# ELECTRICAL AND AREA
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing_report
+report_design_area
+foreach line $summary {
+    puts $line
+}
