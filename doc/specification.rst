@@ -157,8 +157,10 @@ that the word is written at most six cycles after the read request is first
 presented, which the RTL asserts and a proof on the arbiter shows.
 
 * Read data reach the logic block one cycle after capture: a read granted in
-  cycle g returns in a register of the logic block in cycle g + 3, for every
-  requester. Data return in request order.
+  cycle g returns in a register of the logic block in cycle g + 3 for the
+  detector, the estimator and the canceller, and in cycle g + 4 for the seeder
+  and the debug window, through a copy register that keeps their loads off the
+  estimator's return. Data return in request order.
 * Nothing interlocks detector or estimator reads against pending write-backs.
   A read of a word whose read-modify-write is in flight returns the old or the
   new value; the order is free there.
@@ -425,9 +427,10 @@ The differential peak's phase is the rotation over one chip (two samples)::
 Preamble sweeps
 ~~~~~~~~~~~~~~~
 
-A sweep reads the words that hold samples ``s - 1`` to ``s + 256`` around a
-start ``s`` (130 reads, or 129 when ``s`` is odd) and derotates each sample
-``s + j`` by ``P = f * j`` (mod 2^24, ``j`` from -1). Chip ``k`` at timing
+A sweep at a start ``s`` derotates each sample ``s + j`` by ``P = f * j``
+(mod 2^24). It reads the words that hold the samples it uses: ``s`` to
+``s + 255`` for sweeps 1 and 3 (128 or 129 reads), and ``s - 1`` to ``s + 256``
+for sweep 2, which needs all three phases (129 or 130 reads). Chip ``k`` at timing
 phase ``p`` is the sum of its two samples::
 
     u_p[k] = x[s + p + 2k] + x[s + p + 2k + 1]
@@ -446,7 +449,8 @@ results, sections Estimator and Interference).
       D16    = sum over m = 1 .. 7 of S16[m] * conj(S16[m-1])
 
   The products use ``clamp(S4 >>> 7)`` and ``clamp(S16 >>> 9)``, clamped to
-  12-bit signed, to keep the multiplier small. D4 and D16 are 32-bit signed.
+  12-bit signed, to keep the multiplier small. The clamps never act, because
+  the shifted sums stay within 1,440. D4 and D16 fit in 28 and 26 bits.
 * The four-chip step is unambiguous to 32 kHz and the sixteen-chip step to
   8 kHz. The sixteen-chip step is unwrapped against four times the four-chip
   step::
@@ -756,16 +760,16 @@ Rates and cycle counts
 * A pass at 16 lanes is 512 groups of 136 reads: 69,632 cycles with no
   stalls, 6% above the requirement's approximate 65,500 because each group
   re-reads its fill.
-* The estimator reads three preamble sweeps (390 words), runs four CORDIC
-  operations (15 cycles each) and despreads 3,968 chips at one word a chip:
-  about 4,450 cycles.
+* The estimator reads three preamble sweeps (385 to 387 words), runs four
+  CORDIC operations and despreads 3,968 chips at one word a chip: 4,472 to
+  4,474 cycles with no stalls, of which about 120 are overhead.
 * The canceller read-modify-writes 4,096 or 4,097 words at one a cycle:
   about 4,110 cycles.
-* Despread plus cancel is therefore about 8,560 cycles against the
-  requirement's 9,000, a margin of 5%. Both streams must run without bubbles
+* Despread plus cancel is therefore about 8,580 cycles against the
+  requirement's 9,000, a margin of 4.7%. Both streams must run without bubbles
   apart from bank contention with the detector, which costs a cycle at most
   for each detector group restart.
-* A step of four passes and 48 packets needs 4 x 69,642 + 48 x 8,560 = 689,000
+* A step of four passes and 48 packets needs 4 x 69,642 + 48 x 8,580 = 690,400
   cycles of the 1,600,000.
 
 Model results

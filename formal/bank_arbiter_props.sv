@@ -8,8 +8,7 @@ module bank_arbiter_props (
     input logic [2:0] est_bank,
     input logic       cnl_valid,
     input logic [2:0] cnl_bank,
-    input logic       dbg_read_valid,
-    input logic [2:0] dbg_read_bank,
+    input logic [7:0] dbg_read_request,
     input logic [7:0] write_load,
     input logic       writer_valid,
     input logic [1:0] writer_bank,
@@ -30,6 +29,7 @@ module bank_arbiter_props (
     logic [7:0] res_side;
     logic [7:0] res_write_pending;
     logic [7:0] replica_load;
+    logic [7:0] rmw_read;
     logic [7:0] subtract_stage;
     logic [7:0] det_read_bank;
     logic [7:0] packet_read_bank;
@@ -55,8 +55,7 @@ module bank_arbiter_props (
         .cnl_valid         (cnl_valid),
         .cnl_bank          (cnl_bank),
         .cnl_grant         (cnl_grant),
-        .dbg_read_valid    (dbg_read_valid),
-        .dbg_read_bank     (dbg_read_bank),
+        .dbg_read_request  (dbg_read_request),
         .dbg_read_grant    (dbg_read_grant),
         .write_load        (write_load),
         .res_men           (res_men),
@@ -65,6 +64,7 @@ module bank_arbiter_props (
         .res_side          (res_side),
         .res_write_pending (res_write_pending),
         .replica_load      (replica_load),
+        .rmw_read          (rmw_read),
         .subtract_stage    (subtract_stage),
         .det_read_bank     (det_read_bank),
         .packet_read_bank  (packet_read_bank),
@@ -140,9 +140,24 @@ module bank_arbiter_props (
     end
 
     // DEBUG WINDOW
-    // One debug access at a time, to a residual or a raw bank.
+    // One debug access at a time, to a residual or a raw bank. A residual read
+    // is one registered request bit, held until granted.
+    logic [7:0] dbg_held;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            dbg_held <= '0;
+        end else begin
+            dbg_held <= dbg_read_grant ? 8'd0 : dbg_read_request;
+        end
+    end
+
     always_comb begin
-        assume (!(dbg_read_valid && dbg_raw_valid));
+        assume ((dbg_read_request & (dbg_read_request - 8'd1)) == 8'd0);
+        assume (!(dbg_read_request != 8'd0 && dbg_raw_valid));
+        if (rst_n && dbg_held != 8'd0) begin
+            assume (dbg_read_request == dbg_held);
+        end
     end
 
     // ALTERNATION
@@ -155,7 +170,7 @@ module bank_arbiter_props (
     always_comb begin
         for (int b = 0; b < 8; b++) begin
             det_wants[b] = det_valid && det_bank == 3'(b);
-            packet_wants[b] = res_write_pending[b] || replica_load[b] || (est_valid && est_bank == 3'(b)) || (dbg_read_valid && dbg_read_bank == 3'(b) && !est_valid && !seed_valid);
+            packet_wants[b] = res_write_pending[b] || replica_load[b] || (est_valid && est_bank == 3'(b)) || (dbg_read_request[b] && !est_valid && !seed_valid);
         end
     end
 
@@ -232,10 +247,25 @@ module bank_arbiter_props (
                 assert (!(det_read_bank[b] && res_side[b]));
                 assert (!(res_wen[b] && !res_write_pending[b]));
             end
+            // A granted read owns its bank for a read this cycle, on its own side
+            if (det_grant) begin
+                assert (res_ren[det_bank] && !res_side[det_bank]);
+            end
+            if (cnl_grant) begin
+                assert (res_ren[cnl_bank] && res_side[cnl_bank]);
+            end
+            if (est_grant) begin
+                assert (res_ren[est_bank] && res_side[est_bank] && !(cnl_grant && cnl_bank == est_bank));
+            end
+            for (int b = 0; b < 8; b++) begin
+                if (dbg_read_grant && dbg_read_request[b]) begin
+                    assert (res_ren[b] && res_side[b] && !(cnl_grant && cnl_bank == 3'(b)) && !(est_grant && est_bank == 3'(b)));
+                end
+            end
             assert (!(det_grant && !det_valid));
             assert (!(est_grant && !est_valid));
             assert (!(cnl_grant && !cnl_valid));
-            assert (!(dbg_read_grant && !dbg_read_valid));
+            assert (!(dbg_read_grant && dbg_read_request == 8'd0));
             assert (!(seed_grant && !seed_valid));
             assert (!(dbg_raw_grant && !dbg_raw_valid));
 

@@ -13,8 +13,7 @@ module bank_arbiter (
     input  logic       cnl_valid,
     input  logic [2:0] cnl_bank,
     output logic       cnl_grant,
-    input  logic       dbg_read_valid,
-    input  logic [2:0] dbg_read_bank,
+    input  logic [7:0] dbg_read_request,   // registered, one bank at most
     output logic       dbg_read_grant,
     input  logic [7:0] write_load,         // seeder or debug word enters a write register
 
@@ -25,6 +24,7 @@ module bank_arbiter (
     output logic [7:0] res_side,           // packet side has the bank
     output logic [7:0] res_write_pending,
     output logic [7:0] replica_load,
+    output logic [7:0] rmw_read,           // macro reads a read-modify-write word (E1)
     output logic [7:0] subtract_stage,     // capture register holds a read-modify-write word
     output logic [7:0] det_read_bank,      // detector read issued, by bank
     output logic [7:0] packet_read_bank,   // estimator or debug read issued, by bank
@@ -52,43 +52,53 @@ module bank_arbiter (
 
     // RESIDUAL STATE
     logic [7:0] turn;                      // packet side wins the next contention
-    logic [7:0] read_stage;                // E1
     logic [7:0] writeback;                 // E3 until granted
     logic [7:0] load_pending;              // seeder or debug write until granted
 
-    // RESIDUAL DECISION
+    // REQUESTS BY BANK
+    // Each bank's decision uses only its own request bits, so every term
+    // below is a few gates deep from the request registers.
     logic [7:0] det_want;
     logic [7:0] est_want;
     logic [7:0] cnl_want;
     logic [7:0] dbg_want;
     logic [7:0] write_want;
+    logic [7:0] read_want;
     logic [7:0] packet_want;
-    logic [7:0] contended;
-    logic [7:0] cnl_win;
-    logic [7:0] est_win;
-    logic [7:0] dbg_win;
-    (* keep *) logic [7:0] side_select;
+    logic       dbg_allowed;
 
     always_comb begin
         for (int b = 0; b < 8; b++) begin
             det_want[b] = det_valid && det_bank == 3'(b);
             est_want[b] = est_valid && est_bank == 3'(b);
             cnl_want[b] = cnl_valid && cnl_bank == 3'(b);
-            dbg_want[b] = dbg_read_valid && dbg_read_bank == 3'(b) && !est_valid && !seed_valid;
         end
     end
 
+    assign dbg_allowed = !est_valid && !seed_valid;
+    assign dbg_want = dbg_read_request & {8{dbg_allowed}};
     assign write_want = writeback | load_pending;
-    assign packet_want = write_want | cnl_want | est_want | dbg_want;
+    assign read_want = cnl_want | est_want | dbg_want;
+    assign packet_want = write_want | read_want;
+
+    // SIDE DECISION
+    // Stepping B widens this term with the replica FIFO level, one gate per bank.
+    (* keep *) logic [7:0] side_select;
+    logic [7:0] contended;
+    logic [7:0] read_side;
+    logic [7:0] cnl_win;
+    logic [7:0] est_win;
+    logic [7:0] dbg_win;
+
+    assign side_select = packet_want & (~det_want | turn);
     assign contended = det_want & packet_want;
 
-    // Stepping B widens this term with the replica FIFO level, one gate per bank.
-    assign side_select = packet_want & (~det_want | turn);
+    assign read_side = side_select & ~write_want;
+    assign cnl_win = read_side & cnl_want;
+    assign est_win = read_side & ~cnl_want & est_want;
+    assign dbg_win = read_side & ~cnl_want & dbg_want;
 
-    assign cnl_win = side_select & ~write_want & cnl_want;
-    assign est_win = side_select & ~write_want & ~cnl_want & est_want;
-    assign dbg_win = side_select & ~write_want & ~cnl_want & dbg_want;
-
+    // MACRO CONTROL
     assign res_men = det_want | packet_want;
     assign res_wen = side_select & write_want;
     assign res_ren = res_men & ~res_wen;
@@ -98,6 +108,7 @@ module bank_arbiter (
     assign det_read_bank = det_want & ~side_select;
     assign packet_read_bank = est_win | dbg_win;
 
+    // GRANTS
     assign det_grant = |det_read_bank;
     assign est_grant = |est_win;
     assign cnl_grant = |cnl_win;
@@ -112,18 +123,26 @@ module bank_arbiter (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             turn <= '0;
-            read_stage <= '0;
-            subtract_stage <= '0;
+            rmw_read <= '0;
             writeback <= '0;
             load_pending <= '0;
             rmw_busy <= 1'b0;
         end else begin
             turn <= (turn & ~contended) | (~side_select & contended);
-            read_stage <= cnl_win;
-            subtract_stage <= read_stage;
+            rmw_read <= cnl_win;
             writeback <= writeback_next;
             load_pending <= write_load | (load_pending & ~res_wen);
-            rmw_busy <= |(cnl_win | read_stage | writeback_next);
+            rmw_busy <= |(cnl_win | rmw_read | writeback_next);
+        end
+    end
+
+    // The channels and bank ports hold their own copies of this stage, so it
+    // is kept apart from them in synthesis.
+    (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            subtract_stage <= '0;
+        end else begin
+            subtract_stage <= rmw_read;
         end
     end
 
@@ -134,12 +153,17 @@ module bank_arbiter (
     logic [3:0] writer_want;
     logic [3:0] seed_want;
     logic [3:0] dbg_raw_want;
+    logic       seed_allowed;
+    logic       dbg_raw_allowed;
+
+    assign seed_allowed = seed_valid && !est_valid;
+    assign dbg_raw_allowed = dbg_raw_valid && dbg_allowed && !writer_valid;
 
     always_comb begin
         for (int r = 0; r < 4; r++) begin
             writer_want[r] = writer_valid && writer_bank == 2'(r);
-            seed_want[r] = seed_valid && seed_bank == 2'(r) && !est_valid;
-            dbg_raw_want[r] = dbg_raw_valid && dbg_raw_bank == 2'(r) && !est_valid && !seed_valid && !writer_valid;
+            seed_want[r] = seed_allowed && seed_bank == 2'(r);
+            dbg_raw_want[r] = dbg_raw_allowed && dbg_raw_bank == 2'(r);
         end
     end
 
@@ -162,7 +186,7 @@ module bank_arbiter (
     logic [2:0] rmw_age [8];
     logic [7:0] rmw_active;
 
-    assign rmw_active = read_stage | subtract_stage | write_want;
+    assign rmw_active = rmw_read | subtract_stage | write_want;
     assign request_age = cnl_waiting ? cnl_age : 3'd0;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -189,8 +213,9 @@ module bank_arbiter (
         if (rst_n) begin
             assert (!(cnl_valid && !cnl_grant && request_age >= 3'd5));
             assert (!(cnl_valid && rmw_active[cnl_bank]));
+            assert ((dbg_read_request & (dbg_read_request - 8'd1)) == 8'd0);
             for (int b = 0; b < 8; b++) begin
-                assert (!((read_stage[b] || subtract_stage[b] || (writeback[b] && !res_wen[b])) && rmw_age[b] >= 3'd5));
+                assert (!((rmw_read[b] || subtract_stage[b] || (writeback[b] && !res_wen[b])) && rmw_age[b] >= 3'd5));
                 assert (!(writeback[b] && load_pending[b]));
             end
         end

@@ -5,7 +5,8 @@ module bank_port #(
     input  logic        clk,
     input  logic        test_mode,
     /* verilator lint_off UNUSEDSIGNAL */
-    input  logic        scan_en,          // raw ports have no write register and leave these open
+    input  logic        rst_n,            // raw ports have no write register and leave these open
+    input  logic        scan_en,
 
     // MACRO CONTROL
     input  logic        men,
@@ -23,7 +24,7 @@ module bank_port #(
     input  logic        bus_load,
     input  logic [9:0]  bus_addr,
     input  logic [63:0] bus_data,         // raw: write data straight to the macro
-    input  logic        subtract_load,
+    input  logic        rmw_read,         // macro reads a read-modify-write word (E1)
     input  logic [63:0] difference,
     /* verilator lint_on UNUSEDSIGNAL */
     output logic [63:0] write_data,
@@ -41,13 +42,27 @@ module bank_port #(
         logic        addr_clk;
         logic [9:0]  write_addr;
         logic [9:0]  packet_addr;
+        logic [3:0]  subtract_load;   // capture holds the read-modify-write word (E2)
+
+        // SUBTRACT SELECT
+        // One copy per 16-bit component, kept apart in synthesis, so that no
+        // select net drives more than one component of the write register.
+        for (genvar k = 0; k < 4; k++) begin : g_copy
+            (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    subtract_load[k] <= 1'b0;
+                end else begin
+                    subtract_load[k] <= rmw_read;
+                end
+            end
+        end
 
         // WRITE REGISTER
         // It holds the replica from the request until the capture, then the
         // subtracted word until the write is granted.
         clock_gate u_data_gate (
             .clk     (clk),
-            .enable  (bus_load | subtract_load),
+            .enable  (bus_load | subtract_load[0]),
             .scan_en (scan_en),
             .gclk    (data_clk)
         );
@@ -60,7 +75,9 @@ module bank_port #(
         );
 
         always_ff @(posedge data_clk) begin
-            write_data <= subtract_load ? difference : bus_data;
+            for (int k = 0; k < 4; k++) begin
+                write_data[16*k +: 16] <= subtract_load[k] ? difference[16*k +: 16] : bus_data[16*k +: 16];
+            end
         end
 
         always_ff @(posedge addr_clk) begin

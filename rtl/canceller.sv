@@ -298,15 +298,14 @@ module canceller (
     logic        wrote_any;
     logic        advance;
     logic        last_word;
-    logic        rmw_take;
-    logic        head_take;
-    logic        head_valid;
+    logic        stage_take;
+    logic [1:0]  staged_count;
     logic [2:0]  return_valid;
     logic        product_valid;
 
     assign start = state == IDLE && next_full && !cnl_hold;
     assign age = step_epoch - next_epoch;
-    assign drained = replica_count == 4'd0 && !head_valid && !cnl_rmw_valid && return_valid == 3'd0
+    assign drained = replica_count == 4'd0 && staged_count == 2'd0 && !cnl_rmw_valid && return_valid == 3'd0
                      && !product_valid && !cnl_rmw_busy;
     assign finish = state == DRAIN && drained;
 
@@ -504,10 +503,10 @@ module canceller (
             if (push) begin
                 fifo_write <= fifo_write + 3'd1;
             end
-            if (head_take) begin
+            if (stage_take) begin
                 fifo_read <= fifo_read + 3'd1;
             end
-            replica_count <= replica_count + {3'd0, push} - {3'd0, head_take};
+            replica_count <= replica_count + {3'd0, push} - {3'd0, stage_take};
         end
     end
 
@@ -516,7 +515,6 @@ module canceller (
     logic signed [7:0] cos_low;
     logic signed [7:0] sin_high;
     logic signed [7:0] cos_high;
-    rotation_t         head_rotation;
     rotation_t         head_lookup;
 
     // Adding half a turn negates both values, which folds in the sign of chip and symbol.
@@ -539,29 +537,55 @@ module canceller (
     assign head_lookup.cos_low = fifo_head.zero_low ? 8'sd0 : cos_low;
     assign head_lookup.sin_low = fifo_head.zero_low ? 8'sd0 : sin_low;
 
-    // ISSUE
-    // The request register reloads in the cycle of its grant, so words go out back to back.
-    logic      rmw_ready;
-    logic      head_ready;
-    logic [12:0] first_word;
-    rotation_t issue_rotation;
+    // STAGED WORDS
+    // Two looked-up words wait ahead of the request register. The FIFO refills
+    // them from registered state alone, so the grant never reaches the FIFO,
+    // its pointers or its count. A copy written into the spare while the head
+    // also takes the word is never counted, so the spare needs no grant.
+    rotation_t staged_head;
+    rotation_t staged_spare;
+    rotation_t head_refill;
+    logic      staged_any;
+    logic      idle_load;
+    (* keep *) logic issue_select;        // request register loads
+    (* keep *) logic head_select;         // staged head loads
+    (* keep *) logic issue_load;          // a staged word is issued
 
-    assign rmw_ready = !cnl_rmw_valid || cnl_rmw_grant;
-    assign rmw_take = rmw_ready && head_valid;
-    assign head_ready = !head_valid || rmw_take;
-    assign head_take = head_ready && replica_count != 4'd0;
+    assign stage_take = replica_count != 4'd0 && staged_count != 2'd2;
+    assign staged_any = staged_count != 2'd0;
+    assign head_refill = staged_count == 2'd2 ? staged_spare : head_lookup;
+
+    always_ff @(posedge gclk) begin
+        if (head_select) begin
+            staged_head <= head_refill;
+        end
+        if (stage_take && staged_count == 2'd1) begin
+            staged_spare <= head_lookup;
+        end
+    end
+
+    // ISSUE
+    // The request register reloads in the cycle of its grant, so words go out
+    // back to back. Its next word, replica and rotation are ready beforehand,
+    // so the grant only chooses between holding and loading. A grant with no
+    // word staged loads a replica that is never used, since the request drops.
+    logic [12:0] first_word;
+    rotation_t   issue_rotation;
+
+    // Each select is its own net from the grant, so that no buffer tree
+    // carries more than one group of registers.
+    assign idle_load = !cnl_rmw_valid && staged_any;
+    assign issue_select = cnl_rmw_grant || idle_load;
+    assign head_select = cnl_rmw_grant || !cnl_rmw_valid || !staged_any;
+    assign issue_load = (cnl_rmw_grant || !cnl_rmw_valid) && staged_any;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            head_valid <= 1'b0;
+            staged_count <= '0;
             cnl_rmw_valid <= 1'b0;
         end else begin
-            if (head_take) begin
-                head_valid <= 1'b1;
-            end else if (rmw_take) begin
-                head_valid <= 1'b0;
-            end
-            if (rmw_take) begin
+            staged_count <= staged_count + {1'b0, stage_take} - {1'b0, issue_load};
+            if (issue_load) begin
                 cnl_rmw_valid <= 1'b1;
             end else if (cnl_rmw_grant) begin
                 cnl_rmw_valid <= 1'b0;
@@ -573,20 +597,17 @@ module canceller (
     assign first_word = age == 3'd0 ? next_position[13:1] : {~next_position[13], 12'd0};
 
     always_ff @(posedge gclk) begin
-        if (head_take) begin
-            head_rotation <= head_lookup;
-        end
         if (state == LOAD) begin
             cnl_rmw_word <= first_word - 13'd1;
-        end else if (rmw_take) begin
+        end else if (issue_load) begin
             cnl_rmw_word <= cnl_rmw_word + 13'd1;
         end
-        if (rmw_take) begin
-            issue_rotation <= head_rotation;
-            cnl_rmw_replica[63:48] <= scale(head_rotation.cos_high, next_amp);
-            cnl_rmw_replica[47:32] <= scale(head_rotation.sin_high, next_amp);
-            cnl_rmw_replica[31:16] <= scale(head_rotation.cos_low, next_amp);
-            cnl_rmw_replica[15:0] <= scale(head_rotation.sin_low, next_amp);
+        if (issue_select) begin
+            issue_rotation <= staged_head;
+            cnl_rmw_replica[63:48] <= scale(staged_head.cos_high, next_amp);
+            cnl_rmw_replica[47:32] <= scale(staged_head.sin_high, next_amp);
+            cnl_rmw_replica[31:16] <= scale(staged_head.cos_low, next_amp);
+            cnl_rmw_replica[15:0] <= scale(staged_head.sin_low, next_amp);
         end
     end
 
@@ -698,9 +719,9 @@ module canceller (
             assert (cnl_rdata_valid == return_valid[2]);
             assert (!(loop_push && skip_end));
             assert (!error_push || error_pop || error_count != 2'd2);
-            // At most 14 words sit between the generator and the loop (FIFO, head, issue, three return
-            // stages and product), fewer than the 16 from the end of block m to the start of block m + 2,
-            // so the error of block m is always queued in time and generation never waits.
+            // At most 15 words sit between the generator and the loop (FIFO, two staged words, request,
+            // three return stages and product), fewer than the 16 from the end of block m to the start of
+            // block m + 2, so the error of block m is always queued in time and generation never waits.
             assert (state != RUN || !block_start || error_count != 2'd0);
         end
     end

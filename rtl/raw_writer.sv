@@ -57,12 +57,10 @@ module raw_writer (
         if (!rst_n) begin
             word <= '0;
             slot <= '0;
-            write_valid <= 1'b0;
             overrun <= 1'b0;
             half_ready <= '0;
         end else begin
             overrun <= drop;
-            write_valid <= accept && slot == 2'd3;
             if (!rx_enable) begin
                 word <= '0;
                 slot <= '0;
@@ -108,7 +106,29 @@ module raw_writer (
     assign write_bank = word[11:10];
     assign write_addr = word[9:0];
 
-    // Debug writes to the raw banks take their data here while the writer is idle.
-    assign write_data = write_valid ? samples : dbg_wdata;
+    // WRITE REQUEST
+    // A copy of the request steers the 64 data muxes, so the request itself
+    // only loads the arbiter. Both registers are kept, or synthesis would
+    // merge them. Debug writes to the raw banks take their data here while the
+    // writer is idle.
+    logic data_select;
+
+    (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_valid <= 1'b0;
+        end else begin
+            write_valid <= accept && slot == 2'd3;
+        end
+    end
+
+    (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            data_select <= 1'b0;
+        end else begin
+            data_select <= accept && slot == 2'd3;
+        end
+    end
+
+    assign write_data = data_select ? samples : dbg_wdata;
 
 endmodule

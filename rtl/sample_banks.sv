@@ -112,20 +112,33 @@ module sample_banks (
 
     // DEBUG WINDOW
     // An access starts once per dbg_valid, which must fall before the next one.
-    logic dbg_issued;
-    logic dbg_write_wait;
-    logic dbg_start;
-    logic dbg_read_valid;
-    logic dbg_raw_valid;
-    logic dbg_write_load;
-    logic dbg_read_grant;
-    logic dbg_raw_grant;
+    // A residual read waits for its bank in a register, so the arbiter sees it
+    // as one request bit per bank.
+    logic       dbg_issued;
+    logic       dbg_write_wait;
+    logic       dbg_start;
+    logic       dbg_read_start;
+    logic [7:0] dbg_read_request;
+    logic       dbg_raw_valid;
+    logic       dbg_write_load;
+    logic       dbg_read_grant;
+    logic       dbg_raw_grant;
     logic [7:0] res_wen;
 
     assign dbg_start = dbg_valid && !dbg_issued;
-    assign dbg_read_valid = dbg_start && !dbg_write && !dbg_bank[3];
+    assign dbg_read_start = dbg_start && !dbg_write && !dbg_bank[3];
     assign dbg_raw_valid = dbg_start && dbg_bank[3];
     assign dbg_write_load = dbg_start && dbg_write && !dbg_bank[3] && !seed_busy;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            dbg_read_request <= '0;
+        end else begin
+            for (int b = 0; b < 8; b++) begin
+                dbg_read_request[b] <= (dbg_read_request[b] && !dbg_read_grant) || (dbg_read_start && dbg_bank[2:0] == 3'(b));
+            end
+        end
+    end
 
     // WRITE BUS
     // One bus along the channels fills the residual write registers: the
@@ -139,13 +152,14 @@ module sample_banks (
     logic [7:0]       replica_load;
     logic [7:0]       bus_load;
     logic [63:0]      packet_rdata;
+    logic [63:0]      packet_copy;
 
     function automatic logic [31:0] widen(input logic [15:0] raw_sample);
         widen = {{2{raw_sample[15]}}, raw_sample[15:8], 6'd0, {2{raw_sample[7]}}, raw_sample[7:0], 6'd0};
     endfunction
 
-    assign seed_words[0] = seed_load_zero ? 64'd0 : {widen(packet_rdata[31:16]), widen(packet_rdata[15:0])};
-    assign seed_words[1] = seed_load_zero ? 64'd0 : {widen(packet_rdata[63:48]), widen(packet_rdata[47:32])};
+    assign seed_words[0] = seed_load_zero ? 64'd0 : {widen(packet_copy[31:16]), widen(packet_copy[15:0])};
+    assign seed_words[1] = seed_load_zero ? 64'd0 : {widen(packet_copy[63:48]), widen(packet_copy[47:32])};
 
     always_comb begin
         for (int h = 0; h < 2; h++) begin
@@ -167,11 +181,14 @@ module sample_banks (
 
     // READ ADDRESSES
     // Debug reads share the estimator's and the seeder's address lines, and the
-    // arbiter holds them off while those have a request.
+    // arbiter holds them off while those have a request. The estimator's
+    // request enters the select through one gate, to keep its load small.
     logic [9:0] packet_read_addr;
     logic [9:0] raw_read_addr;
+    logic       dbg_read_go;
 
-    assign packet_read_addr = est_rd_valid ? est_rd_word[12:3] : dbg_addr;
+    assign dbg_read_go = dbg_read_request != 8'd0 && !est_rd_valid && !seed_read_valid;
+    assign packet_read_addr = dbg_read_go ? dbg_addr : est_rd_word[12:3];
     assign raw_read_addr = seed_read_valid ? seed_read_addr : dbg_addr;
 
     // BANK ARBITER
@@ -179,6 +196,7 @@ module sample_banks (
     logic [7:0] res_ren;
     logic [7:0] res_side;
     logic [7:0] res_write_pending;
+    logic [7:0] rmw_read;
     logic [7:0] subtract_stage;
     logic [7:0] det_read_bank;
     logic [7:0] packet_read_bank;
@@ -200,8 +218,7 @@ module sample_banks (
         .cnl_valid         (cnl_rmw_valid),
         .cnl_bank          (cnl_rmw_word[2:0]),
         .cnl_grant         (cnl_rmw_grant),
-        .dbg_read_valid    (dbg_read_valid),
-        .dbg_read_bank     (dbg_bank[2:0]),
+        .dbg_read_request  (dbg_read_request),
         .dbg_read_grant    (dbg_read_grant),
         .write_load        (write_load),
         .res_men           (res_men),
@@ -210,6 +227,7 @@ module sample_banks (
         .res_side          (res_side),
         .res_write_pending (res_write_pending),
         .replica_load      (replica_load),
+        .rmw_read          (rmw_read),
         .subtract_stage    (subtract_stage),
         .det_read_bank     (det_read_bank),
         .packet_read_bank  (packet_read_bank),
@@ -241,6 +259,7 @@ module sample_banks (
         .RESIDUAL (1'b1)
     ) u_res0 (
         .clk           (clk),
+        .rst_n         (rst_n),
         .test_mode     (test_mode),
         .scan_en       (scan_en),
         .men           (res_men[0]),
@@ -254,7 +273,7 @@ module sample_banks (
         .bus_load      (bus_load[0]),
         .bus_addr      (bus_addr),
         .bus_data      (bus_data[0]),
-        .subtract_load (subtract_stage[0]),
+        .rmw_read      (rmw_read[0]),
         .difference    (difference[0]),
         .write_data    (res_write_data[0]),
         .capture       (res_capture[0])
@@ -264,6 +283,7 @@ module sample_banks (
         .RESIDUAL (1'b1)
     ) u_res1 (
         .clk           (clk),
+        .rst_n         (rst_n),
         .test_mode     (test_mode),
         .scan_en       (scan_en),
         .men           (res_men[1]),
@@ -277,7 +297,7 @@ module sample_banks (
         .bus_load      (bus_load[1]),
         .bus_addr      (bus_addr),
         .bus_data      (bus_data[1]),
-        .subtract_load (subtract_stage[1]),
+        .rmw_read      (rmw_read[1]),
         .difference    (difference[0]),
         .write_data    (res_write_data[1]),
         .capture       (res_capture[1])
@@ -287,6 +307,7 @@ module sample_banks (
         .RESIDUAL (1'b1)
     ) u_res2 (
         .clk           (clk),
+        .rst_n         (rst_n),
         .test_mode     (test_mode),
         .scan_en       (scan_en),
         .men           (res_men[2]),
@@ -300,7 +321,7 @@ module sample_banks (
         .bus_load      (bus_load[2]),
         .bus_addr      (bus_addr),
         .bus_data      (bus_data[0]),
-        .subtract_load (subtract_stage[2]),
+        .rmw_read      (rmw_read[2]),
         .difference    (difference[1]),
         .write_data    (res_write_data[2]),
         .capture       (res_capture[2])
@@ -310,6 +331,7 @@ module sample_banks (
         .RESIDUAL (1'b1)
     ) u_res3 (
         .clk           (clk),
+        .rst_n         (rst_n),
         .test_mode     (test_mode),
         .scan_en       (scan_en),
         .men           (res_men[3]),
@@ -323,7 +345,7 @@ module sample_banks (
         .bus_load      (bus_load[3]),
         .bus_addr      (bus_addr),
         .bus_data      (bus_data[1]),
-        .subtract_load (subtract_stage[3]),
+        .rmw_read      (rmw_read[3]),
         .difference    (difference[1]),
         .write_data    (res_write_data[3]),
         .capture       (res_capture[3])
@@ -333,6 +355,7 @@ module sample_banks (
         .RESIDUAL (1'b1)
     ) u_res4 (
         .clk           (clk),
+        .rst_n         (rst_n),
         .test_mode     (test_mode),
         .scan_en       (scan_en),
         .men           (res_men[4]),
@@ -346,7 +369,7 @@ module sample_banks (
         .bus_load      (bus_load[4]),
         .bus_addr      (bus_addr),
         .bus_data      (bus_data[0]),
-        .subtract_load (subtract_stage[4]),
+        .rmw_read      (rmw_read[4]),
         .difference    (difference[2]),
         .write_data    (res_write_data[4]),
         .capture       (res_capture[4])
@@ -356,6 +379,7 @@ module sample_banks (
         .RESIDUAL (1'b1)
     ) u_res5 (
         .clk           (clk),
+        .rst_n         (rst_n),
         .test_mode     (test_mode),
         .scan_en       (scan_en),
         .men           (res_men[5]),
@@ -369,7 +393,7 @@ module sample_banks (
         .bus_load      (bus_load[5]),
         .bus_addr      (bus_addr),
         .bus_data      (bus_data[1]),
-        .subtract_load (subtract_stage[5]),
+        .rmw_read      (rmw_read[5]),
         .difference    (difference[2]),
         .write_data    (res_write_data[5]),
         .capture       (res_capture[5])
@@ -379,6 +403,7 @@ module sample_banks (
         .RESIDUAL (1'b1)
     ) u_res6 (
         .clk           (clk),
+        .rst_n         (rst_n),
         .test_mode     (test_mode),
         .scan_en       (scan_en),
         .men           (res_men[6]),
@@ -392,7 +417,7 @@ module sample_banks (
         .bus_load      (bus_load[6]),
         .bus_addr      (bus_addr),
         .bus_data      (bus_data[0]),
-        .subtract_load (subtract_stage[6]),
+        .rmw_read      (rmw_read[6]),
         .difference    (difference[3]),
         .write_data    (res_write_data[6]),
         .capture       (res_capture[6])
@@ -402,6 +427,7 @@ module sample_banks (
         .RESIDUAL (1'b1)
     ) u_res7 (
         .clk           (clk),
+        .rst_n         (rst_n),
         .test_mode     (test_mode),
         .scan_en       (scan_en),
         .men           (res_men[7]),
@@ -415,7 +441,7 @@ module sample_banks (
         .bus_load      (bus_load[7]),
         .bus_addr      (bus_addr),
         .bus_data      (bus_data[1]),
-        .subtract_load (subtract_stage[7]),
+        .rmw_read      (rmw_read[7]),
         .difference    (difference[3]),
         .write_data    (res_write_data[7]),
         .capture       (res_capture[7])
@@ -425,6 +451,7 @@ module sample_banks (
         .RESIDUAL (1'b0)
     ) u_raw0 (
         .clk           (clk),
+        .rst_n         (rst_n),
         .test_mode     (test_mode),
         .scan_en       (1'b0),
         .men           (raw_men[0]),
@@ -438,7 +465,7 @@ module sample_banks (
         .bus_load      (1'b0),
         .bus_addr      (10'd0),
         .bus_data      (raw_write_data),
-        .subtract_load (1'b0),
+        .rmw_read      (1'b0),
         .difference    (64'd0),
         .write_data    (),
         .capture       (raw_capture[0])
@@ -448,6 +475,7 @@ module sample_banks (
         .RESIDUAL (1'b0)
     ) u_raw1 (
         .clk           (clk),
+        .rst_n         (rst_n),
         .test_mode     (test_mode),
         .scan_en       (1'b0),
         .men           (raw_men[1]),
@@ -461,7 +489,7 @@ module sample_banks (
         .bus_load      (1'b0),
         .bus_addr      (10'd0),
         .bus_data      (raw_write_data),
-        .subtract_load (1'b0),
+        .rmw_read      (1'b0),
         .difference    (64'd0),
         .write_data    (),
         .capture       (raw_capture[1])
@@ -471,6 +499,7 @@ module sample_banks (
         .RESIDUAL (1'b0)
     ) u_raw2 (
         .clk           (clk),
+        .rst_n         (rst_n),
         .test_mode     (test_mode),
         .scan_en       (1'b0),
         .men           (raw_men[2]),
@@ -484,7 +513,7 @@ module sample_banks (
         .bus_load      (1'b0),
         .bus_addr      (10'd0),
         .bus_data      (raw_write_data),
-        .subtract_load (1'b0),
+        .rmw_read      (1'b0),
         .difference    (64'd0),
         .write_data    (),
         .capture       (raw_capture[2])
@@ -494,6 +523,7 @@ module sample_banks (
         .RESIDUAL (1'b0)
     ) u_raw3 (
         .clk           (clk),
+        .rst_n         (rst_n),
         .test_mode     (test_mode),
         .scan_en       (1'b0),
         .men           (raw_men[3]),
@@ -507,49 +537,53 @@ module sample_banks (
         .bus_load      (1'b0),
         .bus_addr      (10'd0),
         .bus_data      (raw_write_data),
-        .subtract_load (1'b0),
+        .rmw_read      (1'b0),
         .difference    (64'd0),
         .write_data    (),
         .capture       (raw_capture[3])
     );
 
     // RETURN PIPELINE
-    // Grants in cycle g select the capture registers in g + 2, and the return
-    // registers below hold the word in g + 3.
+    // Grants in cycle g select the capture registers in g + 2, through the
+    // channels' own select copies, and the return registers below hold the
+    // word in g + 3.
     logic [7:0]  det_stage1;
-    logic [7:0]  det_stage2;
     logic [11:0] packet_stage1;
-    logic [11:0] packet_stage2;
+    logic        det_stage2;
     logic        est_stage1;
     logic        est_stage2;
     logic        seed_stage1;
     logic        seed_stage2;
+    logic        seed_stage3;
     logic        dbg_stage1;
     logic        dbg_stage2;
+    logic        dbg_stage3;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             det_stage1 <= '0;
-            det_stage2 <= '0;
+            det_stage2 <= 1'b0;
             packet_stage1 <= '0;
-            packet_stage2 <= '0;
             est_stage1 <= 1'b0;
             est_stage2 <= 1'b0;
             seed_stage1 <= 1'b0;
             seed_stage2 <= 1'b0;
+            seed_stage3 <= 1'b0;
             dbg_stage1 <= 1'b0;
             dbg_stage2 <= 1'b0;
+            dbg_stage3 <= 1'b0;
         end else begin
             det_stage1 <= det_read_bank;
-            det_stage2 <= det_stage1;
+            det_stage2 <= |det_stage1;
             packet_stage1 <= {raw_read_bank, packet_read_bank};
-            packet_stage2 <= packet_stage1;
             est_stage1 <= est_rd_grant;
             est_stage2 <= est_stage1;
             seed_stage1 <= seed_read_grant;
             seed_stage2 <= seed_stage1;
+            seed_stage3 <= seed_stage2;
             dbg_stage1 <= dbg_read_grant || (dbg_raw_grant && !dbg_write);
             dbg_stage2 <= dbg_stage1;
+            dbg_stage3 <= dbg_stage2;
         end
     end
 
@@ -558,52 +592,72 @@ module sample_banks (
     logic [3:0][63:0] packet_bus;
     logic [3:0][63:0] cancel_bus;
 
-    bank_channel u_chan_wn (
+    bank_channel #(
+        .RAW (1'b0)
+    ) u_chan_wn (
+        .clk              (clk),
+        .rst_n            (rst_n),
         .residual_capture ({res_capture[1], res_capture[0]}),
         .raw_capture      ({64'd0, 64'd0}),
+        .raw_read         (2'b00),
         .replica          ({res_write_data[1], res_write_data[0]}),
-        .det_select       (det_stage2[1:0]),
-        .packet_select    ({2'b00, packet_stage2[1:0]}),
-        .cancel_select    (subtract_stage[1:0]),
+        .det_read         (det_stage1[1:0]),
+        .packet_read      (packet_stage1[1:0]),
+        .rmw_read         (rmw_read[1:0]),
         .det_bus          (det_bus[0]),
         .packet_bus       (packet_bus[0]),
         .cancel_bus       (cancel_bus[0]),
         .difference       (difference[0])
     );
 
-    bank_channel u_chan_ws (
+    bank_channel #(
+        .RAW (1'b1)
+    ) u_chan_ws (
+        .clk              (clk),
+        .rst_n            (rst_n),
         .residual_capture ({res_capture[3], res_capture[2]}),
         .raw_capture      ({raw_capture[1], raw_capture[0]}),
+        .raw_read         (packet_stage1[9:8]),
         .replica          ({res_write_data[3], res_write_data[2]}),
-        .det_select       (det_stage2[3:2]),
-        .packet_select    ({packet_stage2[9:8], packet_stage2[3:2]}),
-        .cancel_select    (subtract_stage[3:2]),
+        .det_read         (det_stage1[3:2]),
+        .packet_read      (packet_stage1[3:2]),
+        .rmw_read         (rmw_read[3:2]),
         .det_bus          (det_bus[1]),
         .packet_bus       (packet_bus[1]),
         .cancel_bus       (cancel_bus[1]),
         .difference       (difference[1])
     );
 
-    bank_channel u_chan_en (
+    bank_channel #(
+        .RAW (1'b0)
+    ) u_chan_en (
+        .clk              (clk),
+        .rst_n            (rst_n),
         .residual_capture ({res_capture[5], res_capture[4]}),
         .raw_capture      ({64'd0, 64'd0}),
+        .raw_read         (2'b00),
         .replica          ({res_write_data[5], res_write_data[4]}),
-        .det_select       (det_stage2[5:4]),
-        .packet_select    ({2'b00, packet_stage2[5:4]}),
-        .cancel_select    (subtract_stage[5:4]),
+        .det_read         (det_stage1[5:4]),
+        .packet_read      (packet_stage1[5:4]),
+        .rmw_read         (rmw_read[5:4]),
         .det_bus          (det_bus[2]),
         .packet_bus       (packet_bus[2]),
         .cancel_bus       (cancel_bus[2]),
         .difference       (difference[2])
     );
 
-    bank_channel u_chan_es (
+    bank_channel #(
+        .RAW (1'b1)
+    ) u_chan_es (
+        .clk              (clk),
+        .rst_n            (rst_n),
         .residual_capture ({res_capture[7], res_capture[6]}),
         .raw_capture      ({raw_capture[3], raw_capture[2]}),
+        .raw_read         (packet_stage1[11:10]),
         .replica          ({res_write_data[7], res_write_data[6]}),
-        .det_select       (det_stage2[7:6]),
-        .packet_select    ({packet_stage2[11:10], packet_stage2[7:6]}),
-        .cancel_select    (subtract_stage[7:6]),
+        .det_read         (det_stage1[7:6]),
+        .packet_read      (packet_stage1[7:6]),
+        .rmw_read         (rmw_read[7:6]),
         .det_bus          (det_bus[3]),
         .packet_bus       (packet_bus[3]),
         .cancel_bus       (cancel_bus[3]),
@@ -617,8 +671,15 @@ module sample_banks (
         cnl_rdata <= cancel_bus[0] | cancel_bus[1] | cancel_bus[2] | cancel_bus[3];
     end
 
+    // Seeder and debug reads take the word a cycle later from a copy, so the
+    // return register only loads the estimator and sits near the channels'
+    // merge, while the copy sits near the write bus and the register file.
+    always_ff @(posedge clk) begin
+        packet_copy <= packet_rdata;
+    end
+
     assign est_rdata = packet_rdata;
-    assign dbg_rdata = packet_rdata;
+    assign dbg_rdata = packet_copy;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -627,10 +688,10 @@ module sample_banks (
             cnl_rdata_valid <= 1'b0;
             seed_return <= 1'b0;
         end else begin
-            det_rdata_valid <= |det_stage2;
+            det_rdata_valid <= det_stage2;
             est_rdata_valid <= est_stage2;
             cnl_rdata_valid <= |subtract_stage;
-            seed_return <= seed_stage2;
+            seed_return <= seed_stage3;
         end
     end
 
@@ -641,9 +702,9 @@ module sample_banks (
             dbg_write_wait <= 1'b0;
             dbg_done <= 1'b0;
         end else begin
-            dbg_issued <= dbg_valid && (dbg_issued || dbg_read_grant || dbg_raw_grant || dbg_write_load);
+            dbg_issued <= dbg_valid && (dbg_issued || dbg_read_start || dbg_raw_grant || dbg_write_load);
             dbg_write_wait <= dbg_write_load || (dbg_write_wait && !res_wen[dbg_bank[2:0]]);
-            dbg_done <= dbg_stage2 || (dbg_write_wait && res_wen[dbg_bank[2:0]]) || (dbg_raw_grant && dbg_write);
+            dbg_done <= dbg_stage3 || (dbg_write_wait && res_wen[dbg_bank[2:0]]) || (dbg_raw_grant && dbg_write);
         end
     end
 
