@@ -26,23 +26,45 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 10, "target_ns": 10},
-    {"port": "pclk", "period_ns": 20, "target_ns": 20}
+    {
+      "port": "clk",
+      "period_ns": 10,
+      "target_ns": 10
+    },
+    {
+      "port": "pclk",
+      "period_ns": 20,
+      "target_ns": 20
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "basalt_rx_tb",
-    "files": ["tb/basalt_rx_tb.sv"],
+    "files": [
+      "tb/basalt_rx_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload +case=workload",
       "+test=collision +case=collision",
+      "+test=collision +case=collision +early_release",
       "+test=single +case=strong_single",
-      "+test=decode +case=doppler_pos +case2=doppler_neg",
-      "+test=decode +case=ring_wrap",
+      "+test=decode +case=doppler_pos +case2=doppler_neg +case3=ring_wrap",
       "+test=decode +case=step_drain +step_at_word=32",
       "+test=step +case=collision",
       "+test=disable +case=collision",
@@ -54,9 +76,22 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/basalt_model.py",
-  "macros": ["RM_IHPSG13_1P_1024x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/basalt_rx.func.sdc"]},
-  "goal": {"figure": "bench_max_cancel_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/basalt_rx.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_max_cancel_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

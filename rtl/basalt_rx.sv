@@ -38,7 +38,7 @@ module basalt_rx (
     output logic        apb_pslverr
 );
 
-    localparam int LANES = 16;
+    localparam int LANES = 8;
 
     // Chains are stitched after placement; the RTL only declares them.
     assign scan_out = 8'b0;
@@ -347,6 +347,7 @@ module basalt_rx (
     packet_scheduler u_scheduler (
         .clk                 (clk),
         .rst_n               (core_rst_n),
+        .scan_en             (scan_en),
         .ctrl_enable         (ctrl_enable),
         .est_deadline        (est_deadline),
         .rx_enable           (rx_enable),

@@ -2,6 +2,7 @@
 module packet_scheduler (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
 
     // REGISTER FILE
     input  logic        ctrl_enable,
@@ -111,11 +112,20 @@ module packet_scheduler (
 
     // Ring distance of at most two samples from the candidate. With c = candidate + 2 the test
     // (c - position) mod 16384 <= 4 splits at bit 2 into two equalities, which is about half the
-    // size of a subtractor for each of the 28 entries.
+    // size of a subtractor for each compare.
     function automatic logic near(input logic [11:0] upper, input logic [11:0] upper_less,
                                   input logic [1:0] lower, input logic [13:0] position);
         near = (position[13:2] == upper && lower >= position[1:0])
                || (position[13:2] == upper_less && lower <= position[1:0]);
+    endfunction
+
+    // Key order, a >= b. The ripple form maps to about two thirds of the cells of the
+    // comparator that synthesis builds from >=, and there are eighteen of them.
+    function automatic logic at_least(input logic [15:0] a, input logic [15:0] b);
+        at_least = 1'b1;
+        for (int k = 0; k < 16; k++) begin
+            at_least = (a[k] && !b[k]) || (a[k] == b[k] && at_least);
+        end
     endfunction
 
     // CONTROL STATE
@@ -126,7 +136,7 @@ module packet_scheduler (
     control_t    state;
     control_t    state_next;
     logic        running;
-    logic        flush;                   // queue, retry table and candidate emptied
+    logic        flush;                   // queue and retry table emptied
     logic        expected_half;           // raw half the next step seeds
     logic        first_seed;
     logic [2:0]  passes_started;
@@ -136,18 +146,42 @@ module packet_scheduler (
     logic        step_begin;
     logic        seed_ready;
     logic        drained;
-    logic        next_pass;
+    logic        seed_finish;
     logic        first_pass;
+    logic        next_pass;
 
-    // CANDIDATE
-    logic        candidate_held;
-    logic        candidate_live;               // taken while a pass of ours was running
-    logic [13:0] candidate_position;
+    // CANDIDATE PIPELINE
+    // A candidate is registered as it arrives (incoming), compared with every stored position
+    // in the next cycle (compared), and decided on in the cycle after. The decision updates the
+    // queue order at once and writes the entry's data one cycle later from the write registers,
+    // on a clock gate enabled by a registered one-hot.
+    logic        incoming_valid;
+    logic        incoming_live;           // taken while a pass of ours was running
+    logic [13:0] incoming_position;
     logic [11:0] near_upper;              // (candidate + 2) >> 2
     logic [11:0] near_upper_less;         // near_upper - 1
     logic [1:0]  near_lower;              // (candidate + 2) & 3
-    logic [15:0] candidate_key;
-    logic [23:0] candidate_corr;
+    logic [15:0] incoming_key;
+    logic [23:0] incoming_corr;
+
+    logic                   compared_valid;
+    logic                   compared_live;
+    logic [13:0]            compared_position;
+    logic [15:0]            compared_key;
+    logic [23:0]            compared_corr;
+    logic [QUEUE_DEPTH-1:0] compared_near_queue;
+    logic [QUEUE_DEPTH-1:0] compared_key_above;
+    logic [RETRY_DEPTH-1:0] compared_near_retry;
+    logic                   compared_near_slot;
+    logic [3:0]             compared_above_count;   // entries ranked ahead, modulo 16
+    logic                   compared_near_ahead;    // near the candidate that was one stage ahead
+    logic                   compared_key_ahead;     // that candidate's key is at least this one's
+
+    logic [QUEUE_DEPTH-1:0] write_queue;
+    logic [RETRY_DEPTH-1:0] write_retry;
+    logic [13:0]            write_position;
+    logic [15:0]            write_key;
+    logic [23:0]            write_corr;
 
     // QUEUE
     // Entries stay where they were written. Each keeps its rank in key order (0 is dispatched
@@ -163,29 +197,31 @@ module packet_scheduler (
     // RETRY TABLE
     logic        retry_valid    [RETRY_DEPTH];
     logic        retry_eligible [RETRY_DEPTH];
+    logic [1:0]  retry_attempts [RETRY_DEPTH];
     logic [13:0] retry_position [RETRY_DEPTH];
     logic [23:0] retry_corr     [RETRY_DEPTH];
-    logic [1:0]  retry_attempts [RETRY_DEPTH];
 
     // SLOTS
     logic [2:0]  slot_state       [SLOTS];
+    logic        slot_decoded     [SLOTS];
+    logic        slot_cancelled   [SLOTS];
+    logic        slot_cancel_seen [SLOTS];   // a packet was cancelled since dispatch
     logic [3:0]  slot_tag         [SLOTS];
-    logic [13:0] slot_position    [SLOTS];   // candidate position, then the estimated start
+    logic [13:0] slot_candidate   [SLOTS];   // candidate position t, kept for a retry
     logic [23:0] slot_corr        [SLOTS];
     logic [1:0]  slot_attempt     [SLOTS];
     logic [2:0]  slot_epoch       [SLOTS];
+    logic [13:0] slot_position    [SLOTS];   // estimated start ts
     logic [23:0] slot_freq        [SLOTS];
     logic [15:0] slot_phase       [SLOTS];
     logic [15:0] slot_amp         [SLOTS];
     logic        slot_truncated   [SLOTS];
-    logic        slot_decoded     [SLOTS];
-    logic        slot_cancelled   [SLOTS];
-    logic        slot_cancel_seen [SLOTS];   // a packet was cancelled since dispatch
     logic [15:0] slot_est_cycles  [SLOTS];
 
     // REPORT FIFO, HEAD AT ENTRY 0
+    // Entries leave out the report's zero bits 35:32.
     logic        report_valid [REPORT_DEPTH];
-    logic [63:0] report_entry [REPORT_DEPTH];
+    logic [59:0] report_entry [REPORT_DEPTH];
 
     // SLOT SUMMARY
     logic [SLOTS-1:0] slot_is_free;
@@ -217,17 +253,67 @@ module packet_scheduler (
 
     assign estimator_idle = !est_running && slot_in_estimate == '0;
 
-    // CANDIDATE MATCHING
+    // CANDIDATE COMPARE
+    // The entry being written this cycle still holds its old data, so it is compared with the
+    // write registers instead. A slot dispatched in the previous cycle is compared at the
+    // estimator's position for the same reason.
     logic [QUEUE_DEPTH-1:0] near_queue;
     logic [QUEUE_DEPTH-1:0] key_above;
+    logic [RETRY_DEPTH-1:0] near_retry;
+    logic [3:0]             above_count;
+    logic [SLOTS-1:0]       near_slot;
+    logic                   near_written;
+    logic                   key_written;
+    logic                   near_dispatched;
+    logic [13:0]            slot_compare [SLOTS];
+
+    assign near_written = near(near_upper, near_upper_less, near_lower, write_position);
+    assign key_written = at_least(write_key, incoming_key);
+    assign near_dispatched = est_start && near(near_upper, near_upper_less, near_lower, est_position);
+
+    always_comb begin
+        for (int i = 0; i < QUEUE_DEPTH; i++) begin
+            if (write_queue[i]) begin
+                near_queue[i] = queue_valid[i] && near_written;
+                key_above[i] = queue_valid[i] && key_written;
+            end else begin
+                near_queue[i] = queue_valid[i] && near(near_upper, near_upper_less, near_lower, queue_position[i]);
+                key_above[i] = queue_valid[i] && at_least(queue_key[i], incoming_key);
+            end
+        end
+        for (int j = 0; j < RETRY_DEPTH; j++) begin
+            if (write_retry[j]) begin
+                near_retry[j] = retry_valid[j] && near_written;
+            end else begin
+                near_retry[j] = retry_valid[j] && near(near_upper, near_upper_less, near_lower, retry_position[j]);
+            end
+        end
+        above_count = 4'd0;
+        for (int i = 0; i < QUEUE_DEPTH; i++) begin
+            above_count = above_count + {3'd0, key_above[i]};
+        end
+        for (int s = 0; s < SLOTS; s++) begin
+            slot_compare[s] = slot_in_estimate[s] ? slot_candidate[s] : slot_position[s];
+            near_slot[s] = !slot_is_free[s] && !(est_start && est_slot == 2'(s))
+                           && near(near_upper, near_upper_less, near_lower, slot_compare[s]);
+        end
+    end
+
+    // CANDIDATE DECISION
+    // The compare saw the state before the decision of the candidate one stage ahead, which
+    // the write registers still show, so the entry it took is judged by the ahead compare.
+    logic [QUEUE_DEPTH-1:0] near_queue_now;
+    logic [QUEUE_DEPTH-1:0] key_above_now;
+    logic [RETRY_DEPTH-1:0] near_retry_now;
     logic [QUEUE_DEPTH-1:0] queue_last;
     logic [QUEUE_DEPTH-1:0] queue_target;
-    logic [4:0]             insert_rank;
-    logic [RETRY_DEPTH-1:0] near_retry;
-    logic [SLOTS-1:0]       near_slot;
-    logic [2:0]             retry_hit_index;
+    logic [RETRY_DEPTH-1:0] retry_hit_select;
+    logic [3:0]             insert_rank;
+    logic                   above_stale;
+    logic                   above_ahead;
     logic                   place;
     logic                   candidate_lost;
+    logic                   clear_of_packets;
     logic                   enter;
     logic                   entered;
     logic                   queue_full;
@@ -235,37 +321,38 @@ module packet_scheduler (
 
     always_comb begin
         for (int i = 0; i < QUEUE_DEPTH; i++) begin
-            near_queue[i] = queue_valid[i] && near(near_upper, near_upper_less, near_lower, queue_position[i]);
-            key_above[i] = queue_valid[i] && queue_key[i] >= candidate_key;
+            near_queue_now[i] = write_queue[i] ? compared_near_ahead : compared_near_queue[i];
+            key_above_now[i] = write_queue[i] ? compared_key_ahead : compared_key_above[i];
             queue_last[i] = queue_valid[i] && queue_rank[i] == 4'd15;
         end
         for (int j = 0; j < RETRY_DEPTH; j++) begin
-            near_retry[j] = retry_valid[j] && near(near_upper, near_upper_less, near_lower, retry_position[j]);
+            near_retry_now[j] = write_retry[j] ? compared_near_ahead : compared_near_retry[j];
         end
-        for (int s = 0; s < SLOTS; s++) begin
-            near_slot[s] = !slot_is_free[s] && near(near_upper, near_upper_less, near_lower, slot_position[s]);
-        end
-        retry_hit_index = 3'd0;
+        retry_hit_select = '0;
         for (int j = RETRY_DEPTH - 1; j >= 0; j--) begin
-            if (near_retry[j]) begin
-                retry_hit_index = 3'(j);
+            if (near_retry_now[j]) begin
+                retry_hit_select = '0;
+                retry_hit_select[j] = 1'b1;
             end
         end
     end
 
-    assign place = candidate_held && candidate_live && running;
-    assign candidate_lost = candidate_held && !place;
+    // Rank of a new entry, the count of entries with a key at least its own. It is 16 only
+    // when the queue is full and the candidate is not entered, so four bits suffice.
+    assign above_stale = (write_queue & compared_key_above) != '0;
+    assign above_ahead = write_queue != '0 && compared_key_ahead;
+    assign insert_rank = compared_above_count + {3'd0, above_ahead} - {3'd0, above_stale};
+
+    assign place = compared_valid && compared_live && running;
+    assign candidate_lost = compared_valid && !place;
     assign queue_full = queue_count[4];
-    assign enter = place && near_slot == '0 && near_queue == '0 && near_retry == '0;
-    assign entered = enter && !(queue_full && (queue_last & key_above) != '0);
-    assign retry_hit = place && near_slot == '0 && near_queue == '0 && near_retry != '0;
+    assign clear_of_packets = place && !compared_near_slot && near_queue_now == '0;
+    assign enter = clear_of_packets && near_retry_now == '0;
+    assign entered = enter && !(queue_full && (queue_last & key_above_now) != '0);
+    assign retry_hit = clear_of_packets && near_retry_now != '0;
 
     // A full queue gives the place of its last entry to the new candidate.
     always_comb begin
-        insert_rank = 5'd0;
-        for (int i = 0; i < QUEUE_DEPTH; i++) begin
-            insert_rank = insert_rank + {4'd0, key_above[i]};
-        end
         queue_target = '0;
         if (queue_full) begin
             queue_target = queue_last;
@@ -279,99 +366,90 @@ module packet_scheduler (
         end
     end
 
-    // DISPATCH
-    logic [RETRY_DEPTH-1:0] retry_ready;
-    logic [2:0]             retry_pick;
-    logic                   dispatch;
-    logic                   take_retry;
-    logic                   take_queue;
-    logic [13:0]            dispatch_position;
-    logic [23:0]            dispatch_corr;
-    logic [1:0]             dispatch_attempt;
-
-    always_comb begin
-        for (int j = 0; j < RETRY_DEPTH; j++) begin
-            retry_ready[j] = retry_valid[j] && retry_eligible[j];
-        end
-        retry_pick = 3'd0;
-        for (int j = RETRY_DEPTH - 1; j >= 0; j--) begin
-            if (retry_ready[j]) begin
-                retry_pick = 3'(j);
-            end
-        end
-    end
-
-    // A step or a disable that begins this cycle stops dispatch already.
-    assign dispatch = running && ctrl_enable && !half_waiting[expected_half] && !candidate_held
-                      && slot_is_free != '0 && estimator_idle && !report_valid[REPORT_DEPTH-1]
-                      && (retry_ready != '0 || queue_count != 5'd0);
-    assign take_retry = dispatch && retry_ready != '0;
-    assign take_queue = dispatch && retry_ready == '0;
-
-    logic [3:0] queue_head;
-
-    always_comb begin
-        queue_head = 4'd0;
-        for (int i = QUEUE_DEPTH - 1; i >= 0; i--) begin
-            if (queue_valid[i] && queue_rank[i] == 4'd0) begin
-                queue_head = 4'(i);
-            end
-        end
-    end
-
-    always_comb begin
-        if (take_retry) begin
-            dispatch_position = retry_position[retry_pick];
-            dispatch_corr = retry_corr[retry_pick];
-            dispatch_attempt = retry_attempts[retry_pick] + 2'd1;
-        end else begin
-            dispatch_position = queue_position[queue_head];
-            dispatch_corr = queue_corr[queue_head];
-            dispatch_attempt = 2'd1;
-        end
-    end
-
     // RETURN LOOKUP
-    // The header is registered here first, so the long route from the canceller ends in a
-    // flop and not in the slot multiplexers. A return can only meet its slot still in ESTIMATE
-    // if the decoder answers within a few cycles of the last soft word; the lookup then waits
-    // for est_done instead of failing.
+    // The header is registered first, so the long route from the canceller ends in a flop. The
+    // check reads the slot and registers its answer, which is applied in the next cycle unless
+    // a candidate has arrived meanwhile; the check is then repeated. A return that meets its
+    // slot still in ESTIMATE waits for est_done instead of failing.
     logic       lookup_pending;
     logic [1:0] lookup_slot;
     logic [3:0] lookup_tag;
     logic       lookup_pass;
-    logic lookup_wait;
-    logic lookup;
-    logic lookup_found;
-    logic lookup_fail;
-    logic retry_wanted;
-    logic retry_insert;
-    logic retry_overflow;
-    logic [2:0] retry_free_index;
-    logic [RETRY_DEPTH-1:0] retry_used;
-    logic retry_full;
+    logic       lookup_check;
+    logic       lookup_wait;
+    logic       lookup_found;
+    logic       lookup_stage;           // answer registered, applied this cycle
+    logic       lookup_hit;
+    logic       lookup_retry;           // failed with attempts left
+    logic       lookup_apply;
+    logic       retry_wanted;
+    logic       retry_insert;
+    logic       retry_overflow;
+    logic       retry_full;
+    logic [RETRY_DEPTH-1:0] retry_free_select;
 
+    assign lookup_check = lookup_pending && !lookup_stage && !incoming_valid && !compared_valid && !est_start;
     assign lookup_wait = slot_state[lookup_slot] == SLOT_ESTIMATE && slot_tag[lookup_slot] == lookup_tag;
-    assign lookup = lookup_pending && !candidate_held && !lookup_wait;
     assign lookup_found = slot_state[lookup_slot] == SLOT_DECODE && slot_tag[lookup_slot] == lookup_tag;
-    assign lookup_fail = lookup && lookup_found && !lookup_pass;
+    assign lookup_apply = lookup_stage && !incoming_valid && !compared_valid;
 
     // Only a packet of the running step is retried: one dispatched before the step began
-    // starts in the half that the step seeds.
-    assign retry_wanted = lookup_fail && running && slot_attempt[lookup_slot] != MAX_ATTEMPTS
-                          && slot_epoch[lookup_slot] == step_epoch;
-    assign retry_full = retry_used == '1;
+    // starts in the half that the step seeds. The step counter only moves outside RUN, so the
+    // check's epoch compare still holds when the answer is applied in RUN.
+    assign retry_wanted = lookup_apply && lookup_retry && running;
     assign retry_insert = retry_wanted && !retry_full;
     assign retry_overflow = retry_wanted && retry_full;
 
     always_comb begin
-        retry_free_index = 3'd0;
+        retry_full = 1'b1;
+        retry_free_select = '0;
         for (int j = RETRY_DEPTH - 1; j >= 0; j--) begin
-            retry_used[j] = retry_valid[j];
-            if (!retry_used[j]) begin
-                retry_free_index = 3'(j);
+            if (!retry_valid[j]) begin
+                retry_full = 1'b0;
+                retry_free_select = '0;
+                retry_free_select[j] = 1'b1;
             end
         end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            lookup_pending <= 1'b0;
+            lookup_slot <= 2'd0;
+            lookup_tag <= 4'd0;
+            lookup_pass <= 1'b0;
+            lookup_stage <= 1'b0;
+            lookup_hit <= 1'b0;
+            lookup_retry <= 1'b0;
+            hdr_done <= 1'b0;
+            hdr_match <= 1'b0;
+        end else begin
+            if (hdr_valid && !hdr_done && !lookup_pending) begin
+                lookup_pending <= 1'b1;
+                lookup_slot <= hdr_slot;
+                lookup_tag <= hdr_tag;
+                lookup_pass <= hdr_pass;
+            end else if (lookup_apply) begin
+                lookup_pending <= 1'b0;
+            end
+            lookup_stage <= lookup_check && !lookup_wait;
+            if (lookup_check) begin
+                lookup_hit <= lookup_found;
+                lookup_retry <= lookup_found && !lookup_pass && slot_attempt[lookup_slot] != MAX_ATTEMPTS
+                                && slot_epoch[lookup_slot] == step_epoch && running;
+            end
+            hdr_done <= lookup_apply;
+            hdr_match <= lookup_apply && lookup_hit && lookup_pass;
+        end
+    end
+
+    // The canceller takes these with hdr_done only.
+    always_ff @(posedge clk) begin
+        hdr_position <= slot_position[lookup_slot];
+        hdr_freq <= slot_freq[lookup_slot];
+        hdr_phase <= slot_phase[lookup_slot];
+        hdr_amp <= slot_amp[lookup_slot];
+        hdr_epoch <= slot_epoch[lookup_slot];
     end
 
     // SLOT EVENTS
@@ -381,11 +459,104 @@ module packet_scheduler (
     logic report_push;
     logic report_pop;
 
-    assign estimate_finish = est_done && slot_state[est_slot] == SLOT_ESTIMATE;
-    assign cancel_finish = cnl_done && slot_state[cnl_slot] == SLOT_CANCEL;
+    assign estimate_finish = est_done && slot_in_estimate[est_slot];
+    assign cancel_finish = cnl_done && slot_in_cancel[cnl_slot];
     assign cancel_event = cnl_done && cnl_cancelled;
     assign report_push = slot_in_report != '0 && !report_valid[REPORT_DEPTH-1];
     assign report_pop = report_valid[0] && rpt_ready;
+
+    // DISPATCH
+    // Dispatch waits while a candidate or a lookup is under way, so that neither meets a queue
+    // or retry entry that is about to move. Its conditions and its choice of entry come from
+    // registers a cycle old, so that the choice only steers the estimator's start registers.
+    // A stale register can only follow a dispatch, which est_start covers, a candidate or
+    // retry write, which write_pending covers, or a cancellation that made a retry eligible,
+    // which choice_stale covers.
+    logic [RETRY_DEPTH-1:0] retry_ready;
+    logic [RETRY_DEPTH-1:0] retry_pick;
+    logic                   retry_any;
+    logic [QUEUE_DEPTH-1:0] queue_head;
+    logic [RETRY_DEPTH-1:0] retry_chosen;
+    logic [QUEUE_DEPTH-1:0] queue_chosen;
+    logic                   retry_first;
+    logic                   work_waiting;
+    logic                   choice_stale;
+    logic                   slots_ready;
+    logic                   write_pending;
+    logic                   candidate_busy;
+    logic                   dispatch;
+    logic                   take_retry;
+    logic                   take_queue;
+    logic [13:0]            dispatch_position;
+    logic [23:0]            dispatch_corr;
+    logic [1:0]             dispatch_attempt;
+    logic [1:0]             est_attempt;
+
+    always_comb begin
+        for (int j = 0; j < RETRY_DEPTH; j++) begin
+            retry_ready[j] = retry_valid[j] && retry_eligible[j];
+        end
+        retry_pick = '0;
+        for (int j = RETRY_DEPTH - 1; j >= 0; j--) begin
+            if (retry_ready[j]) begin
+                retry_pick = '0;
+                retry_pick[j] = 1'b1;
+            end
+        end
+        for (int i = 0; i < QUEUE_DEPTH; i++) begin
+            queue_head[i] = queue_valid[i] && queue_rank[i] == 4'd0;
+        end
+    end
+
+    assign retry_any = retry_ready != '0;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            retry_chosen <= '0;
+            queue_chosen <= '0;
+            retry_first <= 1'b0;
+            work_waiting <= 1'b0;
+            choice_stale <= 1'b0;
+            slots_ready <= 1'b0;
+            write_pending <= 1'b0;
+        end else begin
+            retry_chosen <= retry_pick;
+            queue_chosen <= retry_any ? '0 : queue_head;
+            retry_first <= retry_any;
+            work_waiting <= retry_any || queue_count != 5'd0;
+            choice_stale <= cancel_event;
+            slots_ready <= slot_is_free != '0 && estimator_idle;
+            write_pending <= entered || retry_hit || retry_insert;
+        end
+    end
+
+    assign candidate_busy = incoming_valid || compared_valid || write_pending;
+
+    // A step or a disable that begins this cycle stops dispatch already.
+    assign dispatch = running && ctrl_enable && !half_waiting[expected_half] && !report_valid[REPORT_DEPTH-1]
+                      && slots_ready && work_waiting && !est_start && !choice_stale && !candidate_busy
+                      && !lookup_pending && !lookup_stage;
+    assign take_retry = dispatch && retry_first;
+    assign take_queue = dispatch && !retry_first;
+
+    always_comb begin
+        dispatch_position = '0;
+        dispatch_corr = '0;
+        dispatch_attempt = 2'd1;
+        for (int j = 0; j < RETRY_DEPTH; j++) begin
+            if (retry_chosen[j]) begin
+                dispatch_position = dispatch_position | retry_position[j];
+                dispatch_corr = dispatch_corr | retry_corr[j];
+                dispatch_attempt = retry_attempts[j] + 2'd1;
+            end
+        end
+        for (int i = 0; i < QUEUE_DEPTH; i++) begin
+            if (queue_chosen[i]) begin
+                dispatch_position = dispatch_position | queue_position[i];
+                dispatch_corr = dispatch_corr | queue_corr[i];
+            end
+        end
+    end
 
     // CONTROL SEQUENCE
     assign running = state == RUN;
@@ -393,10 +564,13 @@ module packet_scheduler (
     assign step_begin = running && ctrl_enable && half_waiting[expected_half];
     assign seed_ready = estimator_idle && cnl_idle && !pass_busy;
     assign drained = slot_is_free == '1 && !est_running && !pass_busy && !seed_busy && cnl_idle;
-    assign first_pass = state == SEED_RUN && !seed_busy && rx_enable && ctrl_enable;
+    assign seed_finish = state == SEED_RUN && !seed_busy && rx_enable && ctrl_enable;
+
+    // The older half after a clearing seeding holds only zeros, so that step runs no pass.
+    assign first_pass = seed_finish && !seed_clear;
     assign next_pass = running && ctrl_enable && !half_waiting[expected_half] && !pass_running
-                       && !pass_busy && passes_started != PASSES && queue_count == 5'd0 && !candidate_held
-                       && slot_in_estimate == '0 && slot_in_cancel == '0;
+                       && !pass_busy && passes_started != PASSES && queue_count == 5'd0
+                       && !incoming_valid && !compared_valid && slot_in_estimate == '0 && slot_in_cancel == '0;
 
     always_comb begin
         state_next = state;
@@ -440,7 +614,7 @@ module packet_scheduler (
                 end
             end
             SEED_RUN: begin
-                if (first_pass) begin
+                if (seed_finish) begin
                     state_next = RUN;
                 end else if (!seed_busy) begin
                     state_next = STOP_FLUSH;
@@ -510,13 +684,14 @@ module packet_scheduler (
             end
 
             // passes
+            // A clearing step counts no skipped passes, because it runs none.
             pass_start <= first_pass || next_pass;
             pass_abort <= state_next == STEP_FLUSH || state_next == STOP_FLUSH;
-            if (first_pass) begin
+            if (seed_finish) begin
                 pass_older <= !expected_half;
                 expected_half <= !expected_half;
                 step_epoch <= step_epoch + 3'd1;
-                passes_started <= 3'd1;
+                passes_started <= seed_clear ? PASSES : 3'd1;
             end else if (next_pass) begin
                 passes_started <= passes_started + 3'd1;
             end
@@ -542,32 +717,74 @@ module packet_scheduler (
         end
     end
 
-    // CANDIDATE REGISTER
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            candidate_held <= 1'b0;
-            candidate_live <= 1'b0;
-        end else begin
-            candidate_held <= cand_valid;
-            candidate_live <= pass_running;
-        end
-    end
-
+    // CANDIDATE STAGES
     logic [13:0] candidate_ahead;
 
     assign candidate_ahead = {pass_older, cand_offset} + 14'd2;
 
-    always_ff @(posedge clk) begin
-        if (cand_valid) begin
-            candidate_position <= {pass_older, cand_offset};
-            {near_upper, near_lower} <= candidate_ahead;
-            near_upper_less <= candidate_ahead[13:2] - 12'd1;
-            candidate_key <= cand_key;
-            candidate_corr <= {cand_corr_i, cand_corr_q};
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            incoming_valid <= 1'b0;
+            incoming_live <= 1'b0;
+            compared_valid <= 1'b0;
+            compared_live <= 1'b0;
+        end else begin
+            incoming_valid <= cand_valid;
+            incoming_live <= pass_running;
+            compared_valid <= incoming_valid;
+            compared_live <= incoming_live;
         end
     end
 
-    // QUEUE UPDATE
+    always_ff @(posedge clk) begin
+        incoming_position <= {pass_older, cand_offset};
+        {near_upper, near_lower} <= candidate_ahead;
+        near_upper_less <= candidate_ahead[13:2] - 12'd1;
+        incoming_key <= cand_key;
+        incoming_corr <= {cand_corr_i, cand_corr_q};
+
+        compared_position <= incoming_position;
+        compared_key <= incoming_key;
+        compared_corr <= incoming_corr;
+        compared_near_queue <= near_queue;
+        compared_key_above <= key_above;
+        compared_near_retry <= near_retry;
+        compared_above_count <= above_count;
+        compared_near_slot <= near_slot != '0 || near_dispatched;
+        compared_near_ahead <= compared_valid && near(near_upper, near_upper_less, near_lower, compared_position);
+        compared_key_ahead <= at_least(compared_key, incoming_key);
+    end
+
+    // WRITE REGISTERS
+    // A lookup and a candidate decision never share a cycle, so they share these.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_queue <= '0;
+            write_retry <= '0;
+        end else begin
+            write_queue <= entered ? queue_target : '0;
+            if (retry_hit) begin
+                write_retry <= retry_hit_select;
+            end else if (retry_insert) begin
+                write_retry <= retry_free_select;
+            end else begin
+                write_retry <= '0;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (lookup_stage) begin
+            write_position <= slot_candidate[lookup_slot];
+            write_corr <= slot_corr[lookup_slot];
+        end else begin
+            write_position <= compared_position;
+            write_corr <= compared_corr;
+        end
+        write_key <= compared_key;
+    end
+
+    // QUEUE ORDER
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             queue_count <= 5'd0;
@@ -583,7 +800,7 @@ module packet_scheduler (
                 queue_count <= queue_count + 5'd1;
             end
             for (int i = 0; i < QUEUE_DEPTH; i++) begin
-                if (flush || (take_queue && queue_head == 4'(i))) begin
+                if (flush || (take_queue && queue_chosen[i])) begin
                     queue_valid[i] <= 1'b0;
                 end else if (entered && queue_target[i]) begin
                     queue_valid[i] <= 1'b1;
@@ -595,11 +812,8 @@ module packet_scheduler (
     always_ff @(posedge clk) begin
         for (int i = 0; i < QUEUE_DEPTH; i++) begin
             if (entered && queue_target[i]) begin
-                queue_rank[i] <= insert_rank[3:0];
-                queue_position[i] <= candidate_position;
-                queue_key[i] <= candidate_key;
-                queue_corr[i] <= candidate_corr;
-            end else if (entered && !key_above[i]) begin
+                queue_rank[i] <= insert_rank;
+            end else if (entered && !key_above_now[i]) begin
                 queue_rank[i] <= queue_rank[i] + 4'd1;
             end else if (take_queue) begin
                 queue_rank[i] <= queue_rank[i] - 4'd1;
@@ -607,7 +821,33 @@ module packet_scheduler (
         end
     end
 
-    // RETRY TABLE UPDATE
+    // QUEUE STORAGE, GATED CLOCKS
+    for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_queue
+        logic entry_clk;
+
+        clock_gate u_gate (
+            .clk     (clk),
+            .enable  (write_queue[i]),
+            .scan_en (scan_en),
+            .gclk    (entry_clk)
+        );
+
+        logic [13:0] position;
+        logic [15:0] key;
+        logic [23:0] corr;
+
+        always_ff @(posedge entry_clk) begin
+            position <= write_position;
+            key <= write_key;
+            corr <= write_corr;
+        end
+
+        assign queue_position[i] = position;
+        assign queue_key[i] = key;
+        assign queue_corr[i] = corr;
+    end
+
+    // RETRY TABLE CONTROL
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int j = 0; j < RETRY_DEPTH; j++) begin
@@ -615,9 +855,9 @@ module packet_scheduler (
             end
         end else begin
             for (int j = 0; j < RETRY_DEPTH; j++) begin
-                if (flush || (take_retry && retry_pick == 3'(j))) begin
+                if (flush || (take_retry && retry_chosen[j])) begin
                     retry_valid[j] <= 1'b0;
-                end else if (retry_insert && retry_free_index == 3'(j)) begin
+                end else if (retry_insert && retry_free_select[j]) begin
                     retry_valid[j] <= 1'b1;
                 end
             end
@@ -626,21 +866,36 @@ module packet_scheduler (
 
     always_ff @(posedge clk) begin
         for (int j = 0; j < RETRY_DEPTH; j++) begin
-            if (retry_insert && retry_free_index == 3'(j)) begin
+            if (retry_insert && retry_free_select[j]) begin
                 retry_eligible[j] <= slot_cancel_seen[lookup_slot] || cancel_event;
-                retry_position[j] <= slot_position[lookup_slot];
-                retry_corr[j] <= slot_corr[lookup_slot];
                 retry_attempts[j] <= slot_attempt[lookup_slot];
-            end else begin
-                if (cancel_event) begin
-                    retry_eligible[j] <= 1'b1;
-                end
-                if (retry_hit && retry_hit_index == 3'(j)) begin
-                    retry_position[j] <= candidate_position;
-                    retry_corr[j] <= candidate_corr;
-                end
+            end else if (cancel_event) begin
+                retry_eligible[j] <= 1'b1;
             end
         end
+    end
+
+    // RETRY TABLE STORAGE, GATED CLOCKS
+    for (genvar j = 0; j < RETRY_DEPTH; j++) begin : g_retry
+        logic entry_clk;
+
+        clock_gate u_gate (
+            .clk     (clk),
+            .enable  (write_retry[j]),
+            .scan_en (scan_en),
+            .gclk    (entry_clk)
+        );
+
+        logic [13:0] position;
+        logic [23:0] corr;
+
+        always_ff @(posedge entry_clk) begin
+            position <= write_position;
+            corr <= write_corr;
+        end
+
+        assign retry_position[j] = position;
+        assign retry_corr[j] = corr;
     end
 
     // SLOT STATE
@@ -657,7 +912,7 @@ module packet_scheduler (
                 if (estimate_finish && est_slot == 2'(s)) begin
                     slot_state[s] <= SLOT_DECODE;
                 end
-                if (lookup && lookup_found && lookup_slot == 2'(s)) begin
+                if (lookup_apply && lookup_hit && lookup_slot == 2'(s)) begin
                     slot_state[s] <= lookup_pass ? SLOT_CANCEL : SLOT_REPORT;
                 end
                 if (cancel_finish && cnl_slot == 2'(s)) begin
@@ -670,31 +925,14 @@ module packet_scheduler (
         end
     end
 
-    // SLOT CONTENTS
-    logic [15:0] est_count;
-    logic [3:0]  tag_count;
-
     always_ff @(posedge clk) begin
         for (int s = 0; s < SLOTS; s++) begin
             if (dispatch && free_index == 2'(s)) begin
-                slot_tag[s] <= tag_count;
-                slot_position[s] <= dispatch_position;
-                slot_corr[s] <= dispatch_corr;
-                slot_attempt[s] <= dispatch_attempt;
-                slot_epoch[s] <= step_epoch;
                 slot_cancel_seen[s] <= 1'b0;
             end else if (cancel_event) begin
                 slot_cancel_seen[s] <= 1'b1;
             end
-            if (estimate_finish && est_slot == 2'(s)) begin
-                slot_position[s] <= est_res_position;
-                slot_freq[s] <= est_res_freq;
-                slot_phase[s] <= est_res_phase;
-                slot_amp[s] <= est_res_amp;
-                slot_truncated[s] <= est_res_truncated;
-                slot_est_cycles[s] <= est_count;
-            end
-            if (lookup && lookup_found && lookup_slot == 2'(s)) begin
+            if (lookup_apply && lookup_hit && lookup_slot == 2'(s)) begin
                 slot_decoded[s] <= lookup_pass;
                 slot_cancelled[s] <= 1'b0;
             end
@@ -702,6 +940,74 @@ module packet_scheduler (
                 slot_cancelled[s] <= cnl_cancelled;
             end
         end
+    end
+
+    // SLOT STORAGE, GATED CLOCKS
+    // The dispatch fields are written from the estimator's start registers in the cycle of
+    // est_start, the estimate fields from the estimator's results with est_done.
+    logic [15:0] est_count;
+    logic [3:0]  tag_count;
+
+    for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+        logic dispatch_clk;
+        logic estimate_clk;
+
+        clock_gate u_dispatch_gate (
+            .clk     (clk),
+            .enable  (est_start && est_slot == 2'(s)),
+            .scan_en (scan_en),
+            .gclk    (dispatch_clk)
+        );
+
+        logic [3:0]  tag;
+        logic [13:0] candidate;
+        logic [23:0] corr;
+        logic [1:0]  attempt;
+        logic [2:0]  epoch;
+
+        always_ff @(posedge dispatch_clk) begin
+            tag <= est_tag;
+            candidate <= est_position;
+            corr <= {est_corr_i, est_corr_q};
+            attempt <= est_attempt;
+            epoch <= step_epoch;
+        end
+
+        assign slot_tag[s] = tag;
+        assign slot_candidate[s] = candidate;
+        assign slot_corr[s] = corr;
+        assign slot_attempt[s] = attempt;
+        assign slot_epoch[s] = epoch;
+
+        clock_gate u_estimate_gate (
+            .clk     (clk),
+            .enable  (est_done && est_slot == 2'(s) && slot_in_estimate[s]),
+            .scan_en (scan_en),
+            .gclk    (estimate_clk)
+        );
+
+        logic [13:0] position;
+        logic [23:0] freq;
+        logic [15:0] phase;
+        logic [15:0] amp;
+        logic        truncated;
+        logic [15:0] cycles;
+
+        always_ff @(posedge estimate_clk) begin
+            position <= est_res_position;
+            freq <= est_res_freq;
+            phase <= est_res_phase;
+            amp <= est_res_amp;
+            truncated <= est_res_truncated;
+            cycles <= est_count;
+        end
+
+        assign slot_position[s] = position;
+        assign slot_freq[s] = freq;
+        assign slot_phase[s] = phase;
+        assign slot_amp[s] = amp;
+        assign slot_truncated[s] = truncated;
+        assign slot_est_cycles[s] = cycles;
     end
 
     // ESTIMATOR START
@@ -721,51 +1027,18 @@ module packet_scheduler (
         end
     end
 
+    // The estimator takes these with est_start only.
     always_ff @(posedge clk) begin
-        if (dispatch) begin
-            est_position <= dispatch_position;
-            {est_corr_i, est_corr_q} <= dispatch_corr;
-        end
-    end
-
-    // LOOKUP ANSWER
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            lookup_pending <= 1'b0;
-            lookup_slot <= 2'd0;
-            lookup_tag <= 4'd0;
-            lookup_pass <= 1'b0;
-            hdr_done <= 1'b0;
-            hdr_match <= 1'b0;
-        end else begin
-            if (hdr_valid && !hdr_done && !lookup_pending) begin
-                lookup_pending <= 1'b1;
-                lookup_slot <= hdr_slot;
-                lookup_tag <= hdr_tag;
-                lookup_pass <= hdr_pass;
-            end else if (lookup) begin
-                lookup_pending <= 1'b0;
-            end
-            hdr_done <= lookup;
-            hdr_match <= lookup && lookup_found && lookup_pass;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (lookup) begin
-            hdr_position <= slot_position[lookup_slot];
-            hdr_freq <= slot_freq[lookup_slot];
-            hdr_phase <= slot_phase[lookup_slot];
-            hdr_amp <= slot_amp[lookup_slot];
-            hdr_epoch <= slot_epoch[lookup_slot];
-        end
+        est_position <= dispatch_position;
+        {est_corr_i, est_corr_q} <= dispatch_corr;
+        est_attempt <= dispatch_attempt;
     end
 
     // REPORT FIFO
-    logic [63:0] report_word;
-    logic        shifted_valid [REPORT_DEPTH];
-    logic [63:0] shifted_entry [REPORT_DEPTH];
-    logic        push_here     [REPORT_DEPTH];
+    logic [59:0]             report_word;
+    logic                    shifted_valid [REPORT_DEPTH];
+    logic [REPORT_DEPTH-1:0] push_here;
+    logic [REPORT_DEPTH-1:0] report_load;
 
     assign report_word = {slot_position[report_index],
                           slot_tag[report_index],
@@ -775,22 +1048,28 @@ module packet_scheduler (
                           slot_truncated[report_index],
                           slot_cancelled[report_index],
                           slot_epoch[report_index],
-                          4'd0,
                           slot_freq[report_index][23:8],
                           slot_amp[report_index]};
 
     always_comb begin
         for (int r = 0; r < REPORT_DEPTH; r++) begin
-            if (report_pop) begin
-                shifted_valid[r] = r < REPORT_DEPTH - 1 ? report_valid[(r+1)%REPORT_DEPTH] : 1'b0;
-                shifted_entry[r] = report_entry[(r+1)%REPORT_DEPTH];
+            if (r == REPORT_DEPTH - 1) begin
+                shifted_valid[r] = report_valid[r] && !report_pop;
             end else begin
-                shifted_valid[r] = report_valid[r];
-                shifted_entry[r] = report_entry[r];
+                shifted_valid[r] = report_pop ? report_valid[r+1] : report_valid[r];
             end
         end
         for (int r = 0; r < REPORT_DEPTH; r++) begin
-            push_here[r] = report_push && !shifted_valid[r] && (r == 0 || shifted_valid[(r+REPORT_DEPTH-1)%REPORT_DEPTH]);
+            if (r == 0) begin
+                push_here[r] = report_push && !shifted_valid[r];
+            end else begin
+                push_here[r] = report_push && !shifted_valid[r] && shifted_valid[r-1];
+            end
+            if (r == REPORT_DEPTH - 1) begin
+                report_load[r] = push_here[r];
+            end else begin
+                report_load[r] = push_here[r] || (report_pop && report_valid[r+1]);
+            end
         end
     end
 
@@ -806,14 +1085,35 @@ module packet_scheduler (
         end
     end
 
-    always_ff @(posedge clk) begin
-        for (int r = 0; r < REPORT_DEPTH; r++) begin
-            report_entry[r] <= push_here[r] ? report_word : shifted_entry[r];
+    // REPORT FIFO STORAGE, GATED CLOCKS
+    // An entry is clocked only when it takes a new report or, at a pop, the next entry's.
+    for (genvar r = 0; r < REPORT_DEPTH; r++) begin : g_report
+        logic entry_clk;
+
+        clock_gate u_gate (
+            .clk     (clk),
+            .enable  (report_load[r]),
+            .scan_en (scan_en),
+            .gclk    (entry_clk)
+        );
+
+        logic [59:0] entry;
+
+        if (r == REPORT_DEPTH - 1) begin : g_last
+            always_ff @(posedge entry_clk) begin
+                entry <= report_word;
+            end
+        end else begin : g_inner
+            always_ff @(posedge entry_clk) begin
+                entry <= push_here[r] ? report_word : report_entry[r+1];
+            end
         end
+
+        assign report_entry[r] = entry;
     end
 
     assign rpt_valid = report_valid[0];
-    assign rpt_data = report_entry[0];
+    assign rpt_data = {report_entry[0][59:32], 4'd0, report_entry[0][31:0]};
 
     // CYCLE FIGURES
     logic [19:0] pass_count;
@@ -896,7 +1196,7 @@ module packet_scheduler (
             ev_dropped <= (enter && queue_full) || candidate_lost || retry_overflow;
             ev_missed <= flush ? missed_count : 5'd0;
             ev_report <= report_pop;
-            ev_protocol_error <= lookup && !lookup_found;
+            ev_protocol_error <= lookup_apply && !lookup_hit;
         end
     end
 
@@ -904,6 +1204,8 @@ module packet_scheduler (
     always_comb begin
         if (rst_n) begin
             assert ((slot_in_estimate & (slot_in_estimate - 4'd1)) == 4'd0);
+            assert (!(compared_valid && lookup_stage));
+            assert (!(take_queue && entered));
             for (int i = 0; i < QUEUE_DEPTH; i++) begin
                 assert (!queue_valid[i] || {1'b0, queue_rank[i]} < queue_count);
             end

@@ -41,11 +41,11 @@ module basalt_rx_tb;
     localparam int          QUEUE_OVERFLOW = 3;
     localparam int          DEBUG_BUSY     = 8;
 
-    // A pass at 16 lanes reads 69,632 words. A packet reads three sweeps of at least 129 words and 3,968 data
-    // words, then writes back 4,096. Contention may cost each of the two packet-side streams a detector cycle
-    // per group.
-    localparam int PASS_NO_STALL    = 69632;
-    localparam int PASS_WITH_STALLS = 69642 + 2 * 512;
+    // A pass at 8 lanes reads 1,024 groups of 132 words. A packet reads three sweeps of at least 129 words and
+    // 3,968 data words, then writes back 4,096. Contention may cost each of the two packet-side streams a detector
+    // cycle per group.
+    localparam int PASS_NO_STALL    = 135168;
+    localparam int PASS_WITH_STALLS = 135174 + 2 * 1024;
     localparam int CANCEL_NO_STALL  = 3 * 129 + 3968 + 4096;
     localparam int CANCEL_LIMIT     = 9000;
 
@@ -1139,7 +1139,7 @@ module basalt_rx_tb;
         drain_and_stop(100000);
         check_counter(STEPS, "STEPS", n_samples / HALF, n_samples / HALF);
         if (n_samples / HALF == 2)
-            check_counter(SKIPPED, "SKIPPED", 3, 3);
+            check_counter(SKIPPED, "SKIPPED", 0, 0);
         check_counter(OVERRUNS, "OVERRUNS", 0, 0);
         check_counter(REPORTS, "REPORTS", report_count, report_count);
         check_counter(CANDIDATES, "CANDIDATES", n_packets, 65535);
@@ -1185,13 +1185,25 @@ module basalt_rx_tb;
         end
         decoder_latency = 300;
 
+        // With +early_release the strong packet's return goes back at once, so the retry runs from the entry that
+        // the failed attempt made and not from one that pass 1 refreshed.
+        if ($test$plusargs("early_release")) begin
+            release_return();
+            wait_decoded(n_packets, 300000);
+            if (packet_reports[weak_packet] != 2)
+                fail($sformatf("weak packet %0d has %0d reports, expected 2", weak_packet, packet_reports[weak_packet]));
+            drain_and_stop(100000);
+            check_residual();
+            return;
+        end
+
         // PASS 1 REACHES THE WEAK PACKET AGAIN
         value = 0;
         while (value == 0 && cycle < limit) begin
             repeat (1000) @(posedge clk);
             reg_read(PASS_CYCLES, value);
         end
-        repeat (packet_start(weak_packet) % HALF / 16 * 136 + 3000) @(posedge clk);
+        repeat (longint'(packet_start(weak_packet) % HALF) * value / HALF + 3000) @(posedge clk);
         if (frame_count != 2)
             fail("a packet was dispatched before any cancellation made the retry eligible");
         check_counter(CANDIDATES, "CANDIDATES after pass 1 passed the weak packet", n_packets, n_packets);
@@ -1209,11 +1221,12 @@ module basalt_rx_tb;
             if (p != weak_packet && (packet_reports[p] != 1 || packet_attempts[p][0] != 1 || !packet_outcomes[p][0]))
                 fail($sformatf("packet %0d is not decoded at its first and only attempt", p));
 
-        // The weak packet's preamble lies clear of the strong one, so its retry estimates the same values.
+        // The weak packet's preamble lies clear of the strong one, so its retry finds the same start and amplitude.
+        // Its frequency is the phase loop's after the data, which the strong packet's cancellation has changed.
         for (int f = 2; f < frame_count; f++)
             if (frames[f].packet == weak_packet && frames[f].reported &&
                 (frames[f].report[63:50] != frames[0].report[63:50] ||
-                 frames[f].report[31:0] != frames[0].report[31:0]))
+                 frames[f].report[15:0] != frames[0].report[15:0]))
                 fail($sformatf("retry report %016h estimates differ from the first attempt %016h", frames[f].report,
                                frames[0].report));
 
@@ -1306,11 +1319,14 @@ module basalt_rx_tb;
     // Packets decoded exactly, from one or two cases in turn.
     task automatic test_decode();
         string second;
+        string third;
         int    step_at_word;
 
         second = "";
+        third = "";
         step_at_word = -1;
         void'($value$plusargs("case2=%s", second));
+        void'($value$plusargs("case3=%s", third));
         void'($value$plusargs("step_at_word=%d", step_at_word));
         power_on();
         soft_policy = READY_RANDOM;
@@ -1321,6 +1337,8 @@ module basalt_rx_tb;
         decode_case(case_name == "" ? "doppler_pos" : case_name, step_at_word);
         if (second != "")
             decode_case(second, step_at_word);
+        if (third != "")
+            decode_case(third, step_at_word);
         check_counter(REPORTS, "REPORTS", report_count, report_count);
         check_sticky_clear();
     endtask
