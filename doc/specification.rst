@@ -219,7 +219,8 @@ Groups and lanes
   registered fan-out tree.
 * A pass is ``ceil(8192 / LANES)`` groups. With no stalls it takes
   ``ceil(8192 / LANES) * (LANES/2 + 128)`` cycles plus the readout of the last
-  group: 69,632 + 10 at 16 lanes, 36,864 + 18 at 32.
+  group: 135,168 + 6 at 8 lanes (the choice), 69,632 + 10 at 16, 36,864 + 18 at
+  32.
 
 Energy, magnitude and threshold
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -757,9 +758,9 @@ idle                  1      disabled and drained
 Rates and cycle counts
 ----------------------
 
-* A pass at 16 lanes is 512 groups of 136 reads: 69,632 cycles with no
-  stalls, 6% above the requirement's approximate 65,500 because each group
-  re-reads its fill.
+* A pass at 8 lanes is 1,024 groups of 132 reads: 135,168 cycles with no
+  stalls and 135,174 with the last readout, 3% above the requirement's
+  approximate 1,050,000 / 8 because each group re-reads its fill.
 * The estimator reads three preamble sweeps (385 to 387 words), runs four
   CORDIC operations and despreads 3,968 chips at one word a chip: 4,472 to
   4,474 cycles with no stalls, of which about 120 are overhead.
@@ -769,7 +770,7 @@ Rates and cycle counts
   requirement's 9,000, a margin of 4.7%. Both streams must run without bubbles
   apart from bank contention with the detector, which costs a cycle at most
   for each detector group restart.
-* A step of four passes and 48 packets needs 4 x 69,642 + 48 x 8,580 = 690,400
+* A step of four passes and 48 packets needs 4 x 135,174 + 48 x 8,580 = 952,536
   cycles of the 1,600,000.
 
 Model results
@@ -792,21 +793,31 @@ sweeps (frequency before timing), the estimator's loop steps, the rounding of
 Cell estimate
 -------------
 
-The plan's estimate by unit, before synthesis. LANES is set after the first
-synthesis to bring the total nearest 31,000 cells, and this table is then
-corrected from the real counts.
+The plan's estimate by unit, and the counts from the flow's synthesis
+(``make synth`` at LANES 8, after the first placement's RTL fixes; the flow's
+delay-oriented ABC script, the slow library, buffers included).
 
-=====================  ==================  ===============
-unit                   module              cells (plan)
-=====================  ==================  ===============
-sample banks           sample_banks        5,500
-differential detector  diff_detector       9,000
-coherent estimator     coherent_estimator  7,000
-canceller              canceller           4,500
-packet scheduler       packet_scheduler    3,000
-APB register file      apb_regfile         2,000
-total                                      31,000
-=====================  ==================  ===============
+=====================  ==================  ===============  ===============
+unit                   module              plan             synthesis
+=====================  ==================  ===============  ===============
+sample banks           sample_banks        5,500            10,316
+differential detector  diff_detector       9,000            16,339
+coherent estimator     coherent_estimator  7,000            15,402
+canceller              canceller           4,500            10,596
+packet scheduler       packet_scheduler    3,000            9,653
+APB register file      apb_regfile         2,000            2,425
+top (ports, resets)    basalt_rx                            1,029
+total                                      31,000           65,760
+=====================  ==================  ===============  ===============
+
+The first synthesis, at 16 lanes, gave 72,062 cells. A lane costs about 400
+cells, so LANES sweeps the total only from about 65,800 (8 lanes) to 75,800
+(32), and 8 lanes comes nearest the plan. The plan's size is therefore
+corrected to about 66,000 cells. The plan underestimated every unit: the kit
+has no enable flip-flop, so every held bit costs a flip-flop and a mux unless a
+clock gate covers it, and the estimator and canceller each run eight 8x8
+products a cycle to keep one word a cycle. A pass at 8 lanes takes 135,174
+cycles with no stalls, 3% above the requirement's 1,050,000 / 8.
 
 Floorplan
 ---------
