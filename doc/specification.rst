@@ -213,14 +213,20 @@ Groups and lanes
 * The group reads window-relative words ``t0/2 - 1`` to
   ``t0/2 + LANES/2 + 126``, that is ``LANES/2 + 128`` reads. Word ``-1`` is
   the newest word of the window, so the first product of a pass uses it.
-* Products enter a delay line of LANES + 2 entries. Lane ``l`` accumulates
+* Products enter a delay line of LANES entries (the group's first-word
+  products are read by no lane). Lane ``l`` accumulates
   ``code[k] * d[t0 + l + 2k]`` one chip a cycle for 128 cycles. The code is
-  broadcast to the lanes, and the delay-line taps reach them, through a
-  registered fan-out tree.
+  broadcast to the lanes from one register stage, which placement buffers
+  into a tree, because synthesis merges duplicated registers.
 * A pass is ``ceil(8192 / LANES)`` groups. With no stalls it takes
-  ``ceil(8192 / LANES) * (LANES/2 + 128)`` cycles plus the readout of the last
-  group: 135,168 + 6 at 8 lanes (the choice), 69,632 + 10 at 16, 36,864 + 18 at
-  32.
+  ``ceil(8192 / LANES) * (LANES/2 + 128) + LANES/2 + 10`` cycles from the
+  ``pass_start`` cycle to the ``pass_done`` cycle, the tail being the readout
+  of the last group and the pipeline: 135,182 at 8 lanes (the choice), 69,650
+  at 16, 36,890 at 32.
+* THRESHOLD is captured at ``pass_start``. A ``pass_start`` while busy is
+  ignored, and ``pass_abort`` wins over a ``pass_start`` in the same cycle.
+  After an abort no candidate and no ``pass_done`` follow, and ``pass_busy``
+  stays high until reads in flight have returned.
 
 Energy, magnitude and threshold
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -759,7 +765,7 @@ Rates and cycle counts
 ----------------------
 
 * A pass at 8 lanes is 1,024 groups of 132 reads: 135,168 cycles with no
-  stalls and 135,174 with the last readout, 3% above the requirement's
+  stalls and 135,182 from start to done, 3% above the requirement's
   approximate 1,050,000 / 8 because each group re-reads its fill.
 * The estimator reads three preamble sweeps (385 to 387 words), runs four
   CORDIC operations and despreads 3,968 chips at one word a chip: 4,472 to
@@ -770,7 +776,7 @@ Rates and cycle counts
   requirement's 9,000, a margin of 4.7%. Both streams must run without bubbles
   apart from bank contention with the detector, which costs a cycle at most
   for each detector group restart.
-* A step of four passes and 48 packets needs 4 x 135,174 + 48 x 8,580 = 952,536
+* A step of four passes and 48 packets needs 4 x 135,182 + 48 x 8,580 = 952,568
   cycles of the 1,600,000.
 
 Model results
@@ -816,7 +822,7 @@ cells, so LANES sweeps the total only from about 65,800 (8 lanes) to 75,800
 corrected to about 66,000 cells. The plan underestimated every unit: the kit
 has no enable flip-flop, so every held bit costs a flip-flop and a mux unless a
 clock gate covers it, and the estimator and canceller each run eight 8x8
-products a cycle to keep one word a cycle. A pass at 8 lanes takes 135,174
+products a cycle to keep one word a cycle. A pass at 8 lanes takes 135,182
 cycles with no stalls, 3% above the requirement's 1,050,000 / 8.
 
 Floorplan

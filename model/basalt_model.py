@@ -495,7 +495,7 @@ def pass_group_cycles(lanes):
 
 
 def pass_cycles(lanes):
-    return -(-HALF // lanes) * pass_group_cycles(lanes) + lanes // 2 + 2
+    return -(-HALF // lanes) * pass_group_cycles(lanes) + lanes // 2 + 10
 
 
 @dataclass

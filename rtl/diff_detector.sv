@@ -58,6 +58,13 @@ module diff_detector #(
         end
     endfunction
 
+    // M = CtI^2 + CtQ^2, with each part folded to ones' complement and sign
+    function automatic logic [28:0] squared_magnitude(input logic signed [14:0] value_i,
+                                                      input logic signed [14:0] value_q);
+        squared_magnitude = square(value_i[13:0] ^ {14{value_i[14]}}, value_i[14])
+                          + square(value_q[13:0] ^ {14{value_q[14]}}, value_q[14]);
+    endfunction
+
     function automatic logic [15:0] sample_energy(input logic signed [7:0] value_i,
                                                   input logic signed [7:0] value_q);
         sample_energy = 16'(square(14'(value_i[6:0] ^ {7{value_i[7]}}), value_i[7])
@@ -87,18 +94,48 @@ module diff_detector #(
         end
     endfunction
 
+    // Floating-point key: the position of M's highest one plus one, then the
+    // 11 bits below that one. M is normalized by a shift of 16, 8, 4, 2, 1.
+    function automatic logic [15:0] queue_key(input logic [28:0] power);
+        logic [28:0] value;
+        logic [4:0]  zeros;
+        value = power;
+        zeros = 5'd0;
+        if (value[28:13] == 16'd0) begin
+            value = value << 16;
+            zeros = zeros + 5'd16;
+        end
+        if (value[28:21] == 8'd0) begin
+            value = value << 8;
+            zeros = zeros + 5'd8;
+        end
+        if (value[28:25] == 4'd0) begin
+            value = value << 4;
+            zeros = zeros + 5'd4;
+        end
+        if (value[28:27] == 2'd0) begin
+            value = value << 2;
+            zeros = zeros + 5'd2;
+        end
+        if (!value[28]) begin
+            value = value << 1;
+            zeros = zeros + 5'd1;
+        end
+        queue_key = power == 29'd0 ? 16'd0 : {5'd29 - zeros, value[27:17]};
+    endfunction
+
     // PASS CONTROL
     logic        start;
     logic        abort;
-    logic        issue;
+    logic        read_granted;
     logic        draining;                 // aborted, reads still in flight
     logic [1:0]  in_flight;
-    logic        finish;
+    logic        finish;                   // last pair decided, pass_done next
     logic [15:0] pass_threshold;
 
     assign start = pass_start && !pass_busy && !pass_abort;
     assign abort = pass_abort && pass_busy;
-    assign issue = det_rd_valid && det_rd_grant;
+    assign read_granted = det_rd_valid && det_rd_grant;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -118,7 +155,7 @@ module diff_detector #(
         if (!rst_n) begin
             in_flight <= 2'd0;
         end else begin
-            in_flight <= in_flight + 2'(issue) - 2'(det_rdata_valid);
+            in_flight <= in_flight + 2'(read_granted) - 2'(det_rdata_valid);
         end
     end
 
@@ -154,7 +191,7 @@ module diff_detector #(
             read_group <= 10'd0;
         end else if (abort) begin
             det_rd_valid <= 1'b0;
-        end else if (issue) begin
+        end else if (read_granted) begin
             if (read_group_end) begin
                 det_rd_valid <= !read_pass_end;
                 det_rd_word <= det_rd_word - 13'd127;
@@ -219,7 +256,7 @@ module diff_detector #(
 
     assign code_negative = chip_negative ^ chip_before_negative;
 
-    // CONTROL FAN-OUT, ROOT
+    // CONTROL, STAGE 1
     logic word_valid_1;
     logic word_first_1;
     logic word_last_1;
@@ -245,28 +282,30 @@ module diff_detector #(
         negate_1 <= code_negative;
     end
 
-    // CONTROL FAN-OUT, ONE COPY PER LANE GROUP
-    (* keep *) logic [LANE_GROUPS-1:0] shift_enable;
-    (* keep *) logic [LANE_GROUPS-1:0] sum_enable;
-    (* keep *) logic [LANE_GROUPS-1:0] first_2;
-    (* keep *) logic [LANE_GROUPS-1:0] negate_2;
-    logic                              group_end_2;
+    // CONTROL, STAGE 2, BROADCAST TO THE LANES
+    // Yosys merges identical register copies, so each broadcast leaves one
+    // register and its fan-out tree is buffered at placement.
+    logic shift_enable;
+    logic sum_enable;
+    logic first_2;
+    logic negate_2;
+    logic group_end_2;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            shift_enable <= '0;
-            sum_enable <= '0;
+            shift_enable <= 1'b0;
+            sum_enable <= 1'b0;
             group_end_2 <= 1'b0;
         end else begin
-            shift_enable <= {LANE_GROUPS{word_valid}};
-            sum_enable <= {LANE_GROUPS{chip_1}};
+            shift_enable <= word_valid;
+            sum_enable <= chip_1;
             group_end_2 <= word_last_1 && !abort;
         end
     end
 
     always_ff @(posedge clk) begin
-        first_2 <= {LANE_GROUPS{chip_first_1}};
-        negate_2 <= {LANE_GROUPS{negate_1}};
+        first_2 <= chip_first_1;
+        negate_2 <= negate_1;
     end
 
     // QUANTIZED SAMPLES AND WORD ENERGY
@@ -382,14 +421,14 @@ module diff_detector #(
     for (genvar group = 0; group < LANE_GROUPS; group++) begin : g_group
         clock_gate u_shift_gate (
             .clk     (clk),
-            .enable  (shift_enable[group]),
+            .enable  (shift_enable),
             .scan_en (scan_en),
             .gclk    (shift_clk[group])
         );
 
         clock_gate u_sum_gate (
             .clk     (clk),
-            .enable  (sum_enable[group]),
+            .enable  (sum_enable),
             .scan_en (scan_en),
             .gclk    (sum_clk[group])
         );
@@ -405,8 +444,8 @@ module diff_detector #(
             .feed_q    (feed_q[lane + 2]),
             .tap_i     (feed_i[lane]),
             .tap_q     (feed_q[lane]),
-            .negate    (negate_2[lane / 4]),
-            .first     (first_2[lane / 4]),
+            .negate    (negate_2),
+            .first     (first_2),
             .floor_i   (lane_floor_i[lane]),
             .floor_q   (lane_floor_q[lane]),
             .round_i   (lane_round_i[lane]),
@@ -492,17 +531,14 @@ module diff_detector #(
     assign ct_odd_q = pick_odd_q[15:1] + 15'(pick_odd_q[0]);
 
     // MAGNITUDE UNITS, STAGE 1
-    logic        readout_1;
-    logic        last_1;
-    logic        masked_1;
-    logic [11:0] pair_1;
-    logic [13:0] magnitude_even_i;         // ones' complement, with the sign below
-    logic [13:0] magnitude_even_q;
-    logic [13:0] magnitude_odd_i;
-    logic [13:0] magnitude_odd_q;
-    logic [3:0]  negative_1;
-    logic [23:0] corr_even_1;
-    logic [23:0] corr_odd_1;
+    logic               readout_1;
+    logic               last_1;
+    logic               masked_1;
+    logic [11:0]        pair_1;
+    logic signed [14:0] ct_even_i_1;
+    logic signed [14:0] ct_even_q_1;
+    logic signed [14:0] ct_odd_i_1;
+    logic signed [14:0] ct_odd_q_1;
 
     clock_gate u_readout_gate (
         .clk     (clk),
@@ -524,13 +560,10 @@ module diff_detector #(
         last_1 <= readout_flush;
         masked_1 <= pair_index[12];
         pair_1 <= pair_index[11:0];
-        magnitude_even_i <= ct_even_i[13:0] ^ {14{ct_even_i[14]}};
-        magnitude_even_q <= ct_even_q[13:0] ^ {14{ct_even_q[14]}};
-        magnitude_odd_i <= ct_odd_i[13:0] ^ {14{ct_odd_i[14]}};
-        magnitude_odd_q <= ct_odd_q[13:0] ^ {14{ct_odd_q[14]}};
-        negative_1 <= {ct_even_i[14], ct_even_q[14], ct_odd_i[14], ct_odd_q[14]};
-        corr_even_1 <= normalize(ct_even_i, ct_even_q);
-        corr_odd_1 <= normalize(ct_odd_i, ct_odd_q);
+        ct_even_i_1 <= ct_even_i;
+        ct_even_q_1 <= ct_even_q;
+        ct_odd_i_1 <= ct_odd_i;
+        ct_odd_q_1 <= ct_odd_q;
     end
 
     // MAGNITUDE UNITS, STAGE 2
@@ -557,12 +590,10 @@ module diff_detector #(
         masked_2 <= masked_1;
         first_pair_2 <= pair_1 == 12'd0 && !masked_1;
         pair_2 <= pair_1;
-        power_even <= masked_1 ? 29'd0 : square(magnitude_even_i, negative_1[3])
-                                       + square(magnitude_even_q, negative_1[2]);
-        power_odd <= masked_1 ? 29'd0 : square(magnitude_odd_i, negative_1[1])
-                                      + square(magnitude_odd_q, negative_1[0]);
-        corr_even_2 <= corr_even_1;
-        corr_odd_2 <= corr_odd_1;
+        power_even <= masked_1 ? 29'd0 : squared_magnitude(ct_even_i_1, ct_even_q_1);
+        power_odd <= masked_1 ? 29'd0 : squared_magnitude(ct_odd_i_1, ct_odd_q_1);
+        corr_even_2 <= normalize(ct_even_i_1, ct_even_q_1);
+        corr_odd_2 <= normalize(ct_odd_i_1, ct_odd_q_1);
     end
 
     // PEAK SEARCH
@@ -570,6 +601,7 @@ module diff_detector #(
     // waits for the next pair's even magnitude.
     logic        peak_clk;
     logic [28:0] held_power;
+    logic [15:0] held_key;
     logic        held_rises;
     logic        held_above;
     logic        held_live;
@@ -598,6 +630,7 @@ module diff_detector #(
 
     always_ff @(posedge peak_clk) begin
         held_power <= power_odd;
+        held_key <= queue_key(power_odd);
         held_rises <= odd_rises;
         held_above <= odd_above;
         held_live <= !masked_2;
@@ -606,8 +639,6 @@ module diff_detector #(
     end
 
     // CANDIDATE
-    logic finish_1;
-
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             cand_valid <= 1'b0;
@@ -619,12 +650,12 @@ module diff_detector #(
             cand_valid <= readout_2 && (held_wins || even_wins) && !abort;
             if (readout_2 && held_wins) begin
                 cand_offset <= {held_pair, 1'b1};
-                cand_key <= {1'b0, held_power[28:14]};
+                cand_key <= held_key;
                 cand_corr_i <= held_corr[23:12];
                 cand_corr_q <= held_corr[11:0];
             end else if (readout_2 && even_wins) begin
                 cand_offset <= {pair_2, 1'b0};
-                cand_key <= {1'b0, power_even[28:14]};
+                cand_key <= queue_key(power_even);
                 cand_corr_i <= corr_even_2[23:12];
                 cand_corr_q <= corr_even_2[11:0];
             end
@@ -633,22 +664,20 @@ module diff_detector #(
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            finish_1 <= 1'b0;
+            finish <= 1'b0;
             pass_done <= 1'b0;
         end else begin
-            finish_1 <= readout_2 && last_2 && !abort;
-            pass_done <= finish_1 && !abort;
+            finish <= readout_2 && last_2 && !abort;
+            pass_done <= finish && !abort;
         end
     end
-
-    assign finish = finish_1;
 
     // CHECKS
     always_ff @(posedge clk) begin
         if (rst_n) begin
-            assert (!(issue && !det_rdata_valid && in_flight == 2'd3));
+            assert (!(read_granted && !det_rdata_valid && in_flight == 2'd3));
             assert (!(det_rdata_valid && in_flight == 2'd0));
-            assert (!(readout_active && sum_enable[0]));
+            assert (!(readout_active && sum_enable));
         end
     end
 

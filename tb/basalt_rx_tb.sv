@@ -45,7 +45,7 @@ module basalt_rx_tb;
     // 3,968 data words, then writes back 4,096. Contention may cost each of the two packet-side streams a detector
     // cycle per group.
     localparam int PASS_NO_STALL    = 135168;
-    localparam int PASS_WITH_STALLS = 135174 + 2 * 1024;
+    localparam int PASS_WITH_STALLS = 135182 + 2 * 1024;
     localparam int CANCEL_NO_STALL  = 3 * 129 + 3968 + 4096;
     localparam int CANCEL_LIMIT     = 9000;
 
