@@ -10,7 +10,10 @@ TOP := $(shell jq -r .top $(DESIGN))
 RTL_FILES := $(shell jq -r '.files[]' $(DESIGN))
 RTL_INC := $(shell jq -r '.inc[]?' $(DESIGN))
 
-export THREADS SDC TOP UNITS CELL_AREA UTILIZATION PORT_BAND MACRO_HALO PLACE_DENSITY GPL_TIMING_DRIVEN REPAIR_SLEW SPARE_NEAR PATH_CHANNEL PATH_LANES ROUTING_LAYERS SCAN_CHAINS
+export THREADS SDC TOP UNITS CELL_AREA UTILIZATION PORT_BAND MACRO_HALO PLACE_DENSITY GPL_TIMING_DRIVEN REPAIR_SLEW SPARE_NEAR PATH_CHANNEL PATH_LANES ROUTING_LAYERS
+export SCAN_CHAINS SCAN_COLUMN SCAN_SYNC_FIRST REPAIR_CORNERS REPAIR_TNS REPAIR_PASSES REPAIR_MAX_UTIL HOLD_MARGIN HOLD_MAX_BUFFER_PCT
+export CTS_ROOT_BUF CTS_MACRO_BUF CTS_BUF_LIST CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_MACRO_LEAD_MIN CTS_MACRO_LEAD_MAX
+export GRT_ADJUSTMENT ANTENNA_MARGIN DRT_END_ITER RCX_RULES CLOCK_INSERTION_MAX CLOCK_SKEW_MAX SPARE_SHARE_MIN SPARE_SHARE_MAX SPARE_REACH
 export FLOW_DIR := flow
 export OUT_DIR := $(FLOW)
 export REPORT_DIR := $(FLOW)/reports
@@ -32,15 +35,24 @@ define run_openroad
 	@if grep -E 'STA-[0-9]+.*not found' $(FLOW)/logs/$(1).log; then echo "ERROR: constraint names a missing object"; exit 1; fi
 endef
 
-COMMON := flow/setup.tcl $(SDC) flow/config.mk Makefile
+# Each stage hashes its own scripts and settings, so an edit reruns only the stages after it.
+COMMON := flow/setup.tcl $(SDC)
 
-.PHONY: synth floorplan pdn place_global place flow-ci check-floorplan early clean FORCE
+.PHONY: synth floorplan pdn place_global spares scan place cts global_route route final gds picture handoff \
+    flow-ci check-floorplan check-clocks check-spares scan-sim reset-sim power-sources early signoff clean FORCE
 
 synth: $(FLOW)/1_synth.odb
 floorplan: $(FLOW)/2_floorplan.odb
 pdn: $(FLOW)/3_pdn.odb
 place_global: $(FLOW)/4_place_global.odb
+spares: $(FLOW)/4_spares.odb
+scan: $(FLOW)/4_scan.odb
 place: $(FLOW)/4_place.odb
+cts: $(FLOW)/5_cts.odb
+global_route: $(FLOW)/5_grt.odb
+route: $(FLOW)/5_route.odb
+final: $(FLOW)/6_final.odb
+gds: $(FLOW)/6_final.gds
 
 # SYNTHESIS
 $(FLOW)/synth.stamp: FORCE
@@ -72,23 +84,164 @@ $(FLOW)/place_global.stamp: FORCE
 $(FLOW)/4_place_global.odb: $(FLOW)/place_global.stamp $(FLOW)/3_pdn.odb
 	$(call run_openroad,4_place_global,global_place.tcl)
 
-$(FLOW)/place.stamp: FORCE
-	$(call stamp,flow/place.tcl flow/report_timing.tcl $(COMMON),$(REPAIR_SLEW) $(SPARE_NEAR) $(PATH_CHANNEL) $(PATH_LANES))
+# SPARES AND SCAN
+$(FLOW)/spares.stamp: FORCE
+	$(call stamp,flow/spares.tcl $(COMMON),$(SPARE_NEAR) $(MACRO_HALO))
 
-$(FLOW)/4_place.odb: $(FLOW)/place.stamp $(FLOW)/4_place_global.odb
+$(FLOW)/4_spares.odb: $(FLOW)/spares.stamp $(FLOW)/4_place_global.odb
+	$(call run_openroad,4_spares,spares.tcl)
+
+$(FLOW)/scan.stamp: FORCE
+	$(call stamp,flow/scan.tcl $(COMMON),$(SCAN_CHAINS) $(SCAN_COLUMN) $(SCAN_SYNC_FIRST))
+
+$(FLOW)/4_scan.odb: $(FLOW)/scan.stamp $(FLOW)/4_spares.odb
+	$(call run_openroad,4_scan,scan.tcl)
+
+# PLACEMENT REPAIR
+$(FLOW)/place.stamp: FORCE
+	$(call stamp,flow/place.tcl flow/report_timing.tcl $(COMMON),$(REPAIR_SLEW) $(REPAIR_CORNERS) $(REPAIR_TNS) $(REPAIR_PASSES) $(REPAIR_MAX_UTIL) $(PATH_CHANNEL) $(PATH_LANES))
+
+$(FLOW)/4_place.odb: $(FLOW)/place.stamp $(FLOW)/4_scan.odb
 	$(call run_openroad,4_place,place.tcl)
 
+# CLOCK TREE
+$(FLOW)/cts.stamp: FORCE
+	$(call stamp,flow/cts.tcl flow/report_timing.tcl $(COMMON),$(CTS_ROOT_BUF) $(CTS_BUF_LIST) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE) $(CTS_MACRO_BUF) $(CTS_MACRO_LEAD_MIN) $(CTS_MACRO_LEAD_MAX) $(HOLD_MARGIN) $(HOLD_MAX_BUFFER_PCT))
+
+$(FLOW)/5_cts.odb: $(FLOW)/cts.stamp $(FLOW)/4_place.odb
+	$(call run_openroad,5_cts,cts.tcl)
+
+# ROUTING
+$(FLOW)/grt.stamp: FORCE
+	$(call stamp,flow/global_route.tcl flow/report_timing.tcl $(COMMON),$(GRT_ADJUSTMENT) $(ANTENNA_MARGIN))
+
+$(FLOW)/5_grt.odb: $(FLOW)/grt.stamp $(FLOW)/5_cts.odb
+	$(call run_openroad,5_grt,global_route.tcl)
+
+# Detailed routing starts only from a global route without overflow.
+$(FLOW)/route.stamp: FORCE
+	$(call stamp,flow/detail_route.tcl $(COMMON),$(DRT_END_ITER))
+
+$(FLOW)/5_route.odb: $(FLOW)/route.stamp $(FLOW)/5_grt.odb
+	@if ! grep -qE 'Total overflow|overflow' $(FLOW)/logs/5_grt.log; then echo "ERROR: no overflow figure in the global route log"; exit 1; fi
+	@overflow=$$(grep -E '^Total' $(FLOW)/logs/5_grt.log | tail -1 | awk '{print $$NF}'); \
+	    if [ "$$overflow" != "0" ]; then echo "ERROR: global route overflow $$overflow"; exit 1; fi
+	$(call run_openroad,5_route,detail_route.tcl)
+
+# FINAL VIEWS
+$(FLOW)/final.stamp: FORCE
+	$(call stamp,flow/final.tcl flow/report_timing.tcl $(COMMON),$(RCX_RULES))
+
+$(FLOW)/6_final.odb: $(FLOW)/final.stamp $(FLOW)/5_route.odb
+	$(call run_openroad,6_final,final.tcl)
+
+$(FLOW)/6_final.gds: $(FLOW)/6_final.odb scripts/stream_gds.py
+	$(PYTHON_EXE) scripts/stream_gds.py $(FLOW)/6_final.def $@ 2>&1 | tee $(FLOW)/logs/6_gds.log
+
+# PICTURES
+# The congestion picture is the global route with its overflowing tiles in red; the layout picture is the final GDS.
+picture: $(FLOW)/5_grt.odb
+	$(PYTHON_EXE) scripts/layout_picture.py $(FLOW)/5_grt.def $(REPORT_DIR)/congestion.png $(REPORT_DIR)/5_grt_congestion.rpt
+	if [ -f $(FLOW)/6_final.gds ]; then $(PYTHON_EXE) scripts/layout_picture.py $(FLOW)/6_final.gds $(REPORT_DIR)/layout.png; fi
+
+# HAND-OFF VIEWS
+# Each timing view comes from a session with one corner loaded, so the fast view keeps its own clock-to-output.
+HANDOFF := $(BUILD)/handoff
+CORNERS := slow typ fast
+
+handoff: $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).spef \
+    $(HANDOFF)/$(TOP).func.sdc $(HANDOFF)/$(TOP).shift.sdc $(foreach corner,$(CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib)
+
+$(HANDOFF)/$(TOP).gds: $(FLOW)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/$(TOP).v: $(FLOW)/6_final.odb
+	@mkdir -p $(@D)
+	cp $(FLOW)/6_final.v $@
+
+$(HANDOFF)/$(TOP).spef: $(FLOW)/6_final.odb
+	@mkdir -p $(@D)
+	cp $(FLOW)/6_final.spef $@
+
+$(HANDOFF)/$(TOP).%.sdc: constraints/basalt_rx.%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The slow session writes the abstract as well.
+$(HANDOFF)/$(TOP).lef: $(HANDOFF)/$(TOP)_slow.lib
+	test -f $@
+
+$(HANDOFF)/$(TOP)_%.lib: $(FLOW)/6_final.odb
+	@mkdir -p $(@D)
+	VIEW_CORNER=$* VIEW_OUT=$(HANDOFF) $(OPENROAD) flow/views.tcl 2>&1 | tee $(FLOW)/logs/views_$*.log
+
 # CHECKS
-flow-ci: $(FLOW)/4_place_global.odb
+flow-ci: $(FLOW)/4_scan.odb
+	CHECK_DB=$(FLOW)/4_scan.odb \
 	$(call run_openroad,ci_checks,ci_checks.tcl)
 
-CHECK_DB ?= $(FLOW)/4_place_global.odb
+CHECK_DB ?= $(FLOW)/4_scan.odb
 check-floorplan: $(CHECK_DB)
 	CHECK_DB=$(CHECK_DB) FLOORPLAN_DB=$(FLOW)/2_floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW)/logs/check_floorplan.log
 
-EARLY_DB ?= $(FLOW)/4_place_global.odb
+EARLY_DB ?= $(FLOW)/4_scan.odb
 early: $(EARLY_DB)
 	signoff run signoff/basalt_rx.toml --early $(EARLY_DB)
+
+# OWN SIGN-OFF SCRIPTS
+# Each runs on the final layout after the last buffer; a script that cannot run fails like a miss.
+FINAL_DB := $(FLOW)/6_final.odb
+SIM := $(FLOW)/sim
+SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+check-clocks: $(FINAL_DB)
+	@status=0; for mode in func shift; do for corner in slow typ fast; do \
+	    CLOCK_DB=$(FINAL_DB) CLOCK_SPEF=$(FLOW)/6_final.spef CLOCK_MODE=$$mode CLOCK_CORNER=$$corner \
+	        $(OPENROAD) scripts/clock_report.tcl > $(FLOW)/logs/clocks_$${mode}_$${corner}.log 2>&1 || status=1; \
+	    grep -E '^(CLOCK|MACRO)' $(FLOW)/logs/clocks_$${mode}_$${corner}.log || { echo "CLOCK FAIL $$mode $$corner: no result"; status=1; }; \
+	done; done; exit $$status
+
+check-spares: $(FINAL_DB)
+	CHECK_DB=$(FINAL_DB) $(OPENROAD) scripts/check_spares.tcl 2>&1 | tee $(FLOW)/logs/check_spares.log
+
+$(SIM)/cells.v: scripts/cell_models.tcl
+	@mkdir -p $(@D)
+	MODELS=$@ yosys -q -c scripts/cell_models.tcl
+
+SIM_NETLIST ?= $(FLOW)/6_final.v
+SCAN_LOG ?= $(FLOW)/logs/4_scan.log
+scan-sim: $(SIM_NETLIST) $(SIM)/cells.v
+	rm -rf $(SIM)/scan
+	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --top-module scan_shift_tb \
+	    -Mdir $(SIM)/scan scripts/scan_shift_tb.sv scripts/sim_cells.sv $(SIM)/cells.v $(SRAM_MODELS) $(SIM_NETLIST) > $(FLOW)/logs/scan_build.log 2>&1
+	lengths=$$(sed -n 's/^SCAN chains [0-9]* lengths \([0-9 ]*\) removed.*/\1/p' $(SCAN_LOG)); \
+	    test -n "$$lengths" || { echo "SCAN FAIL no chain lengths in $(SCAN_LOG)"; exit 1; }; \
+	    args=$$(echo $$lengths | awk '{for (i = 1; i <= NF; i++) printf "+length%d=%d ", i - 1, $$i}'); \
+	    $(SIM)/scan/Vscan_shift_tb $$args | tee $(FLOW)/logs/scan_sim.log
+	grep -q '^SCAN PASS' $(FLOW)/logs/scan_sim.log
+
+reset-sim: $(SIM_NETLIST) $(SIM)/cells.v
+	iverilog -g2012 -DFUNCTIONAL -s reset_tb -o $(SIM)/reset.vvp scripts/reset_tb.sv scripts/sim_cells.sv $(SIM)/cells.v $(SRAM_MODELS) $(SIM_NETLIST)
+	vvp -n $(SIM)/reset.vvp | tee $(FLOW)/logs/reset_sim.log
+	grep -q '^RESET PASS' $(FLOW)/logs/reset_sim.log
+
+# The IR feed points follow the TopMetal1 straps of the grid, so they are written into the sign-off configuration from the database.
+power-sources: $(FLOW)/3_pdn.odb scripts/power_sources.tcl
+	CHECK_DB=$(FLOW)/3_pdn.odb SOURCES=signoff/basalt_rx.toml $(OPENROAD) scripts/power_sources.tcl
+
+# SIGN-OFF
+# Every own script runs even when an earlier one fails, and the target fails if any did.
+signoff: $(FLOW)/6_final.gds power-sources
+	@status=0; \
+	signoff run signoff/basalt_rx.toml -j $(THREADS) --out $(BUILD)/signoff/full || status=1; \
+	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(FINAL_DB) || status=1; \
+	$(MAKE) --no-print-directory check-clocks || status=1; \
+	$(MAKE) --no-print-directory check-spares || status=1; \
+	$(MAKE) --no-print-directory scan-sim || status=1; \
+	$(MAKE) --no-print-directory reset-sim || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(FLOW)

@@ -1,5 +1,5 @@
 source $::env(FLOW_DIR)/setup.tcl
-load_stage $::env(OUT_DIR)/4_place_global.odb
+load_stage $::env(CHECK_DB)
 set_kit_rc
 estimate_parasitics -placement
 set block [ord::get_db_block]

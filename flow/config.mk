@@ -11,21 +11,67 @@ PORT_BAND := 100
 # Keep-out around every macro, in um
 MACRO_HALO := 10
 
-# PLACEMENT
+# GLOBAL PLACEMENT
 PLACE_DENSITY := 0.60
 # Timing-driven global placement: 1 or 0
 GPL_TIMING_DRIVEN := 0
+
+# SPARE CELLS
+# Logic that stepping B changes gets its own flop and gate clusters
+SPARE_NEAR := u_banks/u_arbiter* u_canceller/* u_regs/*
+
+# SCAN
+# Chains 0 to 6 on clk and the last on pclk
+SCAN_CHAINS := 8
+# Width of the placement columns that order each chain, in um
+SCAN_COLUMN := 40
+# Synchronizer first stages, which may not end a chain
+SCAN_SYNC_FIRST := *_sync.stage1* *_reset.stage1*
+
+
+# PLACEMENT REPAIR
 # Slew limit for electrical repair, in ns
 REPAIR_SLEW := 0.8
-SPARE_NEAR := u_banks/u_arbiter* u_canceller/* u_regs/*
+# Corners loaded together for repair: setup binds at slow, hold at fast
+REPAIR_CORNERS := slow fast
+# Share of failing endpoints that setup repair works on, in percent, and its passes
+REPAIR_TNS := 10
+REPAIR_PASSES := 4
+# Utilization of the free area that repair may reach, in percent
+REPAIR_MAX_UTIL := 70
 
 # TIMING REPORT
 PATH_CHANNEL := u_banks/u_chan*saturated
 PATH_LANES := u_detector/*lane*
 
+# CLOCK TREE
+CTS_ROOT_BUF := sg13g2_buf_16
+CTS_BUF_LIST := sg13g2_buf_4 sg13g2_buf_8
+# Leaves of eight sinks at most, for the kit's fanout limit
+CTS_CLUSTER_SIZE := 8
+CTS_CLUSTER_DIAMETER := 60
+CTS_BUF_DISTANCE := 400
+# A_CLK of each macro leads its capture registers by this much, in ns, through a buffer of its own
+CTS_MACRO_BUF := sg13g2_buf_8
+CTS_MACRO_LEAD_MIN := 0.5
+CTS_MACRO_LEAD_MAX := 1.0
+HOLD_MARGIN := 0.05
+HOLD_MAX_BUFFER_PCT := 10
+
 # ROUTING
 ROUTING_LAYERS := Metal1-Metal5
+# Global-route capacity taken off each layer, Metal2 most because pin access crowds it
+GRT_ADJUSTMENT := Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+# Antenna ratio margin for diode repair, in percent
+ANTENNA_MARGIN := 20
+DRT_END_ITER := 64
 
-# SCAN
-# Chains stitched in the placed database; none until the stitching step exists.
-SCAN_CHAINS := 0
+# FINAL VIEWS
+RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+# OWN CHECKS
+CLOCK_INSERTION_MAX := 3.0
+CLOCK_SKEW_MAX := 0.3
+SPARE_SHARE_MIN := 2.0
+SPARE_SHARE_MAX := 3.0
+SPARE_REACH := 100

@@ -1,14 +1,14 @@
 set timing_report $::env(REPORT_DIR)/$::env(STAGE)_timing.rpt
 set summary {}
 
-# SLACK BY CLOCK
-foreach clock {clk pclk} {
-    set worst 0.0
+# SLACK BY CLOCK AND CORNER
+proc slack_summary {scene clock delay} {
+    set worst ""
     set total 0.0
     set count 0
-    foreach path [find_timing_paths -path_delay max -path_group $clock -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack] {
+    foreach path [find_timing_paths -path_delay $delay -scenes $scene -path_group $clock -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack] {
         set slack [sta::time_sta_ui [$path slack]]
-        if {$count == 0} {
+        if {$worst eq ""} {
             set worst $slack
         }
         if {$slack < 0} {
@@ -16,9 +16,19 @@ foreach clock {clk pclk} {
         }
         incr count
     }
-    set hold [find_timing_paths -path_delay min -path_group $clock -group_path_count 1]
-    set hold_slack [expr {[llength $hold] ? [sta::time_sta_ui [[lindex $hold 0] slack]] : "none"}]
-    lappend summary [format "TIMING %s wns_ns %.3f tns_ns %.3f endpoints %d hold_wns_ns %s" $clock $worst $total $count $hold_slack]
+    if {$worst eq ""} {
+        return "none 0.000 0"
+    }
+    return [format "%.3f %.3f %d" $worst $total $count]
+}
+
+foreach scene [sta::scenes] {
+    foreach clock {clk pclk} {
+        lassign [slack_summary $scene $clock max] setup_worst setup_total endpoints
+        lassign [slack_summary $scene $clock min] hold_worst hold_total hold_endpoints
+        lappend summary [format "TIMING %s %s setup_wns_ns %s setup_tns_ns %s endpoints %d hold_wns_ns %s hold_tns_ns %s" \
+            $scene $clock $setup_worst $setup_total $endpoints $hold_worst $hold_total]
+    }
 }
 
 # NAMED PATHS
@@ -37,7 +47,7 @@ dict for {name selection} $named {
         lappend summary "PATH $name none: the pattern matches no object"
         continue
     }
-    set paths [find_timing_paths -path_delay max {*}$selection -group_path_count 1 -sort_by_slack]
+    set paths [find_timing_paths -path_delay max -scenes [lindex [sta::scenes] 0] {*}$selection -group_path_count 1 -sort_by_slack]
     if {![llength $paths]} {
         lappend summary "PATH $name none: no constrained path"
         continue
@@ -47,10 +57,20 @@ dict for {name selection} $named {
         [get_full_name [[[$path path] start_path] pin]] [get_full_name [$path pin]]]
     puts $file "==== $name"
     close $file
-    report_checks -path_delay max {*}$selection -fields {capacitance slew fanout} -digits 3 >> $timing_report
+    report_checks -path_delay max -scenes [lindex [sta::scenes] 0] {*}$selection -fields {capacitance slew fanout} -digits 3 >> $timing_report
     set file [open $timing_report a]
 }
 close $file
+
+# WORST ENDPOINTS
+set file [open $timing_report a]
+puts $file "==== worst setup endpoints"
+close $file
+report_checks -path_delay max -scenes [lindex [sta::scenes] 0] -group_path_count 20 -endpoint_path_count 1 -format end >> $timing_report
+foreach path [find_timing_paths -path_delay max -scenes [lindex [sta::scenes] 0] -group_path_count 5 -endpoint_path_count 1 -sort_by_slack] {
+    lappend summary [format "WORST %.3f %s -> %s" [sta::time_sta_ui [$path slack]] \
+        [get_full_name [[[$path path] start_path] pin]] [get_full_name [$path pin]]]
+}
 
 # ELECTRICAL AND AREA
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing_report

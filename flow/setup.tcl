@@ -3,13 +3,24 @@ set macro_cell RM_IHPSG13_1P_1024x64_c2_bm_bist
 set_thread_count $::env(THREADS)
 
 # LIBRARIES
-proc read_views {} {
-    global kit macro_cell
+# Liberty by corner: standard cells, then the bank macro.
+set corner_views {
+    slow {sg13g2_stdcell_slow_1p08V_125C RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C}
+    typ  {sg13g2_stdcell_typ_1p20V_25C RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C}
+    fast {sg13g2_stdcell_fast_1p32V_m40C RM_IHPSG13_1P_1024x64_c2_bm_bist_fast_1p32V_m55C}
+}
+
+proc read_views {{corners slow}} {
+    global kit macro_cell corner_views
     read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
     read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
     read_lef $kit/sg13g2_sram/lef/$macro_cell.lef
-    read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-    read_liberty $kit/sg13g2_sram/lib/${macro_cell}_slow_1p08V_125C.lib
+    define_corners {*}$corners
+    foreach corner $corners {
+        lassign [dict get $corner_views $corner] cells macro
+        read_liberty -corner $corner $kit/sg13g2_stdcell/lib/$cells.lib
+        read_liberty -corner $corner $kit/sg13g2_sram/lib/$macro.lib
+    }
 }
 
 # Clock gates come only from the RTL wrapper and delay cells only from hold repair.
@@ -17,10 +28,20 @@ proc set_flow_dont_use {} {
     set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlygate* sg13g2_antennanp sg13g2_fill* sg13g2_decap*}
 }
 
-proc load_stage {odb} {
-    read_views
-    read_db $odb
+# The flow leaves scan_en and test_mode free, so that repair buffers both nets and sees the shift paths for hold. Sign-off holds them by case analysis in each mode.
+# Freed, they get the 2 ns of the other scan ports, or every scan enable would be an unconstrained endpoint.
+proc read_flow_sdc {} {
     read_sdc $::env(SDC)
+    set test_ports [get_ports {scan_en test_mode}]
+    unset_case_analysis $test_ports
+    set_input_delay -clock clk -max 2.0 $test_ports
+    set_input_delay -clock clk -min 0.0 $test_ports
+}
+
+proc load_stage {odb {corners slow}} {
+    read_views $corners
+    read_db $odb
+    read_flow_sdc
     set_flow_dont_use
 }
 

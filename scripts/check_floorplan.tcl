@@ -265,93 +265,128 @@ result [expr {$topmetal2 == 0}] grid_on_topmetal2 $topmetal2 0
 result [expr {[lsort -unique $supply_pins] eq "TopMetal1"}] supply_pin_layers [lsort -unique $supply_pins] TopMetal1
 
 # SCAN CHAINS
-# A flop whose scan input comes back from its own output, through buffers at most, is not stitched yet.
-proc scan_source {iterm} {
-    for {set depth 0} {$depth < 50} {incr depth} {
-        set net [$iterm getNet]
-        if {$net eq "NULL"} {
-            return NULL
+# Each chain is walked from scan_in to scan_out, through buffers and delay cells, one scan input at a time.
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
         }
-        set driver NULL
-        foreach candidate [$net getITerms] {
-            if {[$candidate isOutputSignal]} {
-                set driver $candidate
-            }
-        }
-        if {$driver eq "NULL"} {
-            return NULL
-        }
-        set cell [[[$driver getInst] getMaster] getName]
-        if {![string match sg13g2_buf* $cell]} {
-            return [$driver getInst]
-        }
-        set iterm [[$driver getInst] findITerm A]
     }
     return NULL
 }
 
-set stitched 0
+proc clock_port {inst} {
+    set iterm [$inst findITerm CLK]
+    for {set depth 0} {$depth < 40 && $iterm ne "NULL"} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+        foreach term [$net getBTerms] {
+            return [$term getName]
+        }
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set cell [$driver getInst]
+        set iterm [$cell findITerm CLK]
+        if {$iterm eq "NULL"} {
+            set iterm [$cell findITerm A]
+        }
+    }
+    return ""
+}
+
+proc is_repeater {inst} {
+    set master [[$inst getMaster] getName]
+    return [expr {[string match {sg13g2_buf*} $master] || [string match {sg13g2_dlygate*} $master]}]
+}
+
+# Next scan flop or the scan_out port reached from a net through repeaters.
+proc next_stage {net chain} {
+    set nets [list $net]
+    for {set depth 0} {$depth < 20 && [llength $nets]} {incr depth} {
+        set next {}
+        foreach net $nets {
+            foreach term [$net getBTerms] {
+                if {[$term getName] eq "scan_out\[$chain\]"} {
+                    return [list port $term]
+                }
+            }
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SCD"} {
+                    return [list flop [$iterm getInst]]
+                }
+            }
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {[$iterm isInputSignal] && [is_repeater $inst]} {
+                    set output [$inst findITerm X]
+                    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                        lappend next [$output getNet]
+                    }
+                }
+            }
+        }
+        set nets $next
+    }
+    return {}
+}
+
 set scan_flops 0
 foreach inst [$block getInsts] {
-    set scan_input [$inst findITerm SCD]
-    if {$scan_input eq "NULL" || [string match spare* [$inst getName]]} {
-        continue
-    }
-    incr scan_flops
-    if {[scan_source $scan_input] ne $inst} {
-        incr stitched
+    if {[$inst findITerm SCD] ne "NULL"} {
+        incr scan_flops
     }
 }
 set claimed $::env(SCAN_CHAINS)
-if {$claimed == 0} {
-    puts "note no scan chains are stitched yet and none are claimed ($stitched of $scan_flops scan flops stitched)"
-    result [expr {$stitched == 0}] scan_chains "none, $stitched stitched" "none claimed"
-} else {
-    proc follow {iterm} {
-        set inst [$iterm getInst]
-        foreach out [$inst getITerms] {
-            if {[$out isOutputSignal]} {
-                return [$out getNet]
+set lengths {}
+set ended 0
+set mixed 0
+set bad_ends {}
+set domains {}
+for {set chain 0} {$chain < $claimed} {incr chain} {
+    set term [$block findBTerm "scan_in\[$chain\]"]
+    set net [expr {$term eq "NULL" ? "NULL" : [$term getNet]}]
+    set length 0
+    set clocks {}
+    set last NULL
+    while {$net ne "NULL" && $length <= $scan_flops} {
+        set step [next_stage $net $chain]
+        if {![llength $step]} {
+            break
+        }
+        lassign $step kind object
+        if {$kind eq "port"} {
+            incr ended
+            break
+        }
+        incr length
+        set last $object
+        dict set clocks [clock_port $object] 1
+        set net [[$object findITerm Q] getNet]
+    }
+    lappend lengths $length
+    lappend domains [join [dict keys $clocks] +]
+    if {[dict size $clocks] != 1} {
+        incr mixed
+    }
+    if {$last ne "NULL"} {
+        foreach pattern $::env(SCAN_SYNC_FIRST) {
+            if {[string match $pattern [$last getName]]} {
+                lappend bad_ends [$last getName]
             }
         }
-        return NULL
     }
-    set lengths {}
-    set ended 0
-    for {set chain 0} {$chain < $claimed} {incr chain} {
-        set term [$block findBTerm "scan_in\[$chain\]"]
-        set net [expr {$term eq "NULL" ? "NULL" : [$term getNet]}]
-        set length 0
-        set steps 0
-        while {$net ne "NULL" && [incr steps] < 100000} {
-            if {[llength [$net getBTerms]] && [[lindex [$net getBTerms] 0] getName] eq "scan_out\[$chain\]"} {
-                incr ended
-                break
-            }
-            set next NULL
-            foreach iterm [$net getITerms] {
-                if {![$iterm isInputSignal]} {
-                    continue
-                }
-                set pin [[$iterm getMTerm] getName]
-                set cell [[[$iterm getInst] getMaster] getName]
-                if {$pin eq "SCD" || [string match sg13g2_buf* $cell] || [string match sg13g2_inv* $cell]} {
-                    if {$pin eq "SCD"} {
-                        incr length
-                    }
-                    set next [follow $iterm]
-                    break
-                }
-            }
-            set net $next
-        }
-        lappend lengths $length
-    }
-    set core_lengths [lrange $lengths 0 end-1]
-    result [expr {$ended == $claimed}] scan_chains "$ended ending at scan_out" "$claimed claimed"
-    result [expr {[tcl::mathop::+ {*}$lengths] == $scan_flops}] scan_coverage "[tcl::mathop::+ {*}$lengths] of $scan_flops" "every scan flop"
-    result [expr {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths] <= 1}] scan_balance $lengths "clk chains within 1"
 }
+set core_lengths [lrange $lengths 0 end-1]
+set expected_domains [concat [lrepeat [expr {$claimed - 1}] clk] pclk]
+result [expr {$ended == $claimed}] scan_chains "$ended of $claimed end at scan_out" "$claimed chains"
+result [expr {[tcl::mathop::+ {*}$lengths] == $scan_flops}] scan_coverage "[tcl::mathop::+ {*}$lengths] of $scan_flops" "every scan flop, spares too"
+result [expr {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths] <= 1}] scan_balance $lengths "clk chains within 1"
+result [expr {$domains eq $expected_domains}] scan_clocks $domains "0 to 6 on clk, 7 on pclk"
+result [expr {![llength $bad_ends]}] scan_ends "[llength $bad_ends] on a first stage" "none on a synchronizer's first stage"
 
 if {$misses} {
     puts "FLOORPLAN CHECK FAILED: $misses misses"

@@ -1,0 +1,20 @@
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/setup.tcl
+load_stage $::env(OUT_DIR)/5_grt.odb
+set_routing_layers -signal $::env(ROUTING_LAYERS)
+
+# FILL
+# Plain fill only, placed before routing so that the router sees it: the kit's decap cells break M1.b.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+connect_supplies
+check_placement -verbose
+
+# DETAILED ROUTE
+detailed_route \
+    -bottom_routing_layer [lindex [split $::env(ROUTING_LAYERS) -] 0] \
+    -top_routing_layer [lindex [split $::env(ROUTING_LAYERS) -] 1] \
+    -output_drc $::env(REPORT_DIR)/5_route_drc.rpt \
+    -droute_end_iter $::env(DRT_END_ITER) \
+    -verbose 1
+check_antennas -report_file $::env(REPORT_DIR)/5_route_antenna.rpt
+save_stage 5_route
