@@ -1,2 +1,3 @@
 run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,note
 R01,4b06089,detailed placement,-4.569,-3164,-0.62,,,1150000,72062,first full-size placement; no repair_timing; see R01.rst
+R02,a8b6f3c,detailed placement with timing repair and scan,-0.101,-0.533,-0.614,,,1085617,65760,RTL pipelined and LANES 8; see R02.rst

@@ -11,25 +11,34 @@ The design is described in `doc/`: the specification (plan, arithmetic,
 floorplan and clocking), the interface specification (ports, registers,
 resets), the design review, the model results and the integration notes.
 
-Layout picture: not yet produced (no run has reached global route).
+![Placed layout, run R02](runs/R02_place.png)
+
+The placed layout of run R02: the residual and raw SRAMs in two blocks of two
+columns by three rows, the logic block between them, and the bank ports in the
+channels.
 
 ## Status
 
 Not signed off. The RTL, the reference model, the testbench and the flow
-through detailed placement exist at full size. Timing after placement misses
-by 4.57 ns (run R01), and the RTL is being pipelined. Clock tree, routing,
-GDS and a whole `signoff run` have not been run yet.
+through detailed placement exist at full size, with LANES 8. After placement
+the slow corner misses setup by 0.101 ns (run R02). Clock tree, routing, GDS
+and a whole `signoff run` have not been run yet.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock at slow corner | 10 ns | WNS -4.569 ns after placement, no repair | R01, 4b06089 |
-| APB clock | 20 ns | WNS +7.806 ns after placement | R01, 4b06089 |
-| cells | about 31,000 | 72,062 after synthesis at LANES 16 | R01, 4b06089 |
-| outline | 3:1 from 52% | 4,989.6 x 1,663.2 um core, 52.0% | R01, 4b06089 |
-| despread plus cancel | 9,000 cycles | 8,578 (`FIGURE cancel_cycles`) | bench workload, 4b06089 |
-| detection pass | about 65,500 at 16 lanes | 69,652 (`FIGURE pass_cycles`) | bench workload, 4b06089 |
-| step work | 1,600,000 cycles | 690,352 (4 passes and 48 packets) | bench workload, 4b06089 |
-| spare cells | 2 to 3% | 2.26% after placement | R01, 4b06089 |
+| core clock at slow corner | 10 ns | WNS -0.101 ns, TNS -0.533 ns after placement | R02, a8b6f3c |
+| APB clock | 20 ns | WNS +7.888 ns after placement | R02, a8b6f3c |
+| hold at fast corner | met | -0.254 ns before the clock tree | R02, a8b6f3c |
+| cells | about 31,000 | 65,760 after synthesis at LANES 8 (72,062 at 16) | R02, R01 |
+| outline | 3:1 from 52% | 4,955.5 x 1,651.9 um core, 52.0% | R02, a8b6f3c |
+| despread plus cancel | 9,000 cycles | 8,578 (`FIGURE cancel_cycles`) | bench workload, 96a8fed |
+| detection pass | about 131,250 at 8 lanes | 135,186 (`FIGURE pass_cycles`) | bench workload, 96a8fed |
+| step work | 1,600,000 cycles | 952,488 (4 passes and 48 packets) | bench workload, 96a8fed |
+| spare cells | 2 to 3% | 2.65% after placement | R02, a8b6f3c |
+| scan | 8 chains, 0 to 6 balanced | 7 of 1,283 or 1,284 flops, chain 7 of 85 | R02, a8b6f3c |
+| bench | every run passes | 12 of 12 | signoff --only design,bench, 96a8fed |
+| coverage | 90% lines and branches | pass | signoff --only coverage, 96a8fed |
+| mutants | 85% of 30, 70% of 20 control | 83.3% (25 of 30), control pass | signoff --only mutants, 96a8fed |
 | static IR drop | 3% a rail | not run | |
 | DRC, LVS | clean | not run | |
 
