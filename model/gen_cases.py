@@ -26,6 +26,7 @@ class Case:
     threshold: int = 0
     residual: bool = True
     drain_step: bool = False
+    first_only: bool = False  # only the first attempt of the case is expected exactly
 
 
 CASES = [
@@ -40,6 +41,9 @@ CASES = [
     Case("ring_wrap", 3 * model.HALF, 4.0, 1707, [(model.HALF + 7000, 20000, 30)]),
     Case("noise_only", 2 * model.HALF, 4.0, 1808, residual=False),
     Case("noise_low_threshold", 2 * model.HALF, 4.0, 1808, threshold=0x0020, residual=False),
+    Case("peak_lanes", 2 * model.HALF, 4.0, 1019, [(1574, 25000, 39), (5719, -1000, 50)]),
+    Case("preamble_overlap", 2 * model.HALF, 4.0, 71, [(711, -3000, 40), (778, 4000, 40), (837, -26000, 40)],
+         residual=False, first_only=True),
 ]
 
 
@@ -127,10 +131,12 @@ def check_case(case, receiver, packets):
             failures.append("noise gave candidates at the default threshold")
         return failures
 
-    if false:
-        failures.append(f"{len(false)} attempts on false candidates")
     if len(first) != len(packets):
         failures.append(f"only {len(first)} of {len(packets)} packets were attempted")
+    if case.first_only:
+        return failures + first_only_problems(receiver)
+    if false:
+        failures.append(f"{len(false)} attempts on false candidates")
     if case.name == "collision":
         weak = first.get(0)
         if weak is None or weak.decoded:
@@ -145,6 +151,11 @@ def check_case(case, receiver, packets):
         pass_zero = [p for p in step_passes if p.number == 0]
         if len(pass_zero) != 1 or len(pass_zero[0].candidates) != 1:
             failures.append("pass 0 did not give exactly one candidate")
+    if case.name == "peak_lanes":
+        # Lane 7 first, then an even offset, where the two magnitude units differ
+        pass_zero = [p for p in step_passes if p.number == 0]
+        if [c.offset for c in pass_zero[0].candidates] != [1575, 5720]:
+            failures.append("pass 0 did not find the packets at offsets 1,575 and 5,720")
     if case.drain_step:
         attempt = first[0]
         steps = receiver.step_times
@@ -154,6 +165,27 @@ def check_case(case, receiver, packets):
             failures.append("the packet was truncated or not cancelled at age 1")
     failures += race_problems(receiver)
     return failures
+
+
+def first_only_problems(receiver):
+    # The first attempt must be the first candidate of pass 0, estimated on the freshly seeded
+    # window before the next candidate arrives, with the sixteen-chip step unwrapped (k not 0).
+    if not receiver.attempts or not receiver.passes or not receiver.passes[0].candidates:
+        return ["pass 0 gave no attempt"]
+    problems = []
+    attempt = receiver.attempts[0]
+    record = receiver.passes[0]
+    if attempt.packet is None or attempt.position != record.candidates[0].position:
+        problems.append("the first attempt is not the first candidate of pass 0")
+    if len(record.candidates) > 1 and record.candidates[1].offset - record.candidates[0].offset < 32:
+        problems.append("the second candidate follows the first within 32 offsets")
+    if receiver.cancellations and receiver.cancellations[0].start < attempt.done_time:
+        problems.append("a cancellation starts during the first estimate")
+    if attempt.estimate.unwrap == 0:
+        problems.append("the first estimate has k = 0")
+    if not attempt.decoded:
+        problems.append("the first attempt does not decode")
+    return problems
 
 
 # FILES
@@ -181,7 +213,8 @@ def build(case):
     step_times = drain_step_times(case, samples_i, samples_q, packets) if case.drain_step else None
     runs = [simulate(case, samples_i, samples_q, packets, latency, step_times) for latency in LATENCIES]
     failures = []
-    if any(outcome(run) != outcome(runs[0]) for run in runs[1:]):
+    compared = 1 if case.first_only else None
+    if any(outcome(run)[:compared] != outcome(runs[0])[:compared] for run in runs[1:]):
         failures.append("the attempts depend on the decoder latency")
     receiver = runs[-1]
     failures += check_case(case, receiver, packets)
@@ -212,8 +245,8 @@ def build(case):
             residual.append(format((word << 64) | model.word_value(receiver.window, word), "020x"))
     files["residual.hex"] = residual
 
-    exact = len(order) == len(packets)
-    flags = (1 if exact else 0) | (2 if residual else 0)
+    exact = len(order) == len(packets) and not case.first_only
+    flags = (1 if exact else 0) | (2 if residual else 0) | (4 if case.first_only else 0)
     files["meta.hex"] = hex_lines([case.length, len(packets), case.threshold, flags, len(residual)], 8)
     return files, failures, receiver
 

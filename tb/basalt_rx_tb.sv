@@ -177,6 +177,7 @@ module basalt_rx_tb;
     logic [31:0]  case_threshold = 0;
     logic [31:0]  case_flags = 0;
     bit           exact = 1'b0;
+    bit           first_only = 1'b0;  // only the first attempt of the case is expected exactly
     logic [31:0]  meta [0:4];
     logic [15:0]  samples [0:MAX_SAMPLES-1];
     logic [319:0] packets [0:MAX_PACKETS-1];
@@ -209,10 +210,15 @@ module basalt_rx_tb;
         end
         if (n_residual > 0)
             $readmemh({folder, "/residual.hex"}, residual);
-        exact = case_flags[0] || n_packets == 1;
+        first_only = case_flags[2];
+        exact = case_flags[0] || n_packets == 1 || first_only;
         $display("case %s: %0d samples, %0d packets, threshold %0h, flags %0h", name, n_samples, n_packets,
                  case_threshold, case_flags);
     endtask
+
+    function automatic bit exact_packet(input int p);
+        return exact && p >= 0 && (!first_only || p == 0);
+    endfunction
 
     function automatic int packet_start(input int p);
         return int'(packets[p][319:288]);
@@ -422,8 +428,8 @@ module basalt_rx_tb;
         frames[f].complete = 1'b1;
 
         // Where the case gives the dispatch order and has no false candidates, a frame that is not a retry is
-        // the next packet's first attempt, however badly it matches.
-        if (exact && case_flags[0] && next_first < n_packets &&
+        // the next packet's first attempt, however badly it matches. A first-only case gives packet 0 alone.
+        if (exact && (case_flags[0] || (first_only && next_first == 0)) && next_first < n_packets &&
             !(frames[f].packet >= 0 && packet_seen[frames[f].packet])) begin
             if (frames[f].packet != next_first)
                 fail($sformatf("frame %0d matches packet %0d with %0d wrong decisions, where packet %0d was due", f,
@@ -433,7 +439,7 @@ module basalt_rx_tb;
         if (frames[f].packet >= 0 && !packet_seen[frames[f].packet]) begin
             packet_seen[frames[f].packet] = 1'b1;
             frames[f].first = 1'b1;
-            if (exact) begin
+            if (exact_packet(frames[f].packet)) begin
                 mismatches = 0;
                 for (int i = 0; i < SYMBOLS; i++)
                     if (soft_frame[i + 1] !== soft_reference[frames[f].packet * SYMBOLS + i]) begin
@@ -674,10 +680,13 @@ module basalt_rx_tb;
                 if (ring_distance(int'(r[63:50]), packet_start(p) & 16383) > 2)
                     fail($sformatf("packet %0d reported at ring position %0d, its start is %0d", p, r[63:50],
                                    packet_start(p) & 16383));
+                // The packets of a first-only case overlap, so only the exact one is held to its Doppler
+                // and amplitude.
                 hz = $itor($signed(r[31:16])) * 7.8125;
-                if (hz - packet_doppler(p) > 500.0 || packet_doppler(p) - hz > 500.0)
+                if ((!first_only || p == 0) && (hz - packet_doppler(p) > 500.0 || packet_doppler(p) - hz > 500.0))
                     fail($sformatf("packet %0d reported at %0.1f Hz, its Doppler is %0d Hz", p, hz, packet_doppler(p)));
-                if (int'(r[15:0]) * 2 < 64 * packet_amplitude(p) || int'(r[15:0]) > 128 * packet_amplitude(p))
+                if ((!first_only || p == 0) &&
+                    (int'(r[15:0]) * 2 < 64 * packet_amplitude(p) || int'(r[15:0]) > 128 * packet_amplitude(p)))
                     fail($sformatf("packet %0d reported with amplitude %0d, its amplitude is %0d (x64 %0d)", p,
                                    r[15:0], packet_amplitude(p), 64 * packet_amplitude(p)));
                 if (!packet_decoded[p])
@@ -685,7 +694,7 @@ module basalt_rx_tb;
                 packet_decoded[p] = 1'b1;
             end else
                 packet_failures[p]++;
-            if (exact && frames[f].first) begin
+            if (exact_packet(p) && frames[f].first) begin
                 if (r[63:50] != estimates[p][95:82])
                     fail($sformatf("packet %0d position %0d, estimates give %0d", p, r[63:50], estimates[p][95:82]));
                 if (r[31:16] != estimates[p][81:66])
@@ -1306,7 +1315,16 @@ module basalt_rx_tb;
             $display("step %0d begins at soft word %0d of frame %0d", n_samples / HALF, soft_words, frame_count - 1);
             feed_limit = n_samples;
         end
-        wait_decoded(n_packets, 400000);
+
+        // A first-only case stops once its exact packet is reported, as the rest depends on timing.
+        if (first_only) begin
+            limit = cycle + 400000;
+            while (packet_reports[0] == 0 && cycle < limit)
+                @(posedge clk);
+            if (!packet_decoded[0])
+                fail($sformatf("packet 0 of %s is not decoded at its first attempt", name));
+        end else
+            wait_decoded(n_packets, 400000);
         drain_and_stop(50000);
         for (int f = 0; f < frame_count; f++)
             if (!frames[f].lost && frames[f].packet >= 0 && frames[f].report[40])
@@ -1316,7 +1334,7 @@ module basalt_rx_tb;
         check_residual();
     endtask
 
-    // Packets decoded exactly, from one or two cases in turn.
+    // Packets decoded exactly, from up to three cases in turn. The step placement applies to the first case only.
     task automatic test_decode();
         string second;
         string third;
@@ -1336,9 +1354,9 @@ module basalt_rx_tb;
         decoder_latency = 300;
         decode_case(case_name == "" ? "doppler_pos" : case_name, step_at_word);
         if (second != "")
-            decode_case(second, step_at_word);
+            decode_case(second, -1);
         if (third != "")
-            decode_case(third, step_at_word);
+            decode_case(third, -1);
         check_counter(REPORTS, "REPORTS", report_count, report_count);
         check_sticky_clear();
     endtask
