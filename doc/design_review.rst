@@ -33,14 +33,15 @@ testbench (``+test=NAME``); a study is in the reference model
      - serious
      - The test compares ``|C|^2`` with a factor times the square of the
        energy of the group's own samples.
-     - model study 1; bench ``strong_single``
+     - model study 1; bench ``single`` (CANDIDATES is 1 after the pass)
    * - 3
      - A preamble-only frequency estimate loses coherence over the 16 ms
        packet, so soft symbols and the replica lose their sign.
      - serious
      - Decision-directed loop in the estimator, data-aided loop in the
        canceller, fine frequency from eight 16-chip segments.
-     - model study 2; bench ``doppler``
+     - model study 2; bench ``decode`` with ``doppler_pos`` and
+       ``doppler_neg`` (exact soft symbols at +50 and -50 kHz)
    * - 4
      - At a step, a decoder that holds a return and keeps ``soft_ready`` low
        deadlocks with the estimator, the canceller and the step.
@@ -48,7 +49,8 @@ testbench (``+test=NAME``); a study is in the reference model
      - The canceller keeps taking returns during the drain, the estimator
        pads its packet with zeros after EST_DEADLINE, and seeding waits only
        for the canceller's write-backs.
-     - bench ``step_drain``
+     - bench ``step`` (soft_ready withheld until the return is taken, across
+       a step) and ``decode`` with ``step_drain``
    * - 5
      - A core reset alone mid-packet leaves the decoder holding half a frame,
        and a stale return can be subtracted at a new packet's position.
@@ -56,7 +58,7 @@ testbench (``+test=NAME``); a study is in the reference model
      - The decoder streams are in the core reset domain, headers carry a
        4-bit tag, and an unmatched return is discarded with a sticky
        protocol-error bit.
-     - bench ``reset_core``
+     - bench ``core_reset`` (rst_n mid-frame, stale return discarded)
    * - 6
      - Despreading reads one word a chip, about 4,100 reads, not 2,100.
      - moderate
@@ -75,51 +77,54 @@ testbench (``+test=NAME``); a study is in the reference model
      - moderate
      - The first seeding after reset, and after every enable, clears the other
        half; MEN is held low in test mode.
-     - bench ``reset_core``, ``registers``
+     - bench ``core_reset`` (no candidate over a stale preamble) and
+       ``disable``
    * - 9
      - Single flop-and-gate spare clusters need 3.2 to 3.8% of cell area to
        meet the 100 um rule.
      - moderate
      - Gate clusters on a 100 um grid, sparser flop clusters near the
        arbiter, canceller and register file.
-     - spare-cell script on the routed database
+     - spare-cell script; 2.65% after placement in run R02, the 100 um rule
+       not yet checked after the last buffer
    * - 10
      - A_CLK cannot share a leaf with 64 registers under the kit's fanout
        limit of 8.
      - moderate
      - Each bank port is one balanced sub-tree with A_CLK tapped 0.5 to 1 ns
        ahead.
-     - sign-off timing; clock skew script
+     - sign-off timing and the clock skew script (not run on a final layout
+       yet)
    * - 11
      - A read-modify-write through the logic block is a 3.2 to 6.6 mm round
        trip.
      - moderate
      - Subtract and saturate in each channel; the replica is broadcast along
        the channels.
-     - placed timing, channel subtract paths
+     - placed timing of the channel subtract paths (not yet reported by name)
    * - 12
      - A_DIN hold at the slow corner needs about 800 delay cells with
        registers on the macro's own leaf.
      - moderate
      - The early A_CLK tap covers it.
-     - sign-off hold at both corners; hold buffer count in the run record
+     - sign-off hold at both corners and the hold buffer count (not run yet)
    * - 13
      - The arbiter budget left little margin once summed.
      - moderate
      - Full budget with MEN slew capped, 1.5 ns kept for stepping B.
-     - placed and routed arbiter paths
+     - placed arbiter paths, +2.463 ns in run R02; routed not run yet
    * - 14
      - A per-block pre-mux would join channels N and S through the raw row.
      - moderate
      - Each channel has its own return buses.
-     - floorplan check, global route
+     - floorplan check (passes in CI); global route not run yet
    * - 15
      - Stepping B needs ungated spare flops, kept select nets and antenna
        diodes.
      - moderate
      - Flop spares on ungated leaves, kept ``side_select`` nets, diodes in
        gate clusters.
-     - stepping-B ECO run and its sign-off
+     - stepping-B ECO run and its sign-off (not run yet)
    * - 16
      - Smaller points: a 12-bit LFSR repeats, LANES not dividing 8,192, no
        debug path to the raw banks, a 16-word replica FIFO, the short pclk
@@ -135,22 +140,23 @@ testbench (``+test=NAME``); a study is in the reference model
      - serious
      - A third 64-bit return bus per channel carries canceller reads; twelve
        buses enter the logic block.
-     - bench ``workload`` (exact residual and soft symbols with both streams
-       running)
+     - bench ``workload`` (exact residual words and soft symbols while the
+       estimator and canceller run side by side); banks unit bench
    * - 18
      - A packet still queued when the next pass finds it again gets a second
        entry and is cancelled twice; a retry entry is duplicated the same way.
      - serious
      - New candidates are compared with the queue and the retry table as well
        as the slots; a retry match updates the entry and keeps its attempts.
-     - bench ``collision``, ``strong_single``
+     - bench ``collision``, with and without ``+early_release``
    * - 19
      - With three overlapping packets the coarse frequency error exceeds the
        8 kHz range of the sixteen-chip step for about 12% of packets.
      - serious
      - Sweep 2 also forms four-chip segments (32 kHz range) and unwraps the
        sixteen-chip step against them.
-     - model study 3
+     - model study 3; bench ``decode`` with ``preamble_overlap`` (a first
+       estimate that needs the unwrap)
    * - 20
      - The chip pulse was not stated, so a band-limited transmitter would
        leave most of each packet after cancellation.
@@ -164,4 +170,4 @@ testbench (``+test=NAME``); a study is in the reference model
      - Disable drains every slot before the receiver reports idle and the
        debug window opens; every enable restarts the raw half and clears the
        other residual half.
-     - bench ``registers``
+     - bench ``disable`` (drain, IDLE, restart with a cleared half)
