@@ -36,13 +36,25 @@ and a whole `signoff run` have not been run yet.
 | step work | 1,600,000 cycles | 952,488 (4 passes and 48 packets) | bench workload, 96a8fed |
 | spare cells | 2 to 3% | 2.65% after placement | R02, a8b6f3c |
 | scan | 8 chains, 0 to 6 balanced | 7 of 1,283 or 1,284 flops, chain 7 of 85 | R02, a8b6f3c |
-| bench | every run passes | 12 of 12 | signoff --only design,bench, 96a8fed |
-| coverage | 90% lines and branches | pass | signoff --only coverage, 96a8fed |
-| mutants | 85% of 30, 70% of 20 control | 93.3% (28 of 30), control 19 of 20 | signoff --only mutants |
+| bench | every run passes | 12 of 12 | signoff --only design,bench, dd3746c |
+| coverage | 90% lines and branches | pass | signoff --only coverage, dd3746c |
+| mutants | 85% of 30, 70% of 20 control | 28 of 30, control 19 of 20 | signoff --only mutants, dd3746c |
 | static IR drop | 3% a rail | not run | |
 | DRC, LVS | clean | not run | |
 
-Open items stand in `signoff/pending` with their figures.
+Open items stand in `signoff/pending` with their figures. Weaknesses found
+along the way and not yet answered:
+
+- The mutant that stops a retry entry from taking a re-found candidate's
+  position survives: no case yet re-finds a failed packet at a different
+  position before its retry. The mutant in the estimator's IDLE compare for
+  a start is taken to be unreachable, since a start comes only when idle.
+- The model makes a retry eligible after a cancellation since the failed
+  return, where the specification and the RTL count from the dispatch. No case
+  depends on it.
+- The model results list the estimator's and canceller's known weak points
+  (leading-edge false candidate at +20 dB, one-sample-late candidates at low
+  SNR, depth at fractional timing).
 
 ## Running
 
