@@ -13,7 +13,7 @@ RTL_INC := $(shell jq -r '.inc[]?' $(DESIGN))
 export THREADS SDC TOP UNITS CELL_AREA UTILIZATION PORT_BAND MACRO_HALO PLACE_DENSITY GPL_TIMING_DRIVEN REPAIR_SLEW SPARE_NEAR PATH_CHANNEL PATH_LANES ROUTING_LAYERS
 export SCAN_CHAINS SCAN_COLUMN SCAN_SYNC_FIRST REPAIR_CORNERS REPAIR_TNS REPAIR_PASSES REPAIR_MAX_UTIL HOLD_MARGIN HOLD_MAX_BUFFER_PCT
 export CTS_ROOT_BUF CTS_MACRO_BUF CTS_BUF_LIST CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_MACRO_LEAD_MIN CTS_MACRO_LEAD_MAX
-export GRT_ADJUSTMENT ANTENNA_MARGIN DRT_END_ITER RCX_RULES CLOCK_INSERTION_MAX CLOCK_SKEW_MAX SPARE_SHARE_MIN SPARE_SHARE_MAX SPARE_REACH
+export GRT_ADJUSTMENT GRT_ITERATIONS GRT_CRITICAL_NETS_PCT ANTENNA_MARGIN DRT_END_ITER RCX_RULES CLOCK_INSERTION_MAX CLOCK_SKEW_MAX SPARE_SHARE_MIN SPARE_SHARE_MAX SPARE_REACH
 export FLOW_DIR := flow
 export OUT_DIR := $(FLOW)
 export REPORT_DIR := $(FLOW)/reports
@@ -113,7 +113,7 @@ $(FLOW)/5_cts.odb: $(FLOW)/cts.stamp $(FLOW)/4_place.odb
 
 # ROUTING
 $(FLOW)/grt.stamp: FORCE
-	$(call stamp,flow/global_route.tcl flow/report_timing.tcl $(COMMON),$(GRT_ADJUSTMENT) $(ANTENNA_MARGIN))
+	$(call stamp,flow/global_route.tcl flow/report_timing.tcl $(COMMON),$(GRT_ADJUSTMENT) $(GRT_ITERATIONS) $(GRT_CRITICAL_NETS_PCT) $(ANTENNA_MARGIN))
 
 $(FLOW)/5_grt.odb: $(FLOW)/grt.stamp $(FLOW)/5_cts.odb
 	$(call run_openroad,5_grt,global_route.tcl)
@@ -135,7 +135,10 @@ $(FLOW)/final.stamp: FORCE
 $(FLOW)/6_final.odb: $(FLOW)/final.stamp $(FLOW)/5_route.odb
 	$(call run_openroad,6_final,final.tcl)
 
-$(FLOW)/6_final.gds: $(FLOW)/6_final.odb scripts/stream_gds.py
+$(FLOW)/6_final.v $(FLOW)/6_final.def $(FLOW)/6_final.spef: $(FLOW)/6_final.odb
+	test -f $@
+
+$(FLOW)/6_final.gds: $(FLOW)/6_final.def scripts/stream_gds.py
 	$(PYTHON_EXE) scripts/stream_gds.py $(FLOW)/6_final.def $@ 2>&1 | tee $(FLOW)/logs/6_gds.log
 
 # PICTURES
@@ -232,16 +235,16 @@ power-sources: $(FLOW)/3_pdn.odb scripts/power_sources.tcl
 	CHECK_DB=$(FLOW)/3_pdn.odb SOURCES=signoff/basalt_rx.toml $(OPENROAD) scripts/power_sources.tcl
 
 # SIGN-OFF
-# Every own script runs even when an earlier one fails, and the target fails if any did.
+# Every own script runs even when an earlier one fails, and the target fails if any did. Only the sub-make lines run under make -n.
 signoff: $(FLOW)/6_final.gds power-sources
-	@status=0; \
-	signoff run signoff/basalt_rx.toml -j $(THREADS) --out $(BUILD)/signoff/full || status=1; \
-	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(FINAL_DB) || status=1; \
-	$(MAKE) --no-print-directory check-clocks || status=1; \
-	$(MAKE) --no-print-directory check-spares || status=1; \
-	$(MAKE) --no-print-directory scan-sim || status=1; \
-	$(MAKE) --no-print-directory reset-sim || status=1; \
-	exit $$status
+	@rm -f $(FLOW)/signoff.failed
+	signoff run signoff/basalt_rx.toml -j $(THREADS) --out $(BUILD)/signoff/full || touch $(FLOW)/signoff.failed
+	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(FINAL_DB) || touch $(FLOW)/signoff.failed
+	$(MAKE) --no-print-directory check-clocks || touch $(FLOW)/signoff.failed
+	$(MAKE) --no-print-directory check-spares || touch $(FLOW)/signoff.failed
+	$(MAKE) --no-print-directory scan-sim || touch $(FLOW)/signoff.failed
+	$(MAKE) --no-print-directory reset-sim || touch $(FLOW)/signoff.failed
+	@if [ -f $(FLOW)/signoff.failed ]; then echo "SIGN-OFF FAILED: see the checks above"; exit 1; fi
 
 clean:
 	rm -rf $(FLOW)

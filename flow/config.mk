@@ -62,6 +62,9 @@ HOLD_MAX_BUFFER_PCT := 10
 ROUTING_LAYERS := Metal1-Metal5
 # Global-route capacity taken off each layer, Metal2 most because pin access crowds it
 GRT_ADJUSTMENT := Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+GRT_ITERATIONS := 50
+# Share of nets routed for timing, in percent; 0 routes for congestion alone
+GRT_CRITICAL_NETS_PCT := 0
 # Antenna ratio margin for diode repair, in percent
 ANTENNA_MARGIN := 20
 DRT_END_ITER := 64

@@ -11,8 +11,9 @@ foreach {layer adjustment} $::env(GRT_ADJUSTMENT) {
 }
 
 # GLOBAL ROUTE
-# Overflow is reported here and stops the detailed route instead.
-global_route -allow_congestion -congestion_iterations 100 \
+# Overflow is reported here and stops the detailed route instead. Timing-driven maze routing estimated slack in every congestion pass and ran past 20 minutes at this size, so the share of critical nets is a setting.
+global_route -allow_congestion -congestion_iterations $::env(GRT_ITERATIONS) \
+    -critical_nets_percentage $::env(GRT_CRITICAL_NETS_PCT) \
     -congestion_report_file $::env(REPORT_DIR)/5_grt_congestion.rpt
 
 # ANTENNAS
