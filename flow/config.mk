@@ -41,7 +41,8 @@ REPAIR_PASSES := 4
 REPAIR_MAX_UTIL := 70
 
 # TIMING REPORT
-PATH_CHANNEL := u_banks/u_chan*saturated
+# Channel subtract: from the capture registers to the write data registers
+PATH_CHANNEL := u_banks/res_capture* u_banks/res_write_data*
 PATH_LANES := u_detector/*lane*
 
 # CLOCK TREE

@@ -36,7 +36,7 @@ set macros [get_cells -hierarchical -filter "ref_name == $macro_cell" *]
 set named [dict create \
     sram_read [list -through [get_pins -of_objects $macros -filter "lib_pin_name =~ A_DOUT*"]] \
     arbiter [list -to [get_pins -of_objects $macros -filter "lib_pin_name =~ A_?EN"]] \
-    channel_subtract [list -through [get_nets -quiet $::env(PATH_CHANNEL)]] \
+    channel_subtract [list -from [get_cells -quiet [lindex $::env(PATH_CHANNEL) 0]] -to [get_cells -quiet [lindex $::env(PATH_CHANNEL) 1]]] \
     lane_broadcast [list -to [get_cells -quiet $::env(PATH_LANES)]] \
     inputs [list -from [all_inputs -no_clocks]] \
     outputs [list -to [all_outputs]]]

@@ -25,7 +25,10 @@ cell area, utilization                         1,553,870 um2, 57%
 ========================  ===================  ======================
 
 Paths by name (``5_cts.log``): SRAM read +0.819 ns, arbiter +2.834 ns, lane
-broadcast -0.044 ns, inputs +0.114 ns (``scan_en``), outputs +2.832 ns. Each
+broadcast -0.044 ns, inputs +0.114 ns (``scan_en``), outputs +2.832 ns. The
+channel subtract, from the capture registers to the write data registers,
+was reported afterwards on the same database with propagated clocks:
++3.691 ns (``u_banks/res_capture[241]`` to ``res_write_data[179]``). Each
 A_CLK leads its bank port's capture registers by 0.503 to 0.752 ns at the
 slow corner, inside the planned 0.5 to 1 ns::
 
