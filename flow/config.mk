@@ -56,6 +56,12 @@ CTS_BUF_DISTANCE := 400
 CTS_MACRO_BUF := sg13g2_buf_8
 CTS_MACRO_LEAD_MIN := 0.5
 CTS_MACRO_LEAD_MAX := 1.0
+# Balance of gated and free branches: window under the latest register, first step and pad cell, guard in steps, rounds by level
+CTS_BALANCE_WINDOW := 0.25
+CTS_BALANCE_STEP := 0.1
+CTS_BALANCE_BUF := sg13g2_buf_2
+CTS_BALANCE_GUARD := 1.5
+CTS_BALANCE_ROUNDS := gate gate leaf leaf leaf leaf
 HOLD_MARGIN := 0.05
 HOLD_MAX_BUFFER_PCT := 10
 

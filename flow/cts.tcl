@@ -16,7 +16,7 @@ foreach inst [$block getInsts] {
 }
 
 # CLOCK TREE
-# The kit's fanout limit of 8 binds the tree too.
+# The kit's fanout limit of 8 binds the tree too. Tree buffers are placed at their branch points even over the macros and legalized into the channels below, because the obstruction-aware builder pushes the channel branches out to the logic block and feeds the channels by wires of up to 1 mm.
 clock_tree_synthesis \
     -root_buf $::env(CTS_ROOT_BUF) \
     -buf_list $::env(CTS_BUF_LIST) \
@@ -24,9 +24,18 @@ clock_tree_synthesis \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
     -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
+    -no_obstruction_aware \
     -repair_clock_nets \
     -apply_ndr none
+
+# CLOCK PORT BUFFER
+# The port's driving cell (sg13g2_buf_2) would otherwise drive the wire to the tree root itself, so a root buffer is put next to the clk pin.
+set clock_pin [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set clock_root [sta::sta_to_db_inst [insert_buffer -buffer_cell $::env(CTS_ROOT_BUF) -net clk \
+    -location [list [expr {[$clock_pin xMin] / 1000.0}] 10.0] -buffer_name clock_port_buffer -net_name clock_port]]
+[[$clock_root findITerm X] getNet] setSigType CLOCK
 connect_supplies
+detailed_placement
 
 # Port delays follow the tree from here on.
 set ::clock_tree_built 1
@@ -34,6 +43,171 @@ read_flow_sdc
 set_flow_dont_use
 estimate_parasitics -placement
 report_worst_slack -max
+
+# CLOCK BALANCE
+# TritonCTS builds each clock gate's output as a tree of its own, and those branches come out early. Buffers go in front of the early gates, then in front of early leaf buffers, until every register is clocked within the window under the latest one.
+set balance_window $::env(CTS_BALANCE_WINDOW)
+set balance_step $::env(CTS_BALANCE_STEP)
+set balance_master $::env(CTS_BALANCE_BUF)
+
+proc clock_driver {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} {
+        return NULL
+    }
+    foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} {
+            return $candidate
+        }
+    }
+    return NULL
+}
+
+proc clock_input {inst} {
+    foreach pin {A CLK} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm ne "NULL"} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+# Clock pins of the clk registers with their arrival, macros left out.
+proc register_arrivals {} {
+    global macro_cell
+    set rows {}
+    foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+        if {[get_property [get_cells -of_objects $pin] ref_name] eq $macro_cell} {
+            continue
+        }
+        lappend rows [list [sta::sta_to_db_pin $pin] [get_property $pin arrival_max_rise]]
+    }
+    return $rows
+}
+
+# Registers grouped by the clock gate above them or by their leaf driver.
+proc group_registers {rows level} {
+    set groups [dict create]
+    set ::group_pins [dict create]
+    foreach row $rows {
+        lassign $row iterm arrival
+        set key NULL
+        if {$level eq "gate"} {
+            set pin $iterm
+            for {set depth 0} {$depth < 40} {incr depth} {
+                set driver [clock_driver $pin]
+                if {$driver eq "NULL"} {
+                    break
+                }
+                set inst [$driver getInst]
+                if {[string match *lgcp* [[$inst getMaster] getName]]} {
+                    set key $inst
+                    break
+                }
+                set pin [clock_input $inst]
+                if {$pin eq "NULL"} {
+                    break
+                }
+            }
+        } else {
+            set driver [clock_driver $iterm]
+            if {$driver ne "NULL"} {
+                set key [$driver getInst]
+            }
+        }
+        if {$key ne "NULL"} {
+            dict lappend groups $key $arrival
+            dict lappend ::group_pins $key $iterm
+        }
+    }
+    return $groups
+}
+
+proc pad_clock_input {inst} {
+    global balance_master
+    set iterm [clock_input $inst]
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    lassign [$inst getLocation] x y
+    set location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $balance_master -load_pins $pin -location $location -buffer_name clock_pad -net_name clock_pad]]
+    [[$buffer findITerm X] getNet] setSigType CLOCK
+}
+
+# True when the driver's clock loads are these registers and dummy loads.
+proc drives_only {inst} {
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set output [[$iterm getInst] findITerm X]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# A leaf driver can also drive further tree buffers, so a leaf's registers get a buffer of their own, which the next round extends.
+proc pad_registers {inst iterms} {
+    global balance_master
+    set pins [lmap iterm $iterms {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+    lassign [[[lindex $iterms 0] getInst] getLocation] x y
+    set location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell [[$inst getMaster] getName] -load_pins $pins -location $location -buffer_name clock_pad -net_name clock_pad]]
+    [[$buffer findITerm X] getNet] setSigType CLOCK
+}
+
+proc clock_spread {rows} {
+    set values [lsort -real [lmap row $rows {lindex $row 1}]]
+    return [list [lindex $values 0] [lindex $values end]]
+}
+
+# One buffer per early group and round, against the latest arrival before balancing, so that the insertion never grows. The step is the shift measured in the round before.
+set pads 0
+set rows [register_arrivals]
+lassign [clock_spread $rows] earliest latest
+set low [expr {$latest - $balance_window}]
+foreach level $::env(CTS_BALANCE_ROUNDS) {
+    set groups [group_registers $rows $level]
+    puts [format "BALANCE %s before: earliest %.3f latest %.3f step %.3f" $level {*}[clock_spread $rows] $balance_step]
+    set padded {}
+    dict for {inst arrivals} $groups {
+        set values [lsort -real $arrivals]
+        if {[lindex $values 0] >= $low || [lindex $values end] + $::env(CTS_BALANCE_GUARD) * $balance_step > $latest} {
+            continue
+        }
+        if {$level eq "gate" || [drives_only $inst]} {
+            pad_clock_input $inst
+        } else {
+            pad_registers $inst [dict get $::group_pins $inst]
+        }
+        incr pads
+        lappend padded $inst [lindex $values 0]
+    }
+    estimate_parasitics -placement
+    set rows [register_arrivals]
+    set groups [group_registers $rows $level]
+    set total 0.0
+    set count 0
+    foreach {inst before} $padded {
+        if {[dict exists $groups $inst]} {
+            set total [expr {$total + [lindex [lsort -real [dict get $groups $inst]] 0] - $before}]
+            incr count
+        }
+    }
+    if {$count} {
+        set balance_step [expr {max($total / $count, 0.03)}]
+    }
+    puts "BALANCE $level padded [expr {[llength $padded] / 2}]"
+}
+lassign [clock_spread $rows] earliest latest
+puts [format "BALANCE after %d buffers: earliest %.3f latest %.3f skew %.3f" $pads $earliest $latest [expr {$latest - $earliest}]]
+connect_supplies
 
 # EARLY MACRO TAP
 # Each macro's clock comes from the tree net that runs ahead of its capture registers by the lead below. The early clock covers the A_DIN hold without delay cells.
