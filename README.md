@@ -22,8 +22,8 @@ channels.
 Not signed off. The RTL, the reference model, the testbench and the flow
 through the clock tree exist at full size, with LANES 8. After placement the
 slow corner misses setup by 0.101 ns (run R02); after the clock tree and its
-repair by 0.137 to 0.220 ns with hold met at both corners (runs R03, R04), but
-the tree misses its insertion and skew budgets. Detailed routing, GDS and a
+repair by 0.064 ns with hold met at both corners (run R04), and the tree
+misses its skew budget at the slow corner by 32 ps. Detailed routing, GDS and a
 whole `signoff run` have not been run yet.
 
 | target | specification | measured | run, commit |
@@ -31,7 +31,7 @@ whole `signoff run` have not been run yet.
 | core clock at slow corner | 10 ns | WNS -0.101 ns, TNS -0.533 ns after placement | R02, a8b6f3c |
 | APB clock | 20 ns | WNS +7.888 ns after placement | R02, a8b6f3c |
 | hold at fast corner | met | +0.033 ns after the tree and repair | R03, 48ca429 |
-| clock insertion, skew | under 3 ns, under 300 ps | 3.36 ns, 0.90 ns at slow | R03, 48ca429 |
+| clock insertion, skew | under 3 ns, under 300 ps | 2.883 ns, 0.332 ns at slow | R04, 48ca429 |
 | cells | about 31,000 | 65,760 after synthesis at LANES 8 (72,062 at 16) | R02, R01 |
 | outline | 3:1 from 52% | 4,955.5 x 1,651.9 um core, 52.0% | R02, a8b6f3c |
 | despread plus cancel | 9,000 cycles | 8,578 (`FIGURE cancel_cycles`) | bench workload, 96a8fed |
