@@ -30,7 +30,8 @@ whole `signoff run` have not been run yet.
 |---|---|---|---|
 | core clock at slow corner | 10 ns | WNS -0.101 ns, TNS -0.533 ns after placement | R02, a8b6f3c |
 | APB clock | 20 ns | WNS +7.888 ns after placement | R02, a8b6f3c |
-| hold at fast corner | met | +0.033 ns after the tree and repair | R03, 48ca429 |
+| core clock after the tree | 10 ns | WNS -0.064 ns, TNS -0.091 ns, placement parasitics | R04, 48ca429 |
+| hold at fast corner | met | +0.038 ns after the tree and repair | R04, 48ca429 |
 | clock insertion, skew | under 3 ns, under 300 ps | 2.883 ns, 0.332 ns at slow | R04, 48ca429 |
 | cells | about 31,000 | 65,760 after synthesis at LANES 8 (72,062 at 16) | R02, R01 |
 | outline | 3:1 from 52% | 4,955.5 x 1,651.9 um core, 52.0% | R02, a8b6f3c |
