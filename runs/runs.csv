@@ -3,3 +3,4 @@ R01,4b06089,detailed placement,-4.569,-3164,-0.62,,,1150000,72062,first full-siz
 R02,a8b6f3c,detailed placement with timing repair and scan,-0.101,-0.533,-0.614,,,1085617,65760,RTL pipelined and LANES 8; see R02.rst
 R03,48ca429,clock tree and repair; global route stopped,-0.137,-0.452,0.033,,,1553870,,clock tree misses insertion and skew budgets; timing-driven global route did not converge; see R03.rst
 R04,48ca429,clock tree with branch balance,-0.064,-0.091,0.038,,,,,clk insertion 2.883 ns and skew 0.332 ns at slow; see R04.rst
+R05,ddc8298,global route for congestion (stopped),,,,,,,,antenna repair still rerouting after 45 min; no database written; see R05.rst
