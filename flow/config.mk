@@ -4,8 +4,9 @@ ABC_PERIOD_PS := 10000
 
 # FLOORPLAN
 UTILIZATION := 0.52
-# Cell area in um2 for the outline. Empty takes the synthesized area after scan; set it to freeze the outline.
-CELL_AREA ?=
+# Cell area in um2 for the outline, fixed at RTL freeze: the synthesized area after scan swap at RTL 96a8fed
+# (FLOORPLAN line of the floorplan log). Empty takes the area of the current synthesis.
+CELL_AREA ?= 1085617
 # Depth of the port logic band in front of each macro row, in um
 PORT_BAND := 100
 # Keep-out around every macro, in um
