@@ -113,14 +113,14 @@ $(FLOW)/5_cts.odb: $(FLOW)/cts.stamp $(FLOW)/4_place.odb
 
 # ROUTING
 $(FLOW)/grt.stamp: FORCE
-	$(call stamp,flow/global_route.tcl flow/report_timing.tcl $(COMMON),$(GRT_ADJUSTMENT) $(GRT_ITERATIONS) $(GRT_CRITICAL_NETS_PCT) $(ANTENNA_MARGIN))
+	$(call stamp,flow/global_route.tcl flow/report_timing.tcl $(COMMON),$(ROUTING_LAYERS) $(GRT_ADJUSTMENT) $(GRT_ITERATIONS) $(GRT_CRITICAL_NETS_PCT) $(ANTENNA_MARGIN))
 
 $(FLOW)/5_grt.odb: $(FLOW)/grt.stamp $(FLOW)/5_cts.odb
 	$(call run_openroad,5_grt,global_route.tcl)
 
 # Detailed routing starts only from a global route without overflow.
 $(FLOW)/route.stamp: FORCE
-	$(call stamp,flow/detail_route.tcl $(COMMON),$(DRT_END_ITER))
+	$(call stamp,flow/detail_route.tcl $(COMMON),$(ROUTING_LAYERS) $(DRT_END_ITER))
 
 $(FLOW)/5_route.odb: $(FLOW)/route.stamp $(FLOW)/5_grt.odb
 	@if ! grep -qE 'Total overflow|overflow' $(FLOW)/logs/5_grt.log; then echo "ERROR: no overflow figure in the global route log"; exit 1; fi

@@ -67,7 +67,8 @@ HOLD_MARGIN := 0.05
 HOLD_MAX_BUFFER_PCT := 10
 
 # ROUTING
-ROUTING_LAYERS := Metal1-Metal5
+# Signal routing from Metal2: Metal1 carries the cells' pins and rails only
+ROUTING_LAYERS := Metal2-Metal5
 # Global-route capacity taken off each layer, Metal2 most because pin access crowds it
 GRT_ADJUSTMENT := Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 GRT_ITERATIONS := 50
