@@ -31,6 +31,8 @@ SCAN_SYNC_FIRST := *_sync.stage1* *_reset.stage1*
 
 
 # PLACEMENT REPAIR
+# Buffer at each channel mouth for nets that reach both halves of a macro block
+CHANNEL_BUF := sg13g2_buf_8
 # Slew limit for electrical repair, in ns
 REPAIR_SLEW := 0.8
 # Corners loaded together for repair: setup binds at slow, hold at fast
@@ -63,6 +65,8 @@ CTS_BALANCE_STEP := 0.1
 CTS_BALANCE_BUF := sg13g2_buf_2
 CTS_BALANCE_GUARD := 1.5
 CTS_BALANCE_ROUNDS := gate gate leaf leaf leaf leaf
+# Leaf rounds once the macro taps load the tree
+CTS_BALANCE_ROUNDS_AFTER := leaf leaf leaf
 HOLD_MARGIN := 0.05
 HOLD_MAX_BUFFER_PCT := 10
 
@@ -74,7 +78,8 @@ GRT_ADJUSTMENT := Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 GRT_ITERATIONS := 50
 # Share of nets routed for timing, in percent; 0 routes for congestion alone
 GRT_CRITICAL_NETS_PCT := 0
-# Antenna ratio margin for diode repair, in percent
+# Antenna repair: rounds, and ratio margin in percent
+ANTENNA_ITERATIONS := 2
 ANTENNA_MARGIN := 20
 DRT_END_ITER := 64
 

@@ -49,24 +49,79 @@ foreach inst [$block getInsts] {
 }
 
 # ORDER BY PLACEMENT
-# Flops are read in columns, upward in one and downward in the next, so each chain covers one stretch of the die. Tcl sorts are stable, so the column sort keeps the order within each column.
+# Flops are read in columns, upward in one and downward in the next. Tcl sorts are stable, so the column sort keeps the order within each column.
 set column $::env(SCAN_COLUMN)
-proc serpentine {entries} {
+proc serpentine {entries {descending 0}} {
     global column
     set keyed {}
     foreach entry $entries {
         lassign $entry inst x y
         set index [expr {int($x / $column)}]
         set key [expr {$index % 2 ? -$y : $y}]
-        lappend keyed [list $index $key $inst]
+        lappend keyed [list [expr {$descending ? -$index : $index}] $key $inst]
     }
     set sorted [lsort -real -index 1 $keyed]
     set sorted [lsort -integer -index 0 $sorted]
     return [lmap entry $sorted {lindex $entry 2}]
 }
 
-set core_order [serpentine [dict get $flops clk]]
-set apb_order [serpentine [dict get $flops pclk]]
+# No chain link may cross a macro row, where Metal1 to Metal4 are blocked: a column that ran from channel S to channel N would cross the middle row. The order is a path through regions that touch: west channel N, the north half of the logic block, east channel N, then back through east channel S, the south half of the logic block and west channel S.
+set middle_low 1e9
+set middle_high -1e9
+set centre_x [expr {([[$block getCoreArea] xMin] + [[$block getCoreArea] xMax]) / 2.0 / $dbu}]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMax] / double($dbu) < $centre_x} {
+        lappend west_sides [expr {[$box xMax] / double($dbu)}]
+    } else {
+        lappend east_sides [expr {[$box xMin] / double($dbu)}]
+    }
+}
+if {![info exists west_sides] || ![info exists east_sides]} {
+    error "the west and east macro blocks were not found"
+}
+set west_edge [tcl::mathfunc::max {*}$west_sides]
+set east_edge [tcl::mathfunc::min {*}$east_sides]
+set middle_y [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2.0 / $dbu}]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {[$box yMin] / double($dbu) < $middle_y && [$box yMax] / double($dbu) > $middle_y} {
+        set middle_low [expr {min($middle_low, [$box yMin] / double($dbu))}]
+        set middle_high [expr {max($middle_high, [$box yMax] / double($dbu))}]
+    }
+}
+if {$middle_low > $middle_high} {
+    error "the middle macro row was not found"
+}
+set split_y [expr {($middle_low + $middle_high) / 2.0}]
+puts [format "SCAN regions: west block to %.1f, east block from %.1f, middle row %.1f to %.1f" $west_edge $east_edge $middle_low $middle_high]
+
+proc region_order {entries} {
+    global west_edge east_edge split_y
+    foreach region {wn cn en es cs ws} {
+        set members($region) {}
+    }
+    foreach entry $entries {
+        lassign $entry inst x y
+        set side [expr {$x <= $west_edge ? "w" : ($x >= $east_edge ? "e" : "c")}]
+        set half [expr {$y >= $split_y ? "n" : "s"}]
+        lappend members($side$half) $entry
+    }
+    set order {}
+    foreach {region descending} {wn 0 cn 0 en 0 es 1 cs 1 ws 1} {
+        lappend order {*}[serpentine $members($region) $descending]
+    }
+    return $order
+}
+
+set core_order [region_order [dict get $flops clk]]
+set apb_order [region_order [dict get $flops pclk]]
 set core_chains [expr {$::env(SCAN_CHAINS) - 1}]
 set total [llength $core_order]
 set chains {}
