@@ -149,9 +149,9 @@ proc split_channel_nets {buffer_cell} {
             set x [expr {[string index $region 0] eq "w" ? $channel_west + $::env(MACRO_HALO) + 5.0 : $channel_east - $::env(MACRO_HALO) - 5.0}]
             set y [dict get $channel_mouth_y [string index $region 1]]
             set pins [lmap iterm $iterms {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
-            set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $buffer_cell -load_pins $pins \
-                -location [list $x $y] -buffer_name channel_mouth -net_name channel_mouth]]
-            $buffer setDoNotTouch 1
+            # Left free for repair, which cannot buffer a net that has a do-not-touch load (RSZ-3006); a buffer that repair removes is put back by the next split.
+            insert_buffer -buffer_cell $buffer_cell -load_pins $pins -location [list $x $y] \
+                -buffer_name channel_mouth -net_name channel_mouth
             incr added
         }
     }
