@@ -106,14 +106,14 @@ $(FLOW)/4_place.odb: $(FLOW)/place.stamp $(FLOW)/4_scan.odb
 
 # CLOCK TREE
 $(FLOW)/cts.stamp: FORCE
-	$(call stamp,flow/cts.tcl flow/report_timing.tcl $(COMMON),$(CTS_ROOT_BUF) $(CTS_BUF_LIST) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE) $(CTS_MACRO_BUF) $(CTS_MACRO_LEAD_MIN) $(CTS_MACRO_LEAD_MAX) $(CTS_BALANCE_WINDOW) $(CTS_BALANCE_STEP) $(CTS_BALANCE_BUF) $(CTS_BALANCE_GUARD) $(CTS_BALANCE_ROUNDS) $(CTS_BALANCE_ROUNDS_AFTER) $(HOLD_MARGIN) $(HOLD_MAX_BUFFER_PCT))
+	$(call stamp,flow/cts.tcl flow/channels.tcl flow/report_timing.tcl $(COMMON),$(CHANNEL_BUF) $(CTS_ROOT_BUF) $(CTS_BUF_LIST) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE) $(CTS_MACRO_BUF) $(CTS_MACRO_LEAD_MIN) $(CTS_MACRO_LEAD_MAX) $(CTS_BALANCE_WINDOW) $(CTS_BALANCE_STEP) $(CTS_BALANCE_BUF) $(CTS_BALANCE_GUARD) $(CTS_BALANCE_ROUNDS) $(CTS_BALANCE_ROUNDS_AFTER) $(HOLD_MARGIN) $(HOLD_MAX_BUFFER_PCT))
 
 $(FLOW)/5_cts.odb: $(FLOW)/cts.stamp $(FLOW)/4_place.odb
 	$(call run_openroad,5_cts,cts.tcl)
 
 # ROUTING
 $(FLOW)/grt.stamp: FORCE
-	$(call stamp,flow/global_route.tcl flow/report_timing.tcl $(COMMON),$(ROUTING_LAYERS) $(GRT_ADJUSTMENT) $(GRT_ITERATIONS) $(GRT_CRITICAL_NETS_PCT) $(ANTENNA_ITERATIONS) $(ANTENNA_MARGIN) $(SPARE_REACH))
+	$(call stamp,flow/global_route.tcl flow/channels.tcl flow/report_timing.tcl $(COMMON),$(ROUTING_LAYERS) $(GRT_ADJUSTMENT) $(GRT_ITERATIONS) $(GRT_CRITICAL_NETS_PCT) $(ANTENNA_ITERATIONS) $(ANTENNA_MARGIN) $(SPARE_REACH))
 
 $(FLOW)/5_grt.odb: $(FLOW)/grt.stamp $(FLOW)/5_cts.odb
 	$(call run_openroad,5_grt,global_route.tcl)

@@ -167,47 +167,51 @@ proc clock_spread {rows} {
     return [list [lindex $values 0] [lindex $values end]]
 }
 
-# One buffer per early group and round, against the latest arrival before balancing, so that the insertion never grows. The step is the shift measured in the round before.
-set pads 0
-set rows [register_arrivals]
-lassign [clock_spread $rows] earliest latest
-set low [expr {$latest - $balance_window}]
-foreach level $::env(CTS_BALANCE_ROUNDS) {
-    set groups [group_registers $rows $level]
-    puts [format "BALANCE %s before: earliest %.3f latest %.3f step %.3f" $level {*}[clock_spread $rows] $balance_step]
-    set padded {}
-    dict for {inst arrivals} $groups {
-        set values [lsort -real $arrivals]
-        if {[lindex $values 0] >= $low || [lindex $values end] + $::env(CTS_BALANCE_GUARD) * $balance_step > $latest} {
-            continue
-        }
-        if {$level eq "gate" || [drives_only $inst]} {
-            pad_clock_input $inst
-        } else {
-            pad_registers $inst [dict get $::group_pins $inst]
-        }
-        incr pads
-        lappend padded $inst [lindex $values 0]
-    }
-    estimate_parasitics -placement
+# One buffer per early group and round, against the latest arrival before the rounds, so that the insertion never grows. The step is the shift measured in the round before.
+proc balance_rounds {rounds} {
+    global balance_window balance_step
+    set pads 0
     set rows [register_arrivals]
-    set groups [group_registers $rows $level]
-    set total 0.0
-    set count 0
-    foreach {inst before} $padded {
-        if {[dict exists $groups $inst]} {
-            set total [expr {$total + [lindex [lsort -real [dict get $groups $inst]] 0] - $before}]
-            incr count
+    lassign [clock_spread $rows] earliest latest
+    set low [expr {$latest - $balance_window}]
+    foreach level $rounds {
+        set groups [group_registers $rows $level]
+        puts [format "BALANCE %s before: earliest %.3f latest %.3f step %.3f" $level {*}[clock_spread $rows] $balance_step]
+        set padded {}
+        dict for {inst arrivals} $groups {
+            set values [lsort -real $arrivals]
+            if {[lindex $values 0] >= $low || [lindex $values end] + $::env(CTS_BALANCE_GUARD) * $balance_step > $latest} {
+                continue
+            }
+            if {$level eq "gate" || [drives_only $inst]} {
+                pad_clock_input $inst
+            } else {
+                pad_registers $inst [dict get $::group_pins $inst]
+            }
+            incr pads
+            lappend padded $inst [lindex $values 0]
         }
+        estimate_parasitics -placement
+        set rows [register_arrivals]
+        set groups [group_registers $rows $level]
+        set total 0.0
+        set count 0
+        foreach {inst before} $padded {
+            if {[dict exists $groups $inst]} {
+                set total [expr {$total + [lindex [lsort -real [dict get $groups $inst]] 0] - $before}]
+                incr count
+            }
+        }
+        if {$count} {
+            set balance_step [expr {max($total / $count, 0.03)}]
+        }
+        puts "BALANCE $level padded [expr {[llength $padded] / 2}]"
     }
-    if {$count} {
-        set balance_step [expr {max($total / $count, 0.03)}]
-    }
-    puts "BALANCE $level padded [expr {[llength $padded] / 2}]"
+    lassign [clock_spread $rows] earliest latest
+    puts [format "BALANCE after %d buffers: earliest %.3f latest %.3f skew %.3f" $pads $earliest $latest [expr {$latest - $earliest}]]
+    connect_supplies
 }
-lassign [clock_spread $rows] earliest latest
-puts [format "BALANCE after %d buffers: earliest %.3f latest %.3f skew %.3f" $pads $earliest $latest [expr {$latest - $earliest}]]
-connect_supplies
+balance_rounds $::env(CTS_BALANCE_ROUNDS)
 
 # EARLY MACRO TAP
 # Each macro's clock comes from the tree net that runs ahead of its capture registers by the lead below. The early clock covers the A_DIN hold without delay cells.
@@ -334,10 +338,26 @@ foreach macro $macros {
 }
 connect_supplies
 
+# BALANCE AFTER THE TAPS
+# The tap buffers load the tree nets that they hang on, which delays the registers below those nets' drivers. Leaf rounds against the latest register bring the early ones up again. Padding a macro's capture registers only lengthens its lead.
+estimate_parasitics -placement
+set balance_step $::env(CTS_BALANCE_STEP)
+balance_rounds $::env(CTS_BALANCE_ROUNDS_AFTER)
+
 # TIMING REPAIR WITH THE TREE
 # The tap buffers were made through the database, so parasitics are estimated afresh before repair. Hold repair may use the delay cells.
 estimate_parasitics -placement
 repair_timing -setup -repair_tns $::env(REPAIR_TNS) -max_passes $::env(REPAIR_PASSES) -max_utilization $::env(REPAIR_MAX_UTIL)
+
+# CHANNEL MOUTHS
+# Setup repair rebuffers along Steiner trees, which may cross a macro row again.
+source $::env(FLOW_DIR)/channels.tcl
+lassign [split_channel_nets $::env(CHANNEL_BUF)] split_nets split_buffers
+puts "CHANNEL split_after_repair_nets_buffers $split_nets $split_buffers"
+if {$split_buffers} {
+    estimate_parasitics -placement
+    repair_design
+}
 unset_dont_use sg13g2_dlygate4sd3_1
 set cells_before [llength [$block getInsts]]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PCT) -max_utilization $::env(REPAIR_MAX_UTIL)
@@ -347,7 +367,14 @@ connect_supplies
 # LEGALIZATION
 detailed_placement
 optimize_mirroring
+# Legalization moves a buffer that repair left over a macro to the nearer channel, which may be the wrong one.
+lassign [split_channel_nets $::env(CHANNEL_BUF)] split_nets split_buffers
+puts "CHANNEL split_after_legalization_nets_buffers $split_nets $split_buffers"
+if {$split_buffers} {
+    detailed_placement
+}
 check_placement -verbose
+puts "CHANNEL crossing_nets_legalized [count_crossing_nets]"
 save_stage 5_cts
 
 # TIMING BY CORNER

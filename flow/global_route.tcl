@@ -3,6 +3,146 @@ source $::env(FLOW_DIR)/setup.tcl
 load_stage $::env(OUT_DIR)/5_cts.odb $::env(REPAIR_CORNERS)
 set_kit_rc
 set_routing_layers -signal $::env(ROUTING_LAYERS)
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+proc add_cell {master_name name x y} {
+    global block dbu
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+# SPARE CELLS AFTER THE LAST BUFFER
+# The tree, its balance buffers and hold repair put cells where no spare cluster placed before them reaches. Each such cell gets a gate cluster of the placement's kind at its own place, and the clusters after it count from there.
+set spare_gates {sg13g2_mux2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21o_1 sg13g2_inv_1 sg13g2_inv_1 sg13g2_antennanp sg13g2_antennanp}
+set reach $::env(SPARE_REACH)
+set last_cluster 0
+set others {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    if {[regexp {^spare_gate_(\d+)_} [$inst getName] -> number]} {
+        dict lappend clusters $number [list $x $y]
+        set last_cluster [expr {max($last_cluster, $number)}]
+    } elseif {![string match spare_* [$inst getName]]} {
+        lappend others [list $x $y]
+    }
+}
+proc bin_of {x y} {
+    global reach
+    return [list [expr {int(floor($x / $reach))}] [expr {int(floor($y / $reach))}]]
+}
+dict for {number points} $clusters {
+    set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+    dict lappend bins [bin_of $x $y] [list $x $y]
+}
+proc is_covered {x y} {
+    global bins reach
+    lassign [bin_of $x $y] i j
+    foreach di {-1 0 1} {
+        foreach dj {-1 0 1} {
+            set key [list [expr {$i + $di}] [expr {$j + $dj}]]
+            if {![dict exists $bins $key]} {
+                continue
+            }
+            foreach centre [dict get $bins $key] {
+                if {hypot($x - [lindex $centre 0], $y - [lindex $centre 1]) <= $reach} {
+                    return 1
+                }
+            }
+        }
+    }
+    return 0
+}
+set added 0
+set new_spares {}
+foreach point $others {
+    lassign $point x y
+    if {[is_covered $x $y]} {
+        continue
+    }
+    set name spare_gate_[incr last_cluster]
+    set tie [add_cell sg13g2_tielo ${name}_tie $x $y]
+    set net [odb::dbNet_create $block ${name}_lo]
+    [$tie findITerm L_LO] connect $net
+    lappend new_spares $tie
+    set index 0
+    foreach master $spare_gates {
+        set inst [add_cell $master ${name}_[incr index] $x $y]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {
+                $iterm connect $net
+            }
+        }
+        lappend new_spares $inst
+    }
+    dict lappend bins [bin_of $x $y] [list $x $y]
+    incr added
+}
+puts "SPARES added_gate_clusters $added"
+
+# MACRO ANTENNA DIODES
+# The macro's abstract has no antenna values, so neither the router nor the check can judge a net that crosses its edge. Each macro input on a net driven by logic, and each gate that a macro output drives, gets a diode beside the pin.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+proc add_diode {net x y} {
+    global block diode_master diodes
+    set diode [odb::dbInst_create $block $diode_master macro_diode_[incr diodes]]
+    $diode setLocation [expr {round($x)}] [expr {round($y)}]
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+}
+proc driven_by_tie {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$macro getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[$iterm isInputSignal]} {
+            if {[driven_by_tie $net]} {
+                continue
+            }
+            set box [$iterm getBBox]
+            add_diode $net [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+        } elseif {[$iterm isOutputSignal]} {
+            foreach load [$net getITerms] {
+                if {[$load isInputSignal] && [$load getInst] ne $macro} {
+                    lassign [[$load getInst] getLocation] x y
+                    add_diode $net $x $y
+                }
+            }
+        }
+    }
+}
+puts "ANTENNA macro_diodes $diodes"
+# Spares are kept from repair only once their supplies are joined: global_connect skips a cell marked do-not-touch.
+connect_supplies
+foreach inst $new_spares {
+    $inst setDoNotTouch 1
+}
+detailed_placement
+check_placement -verbose
+source $::env(FLOW_DIR)/channels.tcl
+puts "CHANNEL crossing_nets [count_crossing_nets]"
 
 # ROUTING RESOURCES
 # Metal2 carries most pin access and is kept light, which shortens detailed routing.
@@ -11,18 +151,22 @@ foreach {layer adjustment} $::env(GRT_ADJUSTMENT) {
 }
 
 # GLOBAL ROUTE
-# Overflow is reported here and stops the detailed route instead. Timing-driven maze routing estimated slack in every congestion pass and ran past 20 minutes at this size, so the share of critical nets is a setting.
-global_route -allow_congestion -congestion_iterations $::env(GRT_ITERATIONS) \
+# Routed for congestion alone: timing-driven maze routing estimated slack in every congestion pass and ran past 20 minutes at this size. The overflow is printed in the final congestion table, whose Total row the route stage reads; the database is written before antenna repair, so a failed repair still leaves the route to study.
+global_route -allow_congestion -verbose -congestion_iterations $::env(GRT_ITERATIONS) \
     -critical_nets_percentage $::env(GRT_CRITICAL_NETS_PCT) \
     -congestion_report_file $::env(REPORT_DIR)/5_grt_congestion.rpt
+write_db $::env(OUT_DIR)/5_grt_unrepaired.odb
 
-# ANTENNAS
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
-connect_supplies
-check_placement -verbose
-save_stage 5_grt
-write_def $::env(OUT_DIR)/5_grt.def
-
-# TIMING BY CORNER
+# TIMING AT GLOBAL ROUTE
 estimate_parasitics -global_routing
 source $::env(FLOW_DIR)/report_timing.tcl
+
+# ANTENNAS
+# Each repair round reroutes every net near a new diode, so the rounds are few and the margin is wide.
+check_antennas -report_file $::env(REPORT_DIR)/5_grt_antenna_before.rpt
+repair_antennas sg13g2_antennanp -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN)
+connect_supplies
+check_placement -verbose
+check_antennas -report_file $::env(REPORT_DIR)/5_grt_antenna.rpt
+save_stage 5_grt
+write_def $::env(OUT_DIR)/5_grt.def

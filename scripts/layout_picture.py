@@ -39,7 +39,8 @@ if len(sys.argv) > 3:
     tiles = 0
     with open(sys.argv[3]) as report:
         for line in report:
-            fields = line.replace("(", " ").replace(")", " ").replace(",", " ").split()
+            # bbox = (x1, y1) - (x2, y2) on Layer NAME
+            fields = line.split("on Layer")[0].replace("(", " ").replace(")", " ").replace(",", " ").replace("-", " ").split()
             if line.lstrip().startswith("bbox") and len(fields) >= 5:
                 x1, y1, x2, y2 = (float(value) for value in fields[-4:])
                 top.shapes(overlay).insert(db.DBox(x1, y1, x2, y2))
