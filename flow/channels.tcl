@@ -94,6 +94,9 @@ proc net_regions {net} {
                 return {}
             }
             set driver [iterm_region $iterm]
+        } elseif {[[$iterm getMTerm] getName] in {CLK GATE A_CLK}} {
+            # Clock nets are still signal nets before the tree, which builds them itself.
+            return {}
         } elseif {[$iterm isInputSignal]} {
             dict lappend loads [iterm_region $iterm] $iterm
         }
