@@ -13,7 +13,7 @@ RTL_INC := $(shell jq -r '.inc[]?' $(DESIGN))
 export THREADS SDC TOP UNITS CELL_AREA UTILIZATION PORT_BAND MACRO_HALO PLACE_DENSITY GPL_TIMING_DRIVEN REPAIR_SLEW SPARE_NEAR PATH_CHANNEL PATH_LANES ROUTING_LAYERS
 export CHANNEL_BUF SCAN_CHAINS SCAN_COLUMN SCAN_SYNC_FIRST REPAIR_CORNERS REPAIR_TNS REPAIR_PASSES REPAIR_MAX_UTIL HOLD_MARGIN HOLD_MAX_BUFFER_PCT
 export CTS_ROOT_BUF CTS_MACRO_BUF CTS_BUF_LIST CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_MACRO_LEAD_MIN CTS_MACRO_LEAD_MAX CTS_BALANCE_WINDOW CTS_BALANCE_STEP CTS_BALANCE_BUF CTS_BALANCE_GUARD CTS_BALANCE_ROUNDS CTS_BALANCE_ROUNDS_AFTER
-export GRT_ADJUSTMENT GRT_ITERATIONS GRT_CRITICAL_NETS_PCT ANTENNA_ITERATIONS ANTENNA_MARGIN DRT_END_ITER RCX_RULES CLOCK_INSERTION_MAX CLOCK_SKEW_MAX SPARE_SHARE_MIN SPARE_SHARE_MAX SPARE_REACH
+export ECO_HOLD_MARGIN GRT_ADJUSTMENT GRT_ITERATIONS GRT_CRITICAL_NETS_PCT ANTENNA_ITERATIONS ANTENNA_MARGIN DRT_END_ITER RCX_RULES CLOCK_INSERTION_MAX CLOCK_SKEW_MAX SPARE_SHARE_MIN SPARE_SHARE_MAX SPARE_REACH
 export FLOW_DIR := flow
 export OUT_DIR := $(FLOW)
 export REPORT_DIR := $(FLOW)/reports
@@ -38,7 +38,7 @@ endef
 # Each stage hashes its own scripts and settings, so an edit reruns only the stages after it.
 COMMON := flow/setup.tcl $(SDC)
 
-.PHONY: synth floorplan pdn place_global spares scan place cts global_route route final gds picture handoff \
+.PHONY: synth floorplan pdn place_global spares scan place cts global_route route eco final gds picture handoff \
     flow-ci check-floorplan check-clocks check-spares scan-sim reset-sim power-sources early signoff clean FORCE
 
 synth: $(FLOW)/1_synth.odb
@@ -51,12 +51,14 @@ place: $(FLOW)/4_place.odb
 cts: $(FLOW)/5_cts.odb
 global_route: $(FLOW)/5_grt.odb
 route: $(FLOW)/5_route.odb
+eco: $(FLOW)/5_eco.odb
 final: $(FLOW)/6_final.odb
 gds: $(FLOW)/6_final.gds
 
 # SYNTHESIS
+# The stamp takes the design's top and files, not the whole of design.json, whose bench part synthesis never reads.
 $(FLOW)/synth.stamp: FORCE
-	$(call stamp,$(DESIGN) $(RTL_FILES) flow/synth.tcl flow/abc.script flow/synth_db.tcl $(COMMON),$(UNITS) $(ABC_PERIOD_PS))
+	$(call stamp,$(RTL_FILES) flow/synth.tcl flow/abc.script flow/synth_db.tcl $(COMMON),$(TOP) $(RTL_INC) $(UNITS) $(ABC_PERIOD_PS))
 
 $(FLOW)/1_synth.odb: $(FLOW)/synth.stamp
 	RTL_FILES="$(RTL_FILES)" RTL_INC="$(RTL_INC)" ABC_PERIOD_PS=$(ABC_PERIOD_PS) \
@@ -128,11 +130,19 @@ $(FLOW)/5_route.odb: $(FLOW)/route.stamp $(FLOW)/5_grt.odb
 	    if [ "$$overflow" != "0" ]; then echo "ERROR: global route overflow $$overflow"; exit 1; fi
 	$(call run_openroad,5_route,detail_route.tcl)
 
+# ECO ON THE ROUTED DATABASE
+# Repairs what extracted timing still misses, moving only new and resized cells; passes the database on unchanged when nothing fails.
+$(FLOW)/eco.stamp: FORCE
+	$(call stamp,flow/eco.tcl $(COMMON),$(ROUTING_LAYERS) $(REPAIR_CORNERS) $(REPAIR_PASSES) $(REPAIR_MAX_UTIL) $(ECO_HOLD_MARGIN) $(DRT_END_ITER) $(RCX_RULES))
+
+$(FLOW)/5_eco.odb: $(FLOW)/eco.stamp $(FLOW)/5_route.odb
+	$(call run_openroad,5_eco,eco.tcl)
+
 # FINAL VIEWS
 $(FLOW)/final.stamp: FORCE
 	$(call stamp,flow/final.tcl flow/report_timing.tcl $(COMMON),$(RCX_RULES))
 
-$(FLOW)/6_final.odb: $(FLOW)/final.stamp $(FLOW)/5_route.odb
+$(FLOW)/6_final.odb: $(FLOW)/final.stamp $(FLOW)/5_eco.odb
 	$(call run_openroad,6_final,final.tcl)
 
 $(FLOW)/6_final.v $(FLOW)/6_final.def $(FLOW)/6_final.spef: $(FLOW)/6_final.odb

@@ -82,6 +82,8 @@ GRT_CRITICAL_NETS_PCT := 0
 ANTENNA_ITERATIONS := 2
 ANTENNA_MARGIN := 20
 DRT_END_ITER := 64
+# Hold margin of the ECO on the routed database, in ns
+ECO_HOLD_MARGIN := 0.02
 
 # FINAL VIEWS
 RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules

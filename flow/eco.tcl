@@ -1,0 +1,95 @@
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/setup.tcl
+load_stage $::env(OUT_DIR)/5_route.odb $::env(REPAIR_CORNERS)
+set_kit_rc
+set_routing_layers -signal $::env(ROUTING_LAYERS)
+set block [ord::get_db_block]
+
+# EXTRACTED PARASITICS
+proc read_extraction {name} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(OUT_DIR)/$name.spef
+    foreach scene [sta::scenes] {
+        read_spef -corner $scene $::env(OUT_DIR)/$name.spef
+    }
+}
+read_extraction 5_eco_before
+set setup_before [worst_slack -max]
+set hold_before [worst_slack -min]
+puts [format "ECO before: setup %.3f ns, hold %.3f ns" $setup_before $hold_before]
+
+if {$setup_before >= 0.0 && $hold_before >= 0.0} {
+    puts "ECO none needed"
+    save_stage 5_eco
+    exit
+}
+
+# REPAIR ON THE ROUTED DATABASE
+# Only cells that repair adds or resizes move, and only their nets lose their wires.
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+remove_fillers
+global_route -start_incremental
+if {$setup_before < 0.0} {
+    repair_timing -setup -max_passes $::env(REPAIR_PASSES) -max_utilization $::env(REPAIR_MAX_UTIL)
+}
+unset_dont_use sg13g2_dlygate4sd3_1
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_utilization $::env(REPAIR_MAX_UTIL)
+connect_supplies
+
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "FIRM"} {
+        continue
+    }
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+    } else {
+        $inst setPlacementStatus PLACED
+    }
+}
+detailed_placement
+set changed 0
+set nets {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+        continue
+    }
+    if {[$inst getPlacementStatus] eq "FIRM" || [[$inst getMaster] isBlock]} {
+        continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+            dict set nets [$net getName] $net
+        }
+    }
+}
+dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "ECO cells changed $changed, nets rerouted [dict size $nets]"
+global_route -end_incremental
+
+# ROUTE AND FILL AGAIN
+detailed_route \
+    -bottom_routing_layer [lindex [split $::env(ROUTING_LAYERS) -] 0] \
+    -top_routing_layer [lindex [split $::env(ROUTING_LAYERS) -] 1] \
+    -output_drc $::env(REPORT_DIR)/5_eco_drc.rpt \
+    -droute_end_iter $::env(DRT_END_ITER) \
+    -verbose 1
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+connect_supplies
+check_placement -verbose
+check_antennas -report_file $::env(REPORT_DIR)/5_eco_antenna.rpt
+save_stage 5_eco
+
+read_extraction 5_eco_after
+puts [format "ECO after: setup %.3f ns, hold %.3f ns" [worst_slack -max] [worst_slack -min]]
