@@ -61,7 +61,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +case=workload",
-      "+test=collision +case=collision",
+      "+test=collision +case=collision +case2=retry_update",
       "+test=collision +case=collision +early_release",
       "+test=single +case=strong_single",
       "+test=decode +case=doppler_pos +case2=doppler_neg +case3=ring_wrap",

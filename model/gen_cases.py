@@ -14,6 +14,7 @@ RESIDUAL_LINES = 256
 # estimate or a detector group and a cancellation that touches the same samples.
 LATENCIES = (50, 1000)
 RACE_MARGIN = 1500
+RELEASE_MARGIN = 3000
 
 
 @dataclass
@@ -27,6 +28,7 @@ class Case:
     residual: bool = True
     drain_step: bool = False
     first_only: bool = False  # only the first attempt of the case is expected exactly
+    retry: bool = False  # returns held by the retry test, the weakest packet's last attempt expected exactly
 
 
 CASES = [
@@ -44,6 +46,8 @@ CASES = [
     Case("peak_lanes", 2 * model.HALF, 4.0, 1019, [(1574, 25000, 39), (5719, -1000, 50)]),
     Case("preamble_overlap", 2 * model.HALF, 4.0, 71, [(711, -3000, 40), (778, 4000, 40), (837, -26000, 40)],
          residual=False, first_only=True),
+    Case("retry_update", 2 * model.HALF, 4.0, 32, [(300, 12000, 16), (1500, -7000, 13), (7000, 31000, 90)],
+         retry=True),
 ]
 
 
@@ -53,10 +57,69 @@ def back_to_back_steps(length):
 
 
 def simulate(case, samples_i, samples_q, packets, latency, step_times=None):
-    receiver = model.Receiver(samples_i, samples_q, packets, threshold=case.threshold or model.THRESHOLD,
-                              step_times=step_times or back_to_back_steps(case.length),
-                              decoder_latency=latency)
+    kind = HeldReceiver if case.retry else model.Receiver
+    receiver = kind(samples_i, samples_q, packets, threshold=case.threshold or model.THRESHOLD,
+                    step_times=step_times or back_to_back_steps(case.length), decoder_latency=latency)
     return receiver.run()
+
+
+class HeldReceiver(model.Receiver):
+    # Returns are held as the retry test holds them. Every return waits until the weakest packet's first
+    # soft stream is out, and the strongest packet's return waits until pass 1 has passed the weakest
+    # packet's start by RELEASE_MARGIN cycles, as the testbench estimates it from PASS_CYCLES.
+    def __init__(self, *args, **kwargs):
+        super().__init__(*args, **kwargs)
+        amplitudes = [packet.amplitude for packet in self.packets]
+        self.weak = amplitudes.index(min(amplitudes))
+        self.strong = amplitudes.index(max(amplitudes))
+        self.opened = None
+        self.strong_release = None
+        self.held_behind = {}  # held returns by attempt, each with the weak attempt that released it
+
+    def due(self, finished, slot_index):
+        attempt = self.slots[slot_index].attempt
+        if attempt.packet == self.strong:
+            return self.strong_release
+        if self.opened is None:
+            return None
+        return max(finished, self.opened.done_time) + self.decoder_latency
+
+    def try_dispatch(self):
+        if not super().try_dispatch():
+            return False
+        slot = self.slots[self.estimator_slot]
+        slot.attempt.corr = slot.entry.corr
+        slot.attempt.window = self.window
+        return True
+
+    def on_estimate_done(self, slot_index):
+        slot = self.slots[slot_index]
+        finishing = slot is not None and slot.state == "ESTIMATE" and slot.done_time == self.time
+        super().on_estimate_done(slot_index)
+        if finishing and self.opened is None and slot.attempt.packet == self.weak:
+            self.opened = slot.attempt
+            for _, held in self.streams[self.returns_released:]:
+                self.held_behind[id(self.slots[held].attempt)] = slot.attempt
+
+    def on_decoder(self, _):
+        while self.returns_released < len(self.streams):
+            finished, slot_index = self.streams[self.returns_released]
+            due = self.due(finished, slot_index)
+            if due is None:
+                return
+            if self.time < due:
+                self.post(due, "decoder", None)
+                return
+            self.returns_released += 1
+            self.take_return(slot_index)
+
+    def start_pass(self):
+        super().start_pass()
+        record = self.passes[-1]
+        if record.number == 1 and self.strong_release is None:
+            start = self.packets[self.weak].start % model.HALF
+            self.strong_release = record.start + start * model.pass_cycles(self.lanes) // model.HALF + RELEASE_MARGIN
+            self.post(self.strong_release, "decoder", None)
 
 
 def drain_step_times(case, samples_i, samples_q, packets):
@@ -80,6 +143,9 @@ def race_problems(receiver, lanes=model.LANES):
             if attempt is cancellation.attempt:
                 continue
             if attempt.attempt > 1 and attempt.dispatch_time >= cancellation.end:
+                continue
+            # The testbench releases a held return only after this attempt's last soft symbol.
+            if getattr(receiver, "held_behind", {}).get(id(cancellation.attempt)) is attempt:
                 continue
             if attempt.dispatch_time < high and attempt.done_time > low:
                 if overlaps((attempt.position - 1, attempt.position + model.PACKET_SAMPLES), span):
@@ -137,7 +203,9 @@ def check_case(case, receiver, packets):
         return failures + first_only_problems(receiver)
     if false:
         failures.append(f"{len(false)} attempts on false candidates")
-    if case.name == "collision":
+    if case.retry:
+        failures += retry_problems(receiver)
+    elif case.name == "collision":
         weak = first.get(0)
         if weak is None or weak.decoded:
             failures.append("the weak packet decoded on its first attempt")
@@ -165,6 +233,34 @@ def check_case(case, receiver, packets):
             failures.append("the packet was truncated or not cancelled at age 1")
     failures += race_problems(receiver)
     return failures
+
+
+def retry_problems(receiver):
+    # The weak packet fails twice, pass 1 moves its retry entry by one or two samples, and the third
+    # attempt decodes from there with results that the entry of the first candidate would not give.
+    problems = []
+    weak, stale = weak_attempts(receiver)
+    if [(a.attempt, a.decoded) for a in weak] != [(1, False), (2, False), (3, True)]:
+        return ["the weak packet does not fail twice and decode at its third attempt"]
+    others = [a for a in receiver.attempts if a.packet != receiver.weak]
+    if len(others) != len(receiver.packets) - 1 or not all(a.decoded and a.cancelled for a in others):
+        problems.append("another packet does not decode at its first and only attempt")
+    if not 0 < model.ring_distance(weak[0].position, weak[2].position) <= 2:
+        problems.append("pass 1 did not move the weak packet's retry entry by one or two samples")
+    if report_fields(stale) == report_fields(weak[2].estimate) or stale.soft == weak[2].estimate.soft:
+        problems.append("the third attempt from the first candidate gives the same report fields or soft symbols")
+    return problems
+
+
+def weak_attempts(receiver):
+    # The weak packet's attempts, and its last one as the entry of the first candidate would give it
+    weak = [a for a in receiver.attempts if a.packet == receiver.weak]
+    stale = model.estimate(weak[-1].window, weak[0].position, weak[0].corr) if weak else None
+    return weak, stale
+
+
+def report_fields(estimate):
+    return estimate.ts, estimate.loop_frequency >> 8, estimate.amplitude
 
 
 def first_only_problems(receiver):
@@ -234,9 +330,14 @@ def build(case):
         value |= (int(packet.amplitude) << 248) | bits
         packet_lines.append(format(value, "080x"))
     files["packets.hex"] = packet_lines
+    # A retry case adds the weak packet's last attempt, with its packet and attempt number in the low bits.
+    expected = [(a, 0) for a in attempts]
+    weak, _ = weak_attempts(receiver) if case.retry else ([], None)
+    if weak:
+        expected.append((weak[-1], (weak[-1].attempt << 8) | order.index(receiver.weak)))
     files["estimates.hex"] = [format((a.estimate.ts << 82) | (a.estimate.loop_frequency << 58) | (a.estimate.phi0 << 42)
-                                     | (a.estimate.amplitude << 26), "024x") for a in attempts]
-    files["soft.hex"] = [line for a in attempts for line in hex_lines(a.estimate.soft, 4)]
+                                     | (a.estimate.amplitude << 26) | label, "024x") for a, label in expected]
+    files["soft.hex"] = [line for a, _ in expected for line in hex_lines(a.estimate.soft, 4)]
 
     residual = []
     if case.residual:
@@ -246,7 +347,7 @@ def build(case):
     files["residual.hex"] = residual
 
     exact = len(order) == len(packets) and not case.first_only
-    flags = (1 if exact else 0) | (2 if residual else 0) | (4 if case.first_only else 0)
+    flags = (1 if exact else 0) | (2 if residual else 0) | (4 if case.first_only else 0) | (8 if case.retry else 0)
     files["meta.hex"] = hex_lines([case.length, len(packets), case.threshold, flags, len(residual)], 8)
     return files, failures, receiver
 
@@ -269,6 +370,14 @@ def summary(case, receiver):
         lines.append(f"  attempt {attempt.attempt} of packet {attempt.packet} at {estimate.ts}: "
                      f"{model.frequency_hz(estimate.loop_frequency):.0f} Hz, A {estimate.amplitude}, "
                      f"{attempt.errors} errors, decoded {attempt.decoded}, cancelled {attempt.cancelled}")
+    if case.retry:
+        weak, stale = weak_attempts(receiver)
+        if len(weak) > 1:
+            last = weak[-1]
+            differ = sum(a != b for a, b in zip(stale.soft, last.estimate.soft))
+            lines.append(f"  attempt {last.attempt} from {last.position}: ts, fe[23:8], A "
+                         f"{report_fields(last.estimate)}; from the first candidate {weak[0].position}: "
+                         f"{report_fields(stale)}, {differ} soft symbols differ")
     lines.append(f"  counters {receiver.counters}")
     return "\n".join(lines)
 

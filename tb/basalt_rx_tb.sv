@@ -178,6 +178,9 @@ module basalt_rx_tb;
     logic [31:0]  case_flags = 0;
     bit           exact = 1'b0;
     bit           first_only = 1'b0;  // only the first attempt of the case is expected exactly
+    bit           retry_known = 1'b0; // one retry attempt is expected exactly, after the first attempts
+    int           retry_packet = -1;
+    int           retry_attempt = 0;
     logic [31:0]  meta [0:4];
     logic [15:0]  samples [0:MAX_SAMPLES-1];
     logic [319:0] packets [0:MAX_PACKETS-1];
@@ -212,6 +215,11 @@ module basalt_rx_tb;
             $readmemh({folder, "/residual.hex"}, residual);
         first_only = case_flags[2];
         exact = case_flags[0] || n_packets == 1 || first_only;
+        retry_known = case_flags[3] && n_packets > 0 && n_packets < MAX_PACKETS;
+        retry_packet = retry_known ? int'(estimates[n_packets][7:0]) : -1;
+        retry_attempt = retry_known ? int'(estimates[n_packets][9:8]) : 0;
+        if (case_flags[3] && (!retry_known || retry_packet >= n_packets || retry_attempt < 2))
+            fail($sformatf("case %s names no retry that can be checked: %h", name, estimates[n_packets]));
         $display("case %s: %0d samples, %0d packets, threshold %0h, flags %0h", name, n_samples, n_packets,
                  case_threshold, case_flags);
     endtask
@@ -277,6 +285,7 @@ module basalt_rx_tb;
     int soft_withhold_from = 124;   // with READY_WITHHOLD: words of a frame taken while a return is pending
     int soft_hold_from = -1;        // soft_ready stays low from this word of a frame on
     int decoder_latency = 200;
+    int hold_packet = -1;           // returns of this packet wait for release_returns()
     int renc_gap_percent = 0;
     int returns_allowed = -1;       // returns the model may still start, negative for any number
     int rpt_ready_percent = 100;
@@ -300,6 +309,7 @@ module basalt_rx_tb;
         bit          returned;
         bit          reported;
         bit          lost;          // cut off by a core reset
+        bit          retry;         // the retry attempt that the case gives exactly
         logic [15:0] last_symbol;
         logic [63:0] report;
     } frame_t;
@@ -314,6 +324,8 @@ module basalt_rx_tb;
     bit     packet_decoded [0:MAX_PACKETS-1];
     int     packet_failures [0:MAX_PACKETS-1];
     int     packet_reports [0:MAX_PACKETS-1];
+    int     packet_frames [0:MAX_PACKETS-1];
+    int     retry_reports = 0;       // reports of the exact retry attempt
     int     packet_attempts [0:MAX_PACKETS-1][0:7];
     bit     packet_outcomes [0:MAX_PACKETS-1][0:7];
     int     decoded_packets = 0;
@@ -329,7 +341,9 @@ module basalt_rx_tb;
             packet_decoded[p] = 1'b0;
             packet_failures[p] = 0;
             packet_reports[p] = 0;
+            packet_frames[p] = 0;
         end
+        retry_reports = 0;
         decoded_packets = 0;
         next_first = 0;
         step_base_known = 1'b0;
@@ -380,6 +394,7 @@ module basalt_rx_tb;
         frames[f].returned = 1'b0;
         frames[f].reported = 1'b0;
         frames[f].lost = 1'b0;
+        frames[f].retry = 1'b0;
         frames[f].last_symbol = 16'h0;
         frames[f].report = 64'h0;
         header_seen = -1;
@@ -453,6 +468,24 @@ module basalt_rx_tb;
             end
             next_first = frames[f].packet + 1;
         end
+        if (frames[f].packet >= 0) begin
+            packet_frames[frames[f].packet]++;
+            if (retry_known && frames[f].packet == retry_packet && packet_frames[retry_packet] == retry_attempt) begin
+                frames[f].retry = 1'b1;
+                mismatches = 0;
+                for (int i = 0; i < SYMBOLS; i++)
+                    if (soft_frame[i + 1] !== soft_reference[n_packets * SYMBOLS + i]) begin
+                        if (mismatches == 0)
+                            fail($sformatf("packet %0d attempt %0d soft symbol %0d is %04h, expected %04h",
+                                           retry_packet, retry_attempt, i, soft_frame[i + 1],
+                                           soft_reference[n_packets * SYMBOLS + i]));
+                        mismatches++;
+                    end
+                if (mismatches > 0)
+                    $display("packet %0d attempt %0d: %0d of %0d soft symbols differ", retry_packet, retry_attempt,
+                             mismatches, SYMBOLS);
+            end
+        end
         $display("frame %0d: slot %0d tag %0d, packet %0d with %0d wrong decisions, %s", f, frames[f].slot,
                  frames[f].tag, frames[f].packet, best_wrong, frames[f].pass ? "pass" : "fail");
 
@@ -462,7 +495,8 @@ module basalt_rx_tb;
             fail("decoder model return queue overflow");
         else begin
             return_frame[(return_head + return_count) % MAX_RETURNS] = f;
-            return_due[(return_head + return_count) % MAX_RETURNS] = cycle + decoder_latency;
+            return_due[(return_head + return_count) % MAX_RETURNS] =
+                frames[f].packet >= 0 && frames[f].packet == hold_packet ? longint'(1) << 62 : cycle + decoder_latency;
             return_bytes[(return_head + return_count) % MAX_RETURNS] = payload;
             return_count++;
         end
@@ -473,6 +507,11 @@ module basalt_rx_tb;
     function automatic void release_return();
         if (return_count > 0)
             return_due[return_head] = cycle;
+    endfunction
+
+    function automatic void release_returns();
+        for (int i = 0; i < return_count; i++)
+            return_due[(return_head + i) % MAX_RETURNS] = cycle;
     endfunction
 
     function automatic bit soft_ready_next();
@@ -702,6 +741,21 @@ module basalt_rx_tb;
                                    estimates[p][81:58]));
                 if (r[15:0] != estimates[p][41:26])
                     fail($sformatf("packet %0d amplitude %0d, estimates give %0d", p, r[15:0], estimates[p][41:26]));
+            end
+            if (frames[f].retry) begin
+                retry_reports++;
+                if (attempt != retry_attempt)
+                    fail($sformatf("packet %0d retry reported as attempt %0d, expected %0d", p, attempt,
+                                   retry_attempt));
+                if (r[63:50] != estimates[n_packets][95:82])
+                    fail($sformatf("packet %0d attempt %0d position %0d, estimates give %0d", p, retry_attempt,
+                                   r[63:50], estimates[n_packets][95:82]));
+                if (r[31:16] != estimates[n_packets][81:66])
+                    fail($sformatf("packet %0d attempt %0d frequency field %04h, estimates give f %06h", p,
+                                   retry_attempt, r[31:16], estimates[n_packets][81:58]));
+                if (r[15:0] != estimates[n_packets][41:26])
+                    fail($sformatf("packet %0d attempt %0d amplitude %0d, estimates give %0d", p, retry_attempt,
+                                   r[15:0], estimates[n_packets][41:26]));
             end
             if (decoded && !frames[f].returned)
                 fail("decoded report before the return");
@@ -1160,7 +1214,7 @@ module basalt_rx_tb;
 
     // A weak packet under a strong one fails first and decodes on its retry. The strong packet's return is held
     // until pass 1 has found the weak packet again, which must only update its retry entry.
-    task automatic test_collision();
+    task automatic collision_case();
         logic [31:0] value;
         longint      limit;
         int          weak_packet;
@@ -1244,6 +1298,95 @@ module basalt_rx_tb;
         check_counter(REPORTS, "REPORTS", report_count, report_count);
         check_sticky_clear();
         check_residual();
+    endtask
+
+    // The weak packet of a retry case fails twice, the second time after the packet over its preamble has been
+    // cancelled, so pass 1 finds it a sample away. Its retry entry must take that position and correlation,
+    // which the case's exact third attempt tells apart from the first candidate's. Every return waits for the
+    // weak packet's first soft stream, so that pass 0 finds it before that cancellation, and the strong packet's
+    // return waits until pass 1 has passed the weak packet.
+    task automatic retry_case(input string name);
+        logic [31:0] value;
+        longint      limit;
+        int          weak_packet;
+        int          strong_packet;
+        int          reports_before;
+
+        load_case(name);
+        if (!retry_known) begin
+            fail($sformatf("case %s gives no retry attempt", name));
+            return;
+        end
+        reg_write(COUNT_CLEAR, 32'h1);
+        reg_write(THRESHOLD, case_threshold != 0 ? case_threshold : 32'h0A00);
+        weak_packet = retry_packet;
+        strong_packet = 0;
+        for (int p = 1; p < n_packets; p++)
+            if (packet_amplitude(p) > packet_amplitude(strong_packet))
+                strong_packet = p;
+        soft_policy = READY_ALWAYS;
+        decoder_latency = 1_000_000;
+        hold_packet = strong_packet;
+        reports_before = report_count;
+        enable_receiver();
+        feed_limit = n_samples;
+
+        // FIRST ATTEMPT OF THE WEAK PACKET, THEN THE HELD RETURNS
+        limit = cycle + 300000;
+        while (!packet_seen[weak_packet] && cycle < limit)
+            @(posedge clk);
+        if (!packet_seen[weak_packet]) begin
+            fail($sformatf("no soft stream of the weak packet %0d", weak_packet));
+            return;
+        end
+        release_returns();
+        decoder_latency = 300;
+
+        // PASS 1 REACHES THE WEAK PACKET AGAIN
+        value = 0;
+        while (value == 0 && cycle < limit) begin
+            repeat (1000) @(posedge clk);
+            reg_read(PASS_CYCLES, value);
+        end
+        if (value == 0)
+            fail("PASS_CYCLES still 0: pass 0 did not complete");
+        repeat (longint'(packet_start(weak_packet) % HALF) * value / HALF + 3000) @(posedge clk);
+        if (packet_failures[weak_packet] != retry_attempt - 1 || packet_frames[weak_packet] != retry_attempt - 1 ||
+            packet_frames[strong_packet] != 1)
+            fail($sformatf("weak packet %0d failed %0d times in %0d frames, strong packet %0d has %0d frames",
+                           weak_packet, packet_failures[weak_packet], packet_frames[weak_packet], strong_packet,
+                           packet_frames[strong_packet]));
+        check_counter(CANDIDATES, "CANDIDATES after pass 1 passed the weak packet", n_packets, n_packets);
+        hold_packet = -1;
+        release_returns();
+        wait_decoded(n_packets, 300000);
+
+        if (packet_reports[weak_packet] != retry_attempt || retry_reports != 1)
+            fail($sformatf("weak packet %0d has %0d reports and %0d of attempt %0d", weak_packet,
+                           packet_reports[weak_packet], retry_reports, retry_attempt));
+        else
+            for (int k = 0; k < retry_attempt; k++)
+                if (packet_attempts[weak_packet][k] != k + 1 ||
+                    packet_outcomes[weak_packet][k] != (k == retry_attempt - 1))
+                    fail($sformatf("weak packet %0d report %0d is attempt %0d decoded %0d", weak_packet, k,
+                                   packet_attempts[weak_packet][k], packet_outcomes[weak_packet][k]));
+
+        drain_and_stop(100000);
+        check_counter(STEPS, "STEPS", n_samples / HALF, n_samples / HALF);
+        check_counter(CANDIDATES, "CANDIDATES", n_packets, n_packets);
+        check_counter(REPORTS, "REPORTS", report_count - reports_before, report_count - reports_before);
+        check_sticky_clear();
+        check_residual();
+    endtask
+
+    // The collision case, then a retry case if one is given.
+    task automatic test_collision();
+        string second;
+        second = "";
+        void'($value$plusargs("case2=%s", second));
+        collision_case();
+        if (second != "")
+            retry_case(second);
     endtask
 
     // One strong packet yields one candidate over a whole pass.
