@@ -125,8 +125,8 @@ $(FLOW)/route.stamp: FORCE
 	$(call stamp,flow/detail_route.tcl $(COMMON),$(ROUTING_LAYERS) $(DRT_END_ITER))
 
 $(FLOW)/5_route.odb: $(FLOW)/route.stamp $(FLOW)/5_grt.odb
-	@if ! grep -qE 'Total overflow|overflow' $(FLOW)/logs/5_grt.log; then echo "ERROR: no overflow figure in the global route log"; exit 1; fi
-	@overflow=$$(grep -E '^Total' $(FLOW)/logs/5_grt.log | tail -1 | awk '{print $$NF}'); \
+	@overflow=$$(grep -E '^Total +[0-9]+ +[0-9]+ +[0-9.]+%' $(FLOW)/logs/5_grt.log | tail -1 | awk '{print $$NF}'); \
+	    if [ -z "$$overflow" ]; then echo "ERROR: no congestion table in the global route log"; exit 1; fi; \
 	    if [ "$$overflow" != "0" ]; then echo "ERROR: global route overflow $$overflow"; exit 1; fi
 	$(call run_openroad,5_route,detail_route.tcl)
 
