@@ -11,8 +11,6 @@ check_placement -verbose
 
 # DETAILED ROUTE
 detailed_route \
-    -bottom_routing_layer [lindex [split $::env(ROUTING_LAYERS) -] 0] \
-    -top_routing_layer [lindex [split $::env(ROUTING_LAYERS) -] 1] \
     -output_drc $::env(REPORT_DIR)/5_route_drc.rpt \
     -droute_end_iter $::env(DRT_END_ITER) \
     -verbose 1

@@ -80,8 +80,6 @@ global_route -end_incremental
 
 # ROUTE AND FILL AGAIN
 detailed_route \
-    -bottom_routing_layer [lindex [split $::env(ROUTING_LAYERS) -] 0] \
-    -top_routing_layer [lindex [split $::env(ROUTING_LAYERS) -] 1] \
     -output_drc $::env(REPORT_DIR)/5_eco_drc.rpt \
     -droute_end_iter $::env(DRT_END_ITER) \
     -verbose 1
