@@ -17,72 +17,87 @@ proc read_extraction {name} {
 read_extraction 5_eco_before
 set setup_before [worst_slack -max]
 set hold_before [worst_slack -min]
-puts [format "ECO before: setup %.3f ns, hold %.3f ns" $setup_before $hold_before]
+set antennas_before [check_antennas]
+puts [format "ECO before: setup %.3f ns, hold %.3f ns, antenna nets %d" $setup_before $hold_before $antennas_before]
 
-if {$setup_before >= 0.0 && $hold_before >= 0.0} {
+if {$setup_before >= 0.0 && $hold_before >= 0.0 && $antennas_before == 0} {
     puts "ECO none needed"
     save_stage 5_eco
     exit
 }
-
-# REPAIR ON THE ROUTED DATABASE
-# Only cells that repair adds or resizes move, and only their nets lose their wires.
-foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-}
 remove_fillers
-global_route -start_incremental
-if {$setup_before < 0.0} {
-    repair_timing -setup -max_passes $::env(REPAIR_PASSES) -max_utilization $::env(REPAIR_MAX_UTIL)
-}
-unset_dont_use sg13g2_dlygate4sd3_1
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_utilization $::env(REPAIR_MAX_UTIL)
-connect_supplies
 
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "FIRM"} {
-        continue
+if {$setup_before < 0.0 || $hold_before < 0.0} {
+    # REPAIR ON THE ROUTED DATABASE
+    # Only cells that repair adds or resizes move, and only their nets lose their wires.
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
     }
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-        $inst setPlacementStatus LOCKED
-    } else {
-        $inst setPlacementStatus PLACED
+    global_route -start_incremental
+    if {$setup_before < 0.0} {
+        repair_timing -setup -max_passes $::env(REPAIR_PASSES) -max_utilization $::env(REPAIR_MAX_UTIL)
     }
-}
-detailed_placement
-set changed 0
-set nets {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
-        continue
-    }
-    if {[$inst getPlacementStatus] eq "FIRM" || [[$inst getMaster] isBlock]} {
-        continue
-    }
-    incr changed
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-            dict set nets [$net getName] $net
+    unset_dont_use sg13g2_dlygate4sd3_1
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_utilization $::env(REPAIR_MAX_UTIL)
+    connect_supplies
+
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "FIRM"} {
+            continue
+        }
+        if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+        } else {
+            $inst setPlacementStatus PLACED
         }
     }
-}
-dict for {name net} $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+    detailed_placement
+    set changed 0
+    set nets {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+            continue
+        }
+        if {[$inst getPlacementStatus] eq "FIRM" || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        incr changed
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+                dict set nets [$net getName] $net
+            }
+        }
     }
-}
-puts "ECO cells changed $changed, nets rerouted [dict size $nets]"
-global_route -end_incremental
+    dict for {name net} $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "ECO cells changed $changed, nets rerouted [dict size $nets]"
+    global_route -end_incremental
 
-# ROUTE AND FILL AGAIN
-detailed_route \
-    -output_drc $::env(REPORT_DIR)/5_eco_drc.rpt \
-    -droute_end_iter $::env(DRT_END_ITER) \
-    -verbose 1
+    detailed_route \
+        -output_drc $::env(REPORT_DIR)/5_eco_drc.rpt \
+        -droute_end_iter $::env(DRT_END_ITER) \
+        -verbose 1
+}
+
+# ANTENNAS AFTER ROUTING
+# Diodes go in beside the gates, with the fill taken out, and their nets are routed again.
+for {set round 0} {$round < $::env(ANTENNA_ITERATIONS) && [check_antennas] > 0} {incr round} {
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN)
+    connect_supplies
+    detailed_route \
+        -output_drc $::env(REPORT_DIR)/5_eco_drc.rpt \
+        -droute_end_iter $::env(DRT_END_ITER) \
+        -verbose 1
+}
+
+# FILL AGAIN
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 connect_supplies
 check_placement -verbose
