@@ -78,7 +78,7 @@ if {$setup_before < 0.0 || $hold_before < 0.0} {
         }
     }
     puts "ECO cells changed $changed, nets rerouted [dict size $nets]"
-    global_route -end_incremental
+    global_route -end_incremental -allow_congestion
 
     detailed_route \
         -output_drc $::env(REPORT_DIR)/5_eco_drc.rpt \
