@@ -5,6 +5,18 @@ set_kit_rc
 set_routing_layers -signal $::env(ROUTING_LAYERS)
 set block [ord::get_db_block]
 
+# NET NAMES
+# A SPEF node is written as NET:INDEX, which a reader takes for a pin where an instance has the same name, as insert_buffer gives a buffer and its net. Such nets are renamed.
+set renamed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+        $net rename ${name}_net
+        incr renamed
+    }
+}
+puts "ECO nets renamed $renamed"
+
 # EXTRACTED PARASITICS
 proc read_extraction {name} {
     define_process_corner -ext_model_index 0 X
