@@ -39,64 +39,59 @@ if {$setup_before >= 0.0 && $hold_before >= 0.0 && $antennas_before == 0} {
 }
 remove_fillers
 
-if {$setup_before < 0.0 || $hold_before < 0.0} {
-    # REPAIR ON THE ROUTED DATABASE
-    # Only cells that repair adds or resizes move, and only their nets lose their wires.
-    foreach inst [$block getInsts] {
-        dict set masters [$inst getName] [[$inst getMaster] getName]
-    }
-    global_route -start_incremental
-    if {$setup_before < 0.0} {
-        repair_timing -setup -max_passes $::env(REPAIR_PASSES) -max_utilization $::env(REPAIR_MAX_UTIL)
-    }
+# REPAIR ON THE ROUTED DATABASE
+# Only cells that repair adds or resizes move. Every signal wire is then routed again from the new guides: on R07 an incremental detailed route stopped at non-orthogonal Metal2 wires beside the macro pins (DRT-1010) on nets that the repair had not touched.
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+if {$setup_before < 0.0} {
+    repair_timing -setup -max_passes $::env(REPAIR_PASSES) -max_utilization $::env(REPAIR_MAX_UTIL)
+}
+if {$hold_before < 0.0} {
     unset_dont_use sg13g2_dlygate4sd3_1
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_utilization $::env(REPAIR_MAX_UTIL)
-    connect_supplies
-
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[$inst getPlacementStatus] eq "FIRM"} {
-            continue
-        }
-        if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-            $inst setPlacementStatus LOCKED
-        } else {
-            $inst setPlacementStatus PLACED
-        }
-    }
-    detailed_placement
-    set changed 0
-    set nets {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "LOCKED"} {
-            $inst setPlacementStatus PLACED
-            continue
-        }
-        if {[$inst getPlacementStatus] eq "FIRM" || [[$inst getMaster] isBlock]} {
-            continue
-        }
-        incr changed
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-                dict set nets [$net getName] $net
-            }
-        }
-    }
-    dict for {name net} $nets {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-    puts "ECO cells changed $changed, nets rerouted [dict size $nets]"
-    global_route -end_incremental -allow_congestion
-
-    detailed_route \
-        -output_drc $::env(REPORT_DIR)/5_eco_drc.rpt \
-        -droute_end_iter $::env(DRT_END_ITER) \
-        -verbose 1
 }
+connect_supplies
+
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "FIRM"} {
+        continue
+    }
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+    } else {
+        $inst setPlacementStatus PLACED
+        incr changed
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+global_route -end_incremental -allow_congestion
+puts "ECO cells added or resized $changed"
+
+# Diodes against the new global routes, before any wire is drawn.
+repair_antennas sg13g2_antennanp -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN)
+connect_supplies
+
+set cleared 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+    }
+}
+puts "ECO nets cleared for routing $cleared"
+detailed_route \
+    -output_drc $::env(REPORT_DIR)/5_eco_drc.rpt \
+    -droute_end_iter $::env(DRT_END_ITER) \
+    -verbose 1
 
 # ANTENNAS AFTER ROUTING
 # Diodes go in beside the gates, with the fill taken out, and their nets are routed again.
