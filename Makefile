@@ -133,7 +133,7 @@ $(FLOW)/5_route.odb: $(FLOW)/route.stamp $(FLOW)/5_grt.odb
 # ECO ON THE ROUTED DATABASE
 # Repairs what extracted timing still misses, moving only new and resized cells; passes the database on unchanged when nothing fails.
 $(FLOW)/eco.stamp: FORCE
-	$(call stamp,flow/eco.tcl $(COMMON),$(ROUTING_LAYERS) $(ANTENNA_ITERATIONS) $(ANTENNA_MARGIN) $(REPAIR_CORNERS) $(REPAIR_PASSES) $(REPAIR_MAX_UTIL) $(ECO_HOLD_MARGIN) $(DRT_END_ITER) $(RCX_RULES))
+	$(call stamp,flow/eco.tcl $(COMMON),$(ROUTING_LAYERS) $(GRT_ADJUSTMENT) $(GRT_ITERATIONS) $(GRT_CRITICAL_NETS_PCT) $(ANTENNA_ITERATIONS) $(ANTENNA_MARGIN) $(REPAIR_CORNERS) $(REPAIR_PASSES) $(REPAIR_MAX_UTIL) $(ECO_HOLD_MARGIN) $(DRT_END_ITER) $(RCX_RULES))
 
 $(FLOW)/5_eco.odb: $(FLOW)/eco.stamp $(FLOW)/5_route.odb
 	$(call run_openroad,5_eco,eco.tcl)

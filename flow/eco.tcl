@@ -40,11 +40,10 @@ if {$setup_before >= 0.0 && $hold_before >= 0.0 && $antennas_before == 0} {
 remove_fillers
 
 # REPAIR ON THE ROUTED DATABASE
-# Only cells that repair adds or resizes move. Every signal wire is then routed again from the new guides: on R07 an incremental detailed route stopped at non-orthogonal Metal2 wires beside the macro pins (DRT-1010) on nets that the repair had not touched.
+# Only cells that repair adds or resizes move. The whole design is then routed again, globally and in detail: on R07 an incremental detailed route stopped at non-orthogonal Metal2 wires beside the macro pins (DRT-1010) on nets that the repair had not touched, and incremental guides came out congested (DRT-0352).
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
-global_route -start_incremental
 if {$setup_before < 0.0} {
     repair_timing -setup -max_passes $::env(REPAIR_PASSES) -max_utilization $::env(REPAIR_MAX_UTIL)
 }
@@ -73,13 +72,10 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus PLACED
     }
 }
-global_route -end_incremental -allow_congestion
 puts "ECO cells added or resized $changed"
-
-# Diodes against the new global routes, before any wire is drawn.
-repair_antennas sg13g2_antennanp -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN)
-connect_supplies
-
+foreach {layer adjustment} $::env(GRT_ADJUSTMENT) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 set cleared 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
@@ -88,6 +84,14 @@ foreach net [$block getNets] {
     }
 }
 puts "ECO nets cleared for routing $cleared"
+global_route -allow_congestion -verbose -congestion_iterations $::env(GRT_ITERATIONS) \
+    -critical_nets_percentage $::env(GRT_CRITICAL_NETS_PCT) \
+    -congestion_report_file $::env(REPORT_DIR)/5_eco_congestion.rpt
+
+# Diodes against the new global routes, before any wire is drawn.
+repair_antennas sg13g2_antennanp -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN)
+connect_supplies
+
 detailed_route \
     -output_drc $::env(REPORT_DIR)/5_eco_drc.rpt \
     -droute_end_iter $::env(DRT_END_ITER) \
