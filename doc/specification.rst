@@ -825,6 +825,29 @@ clock gate covers it, and the estimator and canceller each run eight 8x8
 products a cycle to keep one word a cycle. A pass at 8 lanes takes 135,182
 cycles with no stalls, 3% above the requirement's 1,050,000 / 8.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 96a8fed (the detector's floating queue key and
+Ct toward zero, LANES 8). No run since has called for an RTL change: after
+routing, extracted setup at the slow corner is met by +0.101 ns and every
+bench run passes (run R07). From here on an RTL change needs a reason from a
+report, a review or a failing test, named in its commit.
+
+The outline is computed once from the freeze's synthesis and fixed in the
+flow (``CELL_AREA`` in ``flow/config.mk``): 1,085,617 um2 of standard cells
+after the scan swap and 3,167,354 um2 of macros, at 52%:
+
+=============  ==============  ==============  ============
+outline        width (um)      height (um)     area (mm2)
+=============  ==============  ==============  ============
+core           4,955.52        1,651.86        8.186
+die            4,986.24        1,682.10        8.387
+=============  ==============  ==============  ============
+
+The core is 3.000 : 1, with 15.36 um (32 sites) of margin east and west and
+15.12 um (4 rows) north and south; its starting utilization is 51.96%.
+
 Floorplan
 ---------
 
@@ -837,7 +860,7 @@ cells the core is::
     height    = sqrt(7.48 / 3)        = 1,579 um
     width     = 3 x height            = 4,737 um
 
-The outline is fixed at RTL freeze from the real area.
+The outline is fixed at RTL freeze from the real area (section RTL freeze).
 
 * Two macro blocks, west and east, each two columns by three rows with 40 um
   between the columns (1,609 um a block), and the logic block between them
