@@ -221,9 +221,10 @@ dict for {patterns placement} $sides {
 }
 
 # ROUTING LAYERS
-result [expr {$::env(ROUTING_LAYERS) eq "Metal1-Metal5"}] routing_layer_setting $::env(ROUTING_LAYERS) Metal1-Metal5
+result [expr {[lindex [split $::env(ROUTING_LAYERS) -] 1] eq "Metal5"}] routing_layer_setting $::env(ROUTING_LAYERS) "signals up to Metal5"
 result [expr {$high_pins == 0}] signal_pins_above_top $high_pins "0 above $top_layer"
 set high_wires 0
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
         continue
@@ -232,8 +233,10 @@ foreach net [$block getNets] {
     if {$wire eq "NULL"} {
         continue
     }
-    foreach shape [$wire getShapes] {
-        if {[[$shape getTechLayer] getRoutingLevel] > $top_level} {
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]
+            && [[$decoder getLayer] getRoutingLevel] > $top_level} {
             incr high_wires
         }
     }
