@@ -62,6 +62,7 @@ module basalt_rx_tb;
     logic        test_mode = 1'b0;
     logic        scan_en = 1'b0;
     logic [7:0]  scan_in = 8'h00;
+    bit          judging = 1'b0;      // the first reset has acted
     logic [7:0]  scan_out;
     logic        smp_valid = 1'b0;
     logic [15:0] smp_data = 16'h0000;
@@ -400,9 +401,10 @@ module basalt_rx_tb;
         header_seen = -1;
         if (header[15:6] != 10'b0)
             fail($sformatf("soft header %04h has bits 15:6 set", header));
+        // A slot is free once its report has entered the report path, which may be before rpt_ready takes it.
         for (int g = 0; g < f; g++)
-            if (!frames[g].reported && !frames[g].lost && frames[g].slot == frames[f].slot)
-                fail($sformatf("soft header names slot %0d, which frame %0d still holds (no report yet)",
+            if (!frames[g].reported && !frames[g].lost && !frames[g].returned && frames[g].slot == frames[f].slot)
+                fail($sformatf("soft header names slot %0d, which frame %0d still holds (no return yet)",
                                frames[f].slot, g));
         if (outstanding >= 4)
             fail("a fifth packet was dispatched while four slots were in use");
@@ -531,7 +533,7 @@ module basalt_rx_tb;
             soft_words = 0;
             header_seen = -1;
             current_frame = -1;
-        end else begin
+        end else if (judging) begin
             if (soft_valid && soft_words == 0 && header_seen < 0) begin
                 header_seen = cycle;
                 header_seen_steps = steps_now();
@@ -568,7 +570,7 @@ module basalt_rx_tb;
             return_count = 0;
             return_byte = 0;
             return_source = 0;
-        end else begin
+        end else if (judging) begin
             if (renc_valid && renc_ready) begin
                 if (return_byte == 0 && return_source == 1) begin
                     frames[return_frame[return_head]].returned = 1'b1;
@@ -623,7 +625,7 @@ module basalt_rx_tb;
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             rpt_ready <= 1'b0;
-        else begin
+        else if (judging) begin
             if (rpt_valid && rpt_ready)
                 check_report(rpt_data);
             rpt_ready <= !rpt_hold && ($urandom % 100) < rpt_ready_percent;
@@ -783,7 +785,6 @@ module basalt_rx_tb;
     endfunction
 
     // INTERFACE RULES
-    bit          judging = 1'b0;      // the first reset has acted
     int          core_release_edges = 2;
     bit          soft_waiting = 1'b0;
     logic [15:0] soft_waiting_data = 16'h0;

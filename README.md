@@ -11,54 +11,69 @@ The design is described in `doc/`: the specification (plan, arithmetic,
 floorplan and clocking), the interface specification (ports, registers,
 resets), the design review, the model results and the integration notes.
 
-![Placed layout, run R02](runs/R02_place.png)
+![Routed layout, run R07](runs/R07_layout.png)
 
-The placed layout of run R02: the residual and raw SRAMs in two blocks of two
+The routed layout of run R07: the residual and raw SRAMs in two blocks of two
 columns by three rows, the logic block between them, and the bank ports in the
 channels.
 
 ## Status
 
-Not signed off. The RTL, the reference model, the testbench and the flow
-through the clock tree exist at full size, with LANES 8. After placement the
-slow corner misses setup by 0.101 ns (run R02); after the clock tree and its
-repair by 0.064 ns with hold met at both corners (run R04), and the tree
-misses its skew budget at the slow corner by 32 ps. Detailed routing, GDS and a
-whole `signoff run` have not been run yet.
+Not signed off. The RTL is frozen at 96a8fed (specification, section RTL
+freeze). Run R07 took the design from synthesis to GDS with `make`, and
+`signoff run signoff/basalt_rx.toml` has run whole on it in both modes
+(`func`, `shift`). Setup is met after extraction in the flow's own report;
+sign-off finds one setup miss at the slow corner and small hold misses, the
+clock tree misses its insertion and skew budgets once routed, and four nets
+break an antenna rule. Every failing item stands in `signoff/pending` with its
+figure. There is one level, so flat timing across a hierarchy does not apply.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock at slow corner | 10 ns | WNS -0.101 ns, TNS -0.533 ns after placement | R02, a8b6f3c |
-| APB clock | 20 ns | WNS +7.888 ns after placement | R02, a8b6f3c |
-| core clock after the tree | 10 ns | WNS -0.064 ns, TNS -0.091 ns, placement parasitics | R04, 48ca429 |
-| hold at fast corner | met | +0.038 ns after the tree and repair | R04, 48ca429 |
-| clock insertion, skew | under 3 ns, under 300 ps | 2.883 ns, 0.332 ns at slow | R04, 48ca429 |
-| cells | about 31,000 | 65,760 after synthesis at LANES 8 (72,062 at 16) | R02, R01 |
-| outline | 3:1 from 52% | 4,955.5 x 1,651.9 um core, 52.0% | R02, a8b6f3c |
-| despread plus cancel | 9,000 cycles | 8,578 (`FIGURE cancel_cycles`) | bench workload, 96a8fed |
-| detection pass | about 131,250 at 8 lanes | 135,186 (`FIGURE pass_cycles`) | bench workload, 96a8fed |
+| core clock at slow corner | 10 ns | flow: WNS +0.101 ns extracted; sign-off: -0.352 ns, 7 endpoints | R07, 58543d0 |
+| APB clock | 20 ns | WNS +7.987 ns extracted (flow) | R07, 58543d0 |
+| hold, all corners and modes | met | sign-off: worst -0.065 ns (func, slow), 8 endpoints at fast | R07, 58543d0 |
+| clock insertion, skew | under 3 ns, under 300 ps | 3.308 ns, 0.642 ns at slow; skew 0.475 typ, 0.376 fast | R07, own clock report |
+| A_CLK lead | 0.5 to 1 ns | 0.584 to 1.054 ns (u_res0 1.054, u_res2 1.023) | R07, own clock report |
+| global route | no overflow | 0, in 23 s | R07 |
+| detailed route | no violation | 0 after the last pass | R07 |
+| cells | about 31,000 | 65,760 after synthesis; 101,769 placed before fill | R07 |
+| outline | 3:1 from 52% | 4,955.52 x 1,651.86 um core, 51.96% | R07, freeze |
+| despread plus cancel | 9,000 cycles | 8,578 (`FIGURE cancel_cycles`) | bench workload |
+| detection pass | about 131,250 at 8 lanes | 135,186 (`FIGURE pass_cycles`) | bench workload |
 | step work | 1,600,000 cycles | 952,488 (4 passes and 48 packets) | bench workload, 96a8fed |
-| spare cells | 2 to 3% | 2.65% after placement | R02, a8b6f3c |
-| scan | 8 chains, 0 to 6 balanced | 7 of 1,283 or 1,284 flops, chain 7 of 85 | R02, a8b6f3c |
-| bench | every run passes | 12 of 12 | signoff --only design,bench, dd3746c |
-| coverage | 90% lines and branches | pass | signoff --only coverage, dd3746c |
-| mutants | 85% of 30, 70% of 20 control | 28 of 30, control 19 of 20 | signoff --only mutants, dd3746c |
-| static IR drop | 3% a rail | not run | |
-| DRC, LVS | clean | not run | |
+| spare cells | 2 to 3%, none over 100 um | 2.10%, farthest cell 99.8 um, after the last buffer | R07, own spare check |
+| scan | 8 chains, 0 to 6 balanced | 7 of 1,283 or 1,284 flops, chain 7 of 85; flush passes | R07, own scan simulation |
+| bench | every run passes | 16 of 16 items | sign-off on R07 |
+| coverage | 90% lines and branches | 98.6% lines, 97.9% branches | signoff --only coverage, 6f56092 |
+| mutants | 85% of 30, 70% of 20 control | 29 of 30 (96.7%), control 19 of 20 | signoff --only mutants, 6f56092 |
+| static IR drop | 3% a rail | passes | sign-off on R07 |
+| LVS | clean | passes | sign-off on R07 |
+| DRC | clean | see `signoff/pending` | sign-off on R07 |
 
-Open items stand in `signoff/pending` with their figures. Weaknesses found
-along the way and not yet answered:
+The own scripts that `make signoff` runs beside `signoff run` (scan flush at
+20 MHz on the final netlist, four-state reset simulation, floorplan, pins,
+macro orientation and routing layers, spare cells, clock insertion and skew)
+ran on R07: all pass but the clock report. The SDC sets no limit on clock-path
+slew, so there is no slew measurement at the clock-tree pins.
 
-- The mutant that stops a retry entry from taking a re-found candidate's
-  position survives: no case yet re-finds a failed packet at a different
-  position before its retry. The mutant in the estimator's IDLE compare for
-  a start is taken to be unreachable, since a start comes only when idle.
+Weaknesses found along the way and not yet answered:
+
+- Sign-off's `rtl` check finds 413 of 8,855 registers whose next state differs
+  from the RTL, because synthesis re-encoded the estimator's mode register and
+  the scheduler's queue ranks (their bits have no partners). Synthesis without
+  state re-encoding is the fix, and needs a new run.
+- The mutant in the estimator's IDLE compare for a start is taken to be
+  unreachable, since a start comes only when idle. A control mutant in the
+  estimator's `next_chip` (a constant bit under `arm`) survives.
 - The model makes a retry eligible after a cancellation since the failed
   return, where the specification and the RTL count from the dispatch. No case
   depends on it.
 - The model results list the estimator's and canceller's known weak points
   (leading-edge false candidate at +20 dB, one-sample-late candidates at low
   SNR, depth at fractional timing).
+- The clock tree is balanced on placement parasitics (0.250 ns) and spreads to
+  0.691 ns once routed, so balance after global route is the next step.
 
 ## Running
 
@@ -69,6 +84,8 @@ The test command, which CI runs on every landing:
 The flow, driven by make (outputs under `build/`):
 
     make synth floorplan pdn place   # stages, each with its checkpoint
+    make cts global_route route eco final gds   # the rest of the flow
+    make signoff                     # signoff run, whole, and the own scripts
     make flow-ci                     # through global placement, with the CI checks
     make early                       # signoff run --early on the placed database
     make check-floorplan             # floorplan and scan targets
