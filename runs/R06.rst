@@ -59,8 +59,8 @@ Fix
   ``clk`` net, which is still a signal net before the tree, and its four mouth
   buffers put the latest register at 6.347 ns in the first balance round.
 
-With the split, global route of the new placement (before the tree, 50
-passes) ended with no overflow in 87 s.
+With the split, global route of R07's first placement (before the tree and the
+clock-net exception, 50 passes) ended with no overflow in 87 s.
 
 Not done here: timing at global route on the new netlist, which the next
 full run gives.
