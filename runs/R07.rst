@@ -106,8 +106,10 @@ Sign-off
 
 ``signoff run signoff/basalt_rx.toml`` ran whole on this GDS, in both modes,
 at ``-j 10`` (flow at 58543d0). Pass: lock, design, size, bench, coverage,
-mutants, equiv, placement, macros, grid, routing, power, ir, lvs, corners,
-parasitics, clocks, sdc, constrained, exceptions. Open or failed:
+mutants, equiv, placement, macros, grid, routing, power (51.8 mW), ir (0.12%),
+lvs, drc (no marker, 71 minutes with the kit's extra rules; density not
+checked), corners, parasitics, clocks, sdc, constrained, exceptions. The
+``record`` check had no row yet. Open or failed:
 
 =============  =====================================================================
 check          finding

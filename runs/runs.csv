@@ -5,4 +5,4 @@ R03,48ca429,clock tree and repair; global route stopped,-0.137,-0.452,0.033,,,15
 R04,48ca429,clock tree with branch balance,-0.064,-0.091,0.038,,,,,clk insertion 2.883 ns and skew 0.332 ns at slow; see R04.rst
 R05,ddc8298,global route for congestion (stopped),,,,,,,,antenna repair still rerouting after 45 min; no database written; see R05.rst
 R06,ce2635e,global route experiments on R05's database,,,,2325,,,,overflow over the middle macro row from nets crossing it; channel mouth buffers and scan order fix it; see R06.rst
-R07,58543d0,synthesis to GDS and whole sign-off,-0.352,-0.510,-0.065,0,,1487795,101769,flow extracted setup +0.101; clock skew 0.642 at slow once routed; see R07.rst
+R07,58543d0,synthesis to GDS and whole sign-off,-0.352,-0.510,-0.065,0,0,1487795,101769,flow extracted setup +0.101; clock skew 0.642 at slow once routed; see R07.rst

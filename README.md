@@ -23,7 +23,7 @@ Not signed off. The RTL is frozen at 96a8fed (specification, section RTL
 freeze). Run R07 took the design from synthesis to GDS with `make`, and
 `signoff run signoff/basalt_rx.toml` has run whole on it in both modes
 (`func`, `shift`). Setup is met after extraction in the flow's own report;
-sign-off finds one setup miss at the slow corner and small hold misses, the
+sign-off finds a setup miss of 0.352 ns at the slow corner and small hold misses, the
 clock tree misses its insertion and skew budgets once routed, and four nets
 break an antenna rule. Every failing item stands in `signoff/pending` with its
 figure. There is one level, so flat timing across a hierarchy does not apply.
@@ -47,9 +47,9 @@ figure. There is one level, so flat timing across a hierarchy does not apply.
 | bench | every run passes | 16 of 16 items | sign-off on R07 |
 | coverage | 90% lines and branches | 98.6% lines, 97.9% branches | signoff --only coverage, 6f56092 |
 | mutants | 85% of 30, 70% of 20 control | 29 of 30 (96.7%), control 19 of 20 | signoff --only mutants, 6f56092 |
-| static IR drop | 3% a rail | passes | sign-off on R07 |
+| static IR drop | 3% a rail | 0.12% (1.42 mV) at 51.8 mW, workload run | sign-off on R07 |
 | LVS | clean | passes | sign-off on R07 |
-| DRC | clean | see `signoff/pending` | sign-off on R07 |
+| DRC | clean | no marker (the kit's deck with its extra rules, 71 min); density not checked | sign-off on R07 |
 
 The own scripts that `make signoff` runs beside `signoff run` (scan flush at
 20 MHz on the final netlist, four-state reset simulation, floorplan, pins,
