@@ -136,3 +136,8 @@ The sign-off setup miss is the debug write path into u_res0, whose A_CLK
 leads by 1.054 ns once routed. The flow's own extraction read +0.101 ns;
 sign-off extracts with its own corners (max RC at 1.12 times the nominal
 capacitance), which the flow's report does not.
+
+A second sign-off run at the landing commit, every check but drc with
+``--record`` (build/signoff/record, 1,140 s), wrote ``runs/signoff.csv``: 24
+checks pass, gatesim 24 of 24, structure and crossings included; open are rtl,
+antenna, slack and electrical, as in ``signoff/pending``.
