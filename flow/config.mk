@@ -50,21 +50,25 @@ PATH_LANES := u_detector/*lane*
 
 # CLOCK TREE
 CTS_ROOT_BUF := sg13g2_buf_16
-CTS_BUF_LIST := sg13g2_buf_4 sg13g2_buf_8
+# Strong tree buffers 800 um apart: on R07's placement the latest register came 0.2 ns earlier than with buf_4 and
+# buf_8 at 400 um (2.90 against 3.10 ns at slow, before balance)
+CTS_BUF_LIST := sg13g2_buf_8 sg13g2_buf_16
 # Leaves of eight sinks at most, for the kit's fanout limit
 CTS_CLUSTER_SIZE := 8
 CTS_CLUSTER_DIAMETER := 60
-CTS_BUF_DISTANCE := 400
+CTS_BUF_DISTANCE := 800
+# Buffer for each group of eight where the builder left a clock net with more loads
+CTS_SPLIT_BUF := sg13g2_buf_8
 # A_CLK of each macro leads its capture registers by this much, in ns, through a buffer of its own
 CTS_MACRO_BUF := sg13g2_buf_8
 CTS_MACRO_LEAD_MIN := 0.5
 CTS_MACRO_LEAD_MAX := 1.0
 # Balance of gated and free branches: window under the latest register, first step and pad cell, guard in steps, rounds by level
-CTS_BALANCE_WINDOW := 0.25
+CTS_BALANCE_WINDOW := 0.2
 CTS_BALANCE_STEP := 0.1
 CTS_BALANCE_BUF := sg13g2_buf_2
 CTS_BALANCE_GUARD := 1.5
-CTS_BALANCE_ROUNDS := gate gate leaf leaf leaf leaf
+CTS_BALANCE_ROUNDS := gate gate leaf leaf leaf leaf leaf
 # Leaf rounds once the macro taps load the tree
 CTS_BALANCE_ROUNDS_AFTER := leaf leaf leaf
 HOLD_MARGIN := 0.05
@@ -73,6 +77,8 @@ HOLD_MAX_BUFFER_PCT := 10
 # ROUTING
 # Signal routing from Metal2: Metal1 carries the cells' pins and rails only
 ROUTING_LAYERS := Metal2-Metal5
+# Clock nets on the upper layers, whose resistance the tree's estimates assume (Metal4); Metal2 and Metal3 have 4 and 2.4 times it
+CLOCK_ROUTING_LAYERS := Metal4-Metal5
 # Global-route capacity taken off each layer, Metal2 most because pin access crowds it
 GRT_ADJUSTMENT := Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 GRT_ITERATIONS := 50
@@ -84,9 +90,16 @@ ANTENNA_MARGIN := 20
 DRT_END_ITER := 64
 # Hold margin of the ECO on the routed database, in ns
 ECO_HOLD_MARGIN := 0.02
+# The ECO pads a macro's tap when its lead comes within this of CTS_MACRO_LEAD_MAX, in ns
+ECO_LEAD_GUARD := 0.05
+# Rounds of diodes and detailed routing after the ECO's route
+ECO_ANTENNA_ROUNDS := 4
 
 # FINAL VIEWS
 RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+# Wire capacitance by corner against the nominal rules, in estimates and extraction alike: max RC at slow, min at fast.
+# Sign-off's parasitics for run R07 carry the same factors (C_UNIT 1.12 PF at slow, 0.88 PF at fast).
+RC_CORNER_SCALE := slow 1.12 typ 1.0 fast 0.88
 
 # OWN CHECKS
 CLOCK_INSERTION_MAX := 3.0

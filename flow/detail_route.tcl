@@ -1,7 +1,7 @@
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/setup.tcl
 load_stage $::env(OUT_DIR)/5_grt.odb
-set_routing_layers -signal $::env(ROUTING_LAYERS)
+set_flow_routing_layers
 
 # FILL
 # Plain fill only, placed before routing so that the router sees it: the kit's decap cells break M1.b.

@@ -1,9 +1,11 @@
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/clock_tree.tcl
 load_stage $::env(OUT_DIR)/5_route.odb $::env(REPAIR_CORNERS)
 set_kit_rc
-set_routing_layers -signal $::env(ROUTING_LAYERS)
+set_flow_routing_layers
 set block [ord::get_db_block]
+set slow [lindex [sta::scenes] 0]
 
 # NET NAMES
 # A SPEF node is written as NET:INDEX, which a reader takes for a pin where an instance has the same name, as insert_buffer gives a buffer and its net. Such nets are renamed.
@@ -19,30 +21,77 @@ puts "ECO nets renamed $renamed"
 
 # EXTRACTED PARASITICS
 proc read_extraction {name} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $::env(OUT_DIR)/$name.spef
-    foreach scene [sta::scenes] {
-        read_spef -corner $scene $::env(OUT_DIR)/$name.spef
-    }
+    extract_and_read $::env(OUT_DIR)/$name.spef
 }
 read_extraction 5_eco_before
+
+# MEASURES ON THE EXTRACTED LAYOUT
+# Capacitance over the limits (at the A_DOUT pins of the banks on run R07), the clock's spread over the registers and
+# each macro's lead, besides slack and antennas.
+proc capacitance_violations {} {
+    sta::redirect_string_begin
+    report_check_types -max_capacitance -violators
+    return [regexp -all {\(VIOLATED\)} [sta::redirect_string_end]]
+}
+
+proc macro_leads {} {
+    global block
+    set leads {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend leads $inst [expr {[mean_arrival [capture_registers $inst]] - [clock_arrival [$inst findITerm A_CLK]]}]
+        }
+    }
+    return $leads
+}
+
 set setup_before [worst_slack -max]
 set hold_before [worst_slack -min]
 set antennas_before [check_antennas]
-puts [format "ECO before: setup %.3f ns, hold %.3f ns, antenna nets %d" $setup_before $hold_before $antennas_before]
+set caps_before [capacitance_violations]
+lassign [clock_spread [register_arrivals]] earliest latest
+set skew_before [expr {$latest - $earliest}]
+set leads_over 0
+foreach {macro lead} [macro_leads] {
+    puts [format "ECO before: %s lead %.3f ns" [$macro getName] $lead]
+    if {$lead > $::env(CTS_MACRO_LEAD_MAX) - $::env(ECO_LEAD_GUARD)} {
+        incr leads_over
+    }
+}
+puts [format "ECO before: setup %.3f ns, hold %.3f ns, antenna nets %d, capacitance pins %d, clock skew %.3f ns (latest %.3f), leads over %d" \
+    $setup_before $hold_before $antennas_before $caps_before $skew_before $latest $leads_over]
 
-if {$setup_before >= 0.0 && $hold_before >= 0.0 && $antennas_before == 0} {
+if {$setup_before >= 0.0 && $hold_before >= 0.0 && $antennas_before == 0 && $caps_before == 0 && $leads_over == 0} {
     puts "ECO none needed"
     save_stage 5_eco
     exit
 }
 remove_fillers
 
+# MACRO LEADS ON EXTRACTED PARASITICS
+# Extracted clock wires differ from the tree stage's estimates. The arrivals are read once, before any change: a net
+# that an edit touches loses its extracted parasitics in this session, so the tree is not balanced here again (on run
+# R07's route, two leaf rounds read 1,500 padded groups as earlier than before).
+set balance_master $::env(CTS_BALANCE_BUF)
+# A macro that leads its capture registers by more than the window allows gets pad cells ahead of its tap buffer, one
+# for each balance step over 0.2 ns under the window's top.
+foreach {macro lead} [macro_leads] {
+    if {$lead > $::env(CTS_MACRO_LEAD_MAX) - $::env(ECO_LEAD_GUARD)} {
+        set pads [expr {int(ceil(($lead - $::env(CTS_MACRO_LEAD_MAX) + 0.2) / $::env(CTS_BALANCE_STEP)))}]
+        for {set pad 0} {$pad < $pads} {incr pad} {
+            pad_clock_input [[clock_driver [$macro findITerm A_CLK]] getInst]
+        }
+        puts [format "ECO lead pads %s %d" [$macro getName] $pads]
+    }
+}
+
 # REPAIR ON THE ROUTED DATABASE
 # Only cells that repair adds or resizes move. The whole design is then routed again, globally and in detail: on R07 an incremental detailed route stopped at non-orthogonal Metal2 wires beside the macro pins (DRT-1010) on nets that the repair had not touched, and incremental guides came out congested (DRT-0352).
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+if {$caps_before > 0} {
+    repair_design
 }
 if {$setup_before < 0.0} {
     repair_timing -setup -max_passes $::env(REPAIR_PASSES) -max_utilization $::env(REPAIR_MAX_UTIL)
@@ -99,7 +148,7 @@ detailed_route \
 
 # ANTENNAS AFTER ROUTING
 # Diodes go in beside the gates, with the fill taken out, and their nets are routed again.
-for {set round 0} {$round < $::env(ANTENNA_ITERATIONS) && [check_antennas] > 0} {incr round} {
+for {set round 0} {$round < $::env(ECO_ANTENNA_ROUNDS) && [check_antennas] > 0} {incr round} {
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN)
     connect_supplies
     detailed_route \
@@ -116,4 +165,9 @@ check_antennas -report_file $::env(REPORT_DIR)/5_eco_antenna.rpt
 save_stage 5_eco
 
 read_extraction 5_eco_after
-puts [format "ECO after: setup %.3f ns, hold %.3f ns" [worst_slack -max] [worst_slack -min]]
+lassign [clock_spread [register_arrivals]] earliest latest
+puts [format "ECO after: setup %.3f ns, hold %.3f ns, capacitance pins %d, clock skew %.3f ns (latest %.3f)" \
+    [worst_slack -max] [worst_slack -min] [capacitance_violations] [expr {$latest - $earliest}] $latest]
+foreach {macro lead} [macro_leads] {
+    puts [format "ECO after: %s lead %.3f ns" [$macro getName] $lead]
+}

@@ -9,10 +9,5 @@ write_def $out/6_final.def
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $out/6_final.v
 
 # EXTRACTION
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $out/6_final.spef
-foreach scene [sta::scenes] {
-    read_spef -corner $scene $out/6_final.spef
-}
+extract_and_read $out/6_final.spef
 source $::env(FLOW_DIR)/report_timing.tcl

@@ -1,7 +1,7 @@
 source $::env(FLOW_DIR)/setup.tcl
 load_stage $::env(OUT_DIR)/3_pdn.odb
 set_kit_rc
-set_routing_layers -signal $::env(ROUTING_LAYERS)
+set_flow_routing_layers
 
 # TIE CELLS
 repair_tie_fanout -separation 5 sg13g2_tielo/L_LO

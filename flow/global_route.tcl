@@ -2,7 +2,7 @@ set ::clock_tree_built 1
 source $::env(FLOW_DIR)/setup.tcl
 load_stage $::env(OUT_DIR)/5_cts.odb $::env(REPAIR_CORNERS)
 set_kit_rc
-set_routing_layers -signal $::env(ROUTING_LAYERS)
+set_flow_routing_layers
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 

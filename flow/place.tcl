@@ -1,7 +1,7 @@
 source $::env(FLOW_DIR)/setup.tcl
 load_stage $::env(OUT_DIR)/4_scan.odb $::env(REPAIR_CORNERS)
 set_kit_rc
-set_routing_layers -signal $::env(ROUTING_LAYERS)
+set_flow_routing_layers
 
 # CHANNEL MOUTHS
 # Before repair, so that repair buffers each wire along one channel; again after it, for the buffers that repair put on the far side of a macro row.

@@ -50,7 +50,7 @@ proc save_stage {name} {
     file copy -force $::env(SDC) $::env(OUT_DIR)/$name.sdc
 }
 
-# Wire parasitics from the kit's own fit of layer RC.
+# Wire parasitics from the kit's own fit of layer RC, with each corner's capacitance scaled as extraction scales it.
 proc set_kit_rc {} {
     global kit
     set file [open $kit/../libs.tech/librelane/config.tcl]
@@ -63,11 +63,61 @@ proc set_kit_rc {} {
     if {![info exists rc]} {
         error "no layer RC found in the kit"
     }
-    dict for {layer values} $rc {
-        set_layer_rc -layer $layer -resistance [dict get $values res] -capacitance [dict get $values cap]
+    foreach corner [sta::scenes] {
+        set scale [corner_cap_scale $corner]
+        dict for {layer values} $rc {
+            set_layer_rc -corner $corner -layer $layer -resistance [dict get $values res] \
+                -capacitance [expr {[dict get $values cap] * $scale}]
+        }
+        set_wire_rc -corner $corner -signal -layer Metal3
+        set_wire_rc -corner $corner -clock -layer Metal4
     }
-    set_wire_rc -signal -layer Metal3
-    set_wire_rc -clock -layer Metal4
+}
+
+# Capacitance of a corner against the kit's nominal extraction rules: max RC at slow, min at fast.
+proc corner_cap_scale {corner} {
+    if {![dict exists $::env(RC_CORNER_SCALE) $corner]} {
+        error "no capacitance scale for corner $corner"
+    }
+    return [dict get $::env(RC_CORNER_SCALE) $corner]
+}
+
+# Signal nets on ROUTING_LAYERS, clock nets on the low-resistance CLOCK_ROUTING_LAYERS that the tree's estimates assume.
+proc set_flow_routing_layers {} {
+    set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_ROUTING_LAYERS)
+}
+
+# EXTRACTION
+# One nominal extraction; each corner reads it with its capacitance unit scaled.
+proc read_corner_spef {spef {corners {}}} {
+    if {![llength $corners]} {
+        set corners [sta::scenes]
+    }
+    set file [open $spef]
+    set text [read $file]
+    close $file
+    if {![regexp -line {^\*C_UNIT 1 PF$} $text]} {
+        error "$spef has no *C_UNIT 1 PF line to scale"
+    }
+    foreach corner $corners {
+        set scaled [file rootname $spef].$corner.spef
+        set file [open $scaled w]
+        puts -nonewline $file [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT [corner_cap_scale $corner] PF"]
+        close $file
+        if {[llength [sta::scenes]] > 1} {
+            read_spef -corner $corner $scaled
+        } else {
+            read_spef $scaled
+        }
+        file delete $scaled
+    }
+}
+
+proc extract_and_read {spef} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+    read_corner_spef $spef
 }
 
 # SUPPLY CONNECTIONS

@@ -31,7 +31,9 @@ foreach unit $::env(UNITS) {
 }
 
 # GENERIC SYNTHESIS
-synth -top $top -flatten -noabc
+# Every register of the netlist keeps its partner in the RTL: state registers keep their encoding (-nofsm), and a
+# register map's address register is not merged into a read-only table whose output becomes a new register (-nordff).
+synth -top $top -flatten -noabc -nofsm -nordff
 chformal -remove
 opt -purge
 

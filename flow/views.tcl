@@ -2,7 +2,7 @@ set ::clock_tree_built 1
 source $::env(FLOW_DIR)/setup.tcl
 set corner $::env(VIEW_CORNER)
 load_stage $::env(OUT_DIR)/6_final.odb $corner
-read_spef $::env(OUT_DIR)/6_final.spef
+read_corner_spef $::env(OUT_DIR)/6_final.spef
 set out $::env(VIEW_OUT)
 
 # ABSTRACT

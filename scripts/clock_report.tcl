@@ -14,14 +14,15 @@ read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 read_lef $kit/sg13g2_sram/lef/$macro_cell.lef
 lassign [dict get $views $corner] cells macro
+define_corners $corner
 read_liberty $kit/sg13g2_stdcell/lib/$cells.lib
 read_liberty $kit/sg13g2_sram/lib/$macro.lib
 read_db $::env(CLOCK_DB)
 read_sdc constraints/basalt_rx.$mode.sdc
+source $::env(FLOW_DIR)/setup.tcl
 if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
-    read_spef $::env(CLOCK_SPEF)
+    read_corner_spef $::env(CLOCK_SPEF)
 } else {
-    source $::env(FLOW_DIR)/setup.tcl
     set_kit_rc
     estimate_parasitics -placement
 }
