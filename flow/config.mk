@@ -60,7 +60,7 @@ CTS_BUF_DISTANCE := 800
 # Buffer for each group of eight where the builder left a clock net with more loads
 CTS_SPLIT_BUF := sg13g2_buf_8
 # A_CLK of each macro leads its capture registers by this much, in ns, through a buffer of its own
-CTS_MACRO_BUF := sg13g2_buf_8
+CTS_MACRO_BUF := sg13g2_buf_16
 CTS_MACRO_LEAD_MIN := 0.5
 CTS_MACRO_LEAD_MAX := 1.0
 # Balance of gated and free branches: window under the latest register, first step and pad cell, guard in steps, rounds by level
@@ -88,8 +88,10 @@ GRT_CRITICAL_NETS_PCT := 0
 ANTENNA_ITERATIONS := 2
 ANTENNA_MARGIN := 20
 DRT_END_ITER := 64
-# Hold margin of the ECO on the routed database, in ns
-ECO_HOLD_MARGIN := 0.02
+# Margins of the ECO's repair on the routed database, in ns, for the route that follows it: R07's 0.02 ns of hold
+# margin left misses of 0.04 to 0.065 ns at sign-off
+ECO_SETUP_MARGIN := 0.05
+ECO_HOLD_MARGIN := 0.05
 # The ECO pads a macro's tap when its lead comes within this of CTS_MACRO_LEAD_MAX, in ns
 ECO_LEAD_GUARD := 0.05
 # Rounds of diodes and detailed routing after the ECO's route

@@ -79,6 +79,8 @@ foreach macro $macros {
     [$macro findITerm A_CLK] connect $buffer_net
     set buffer_input [$buffer findITerm A]
     set tap NULL
+    set best_lead -1e9
+    unset -nocomplain best_net
     foreach net [tree_nets [lindex $registers 0]] {
         if {[llength [$net getITerms]] > 8} {
             continue
@@ -95,16 +97,42 @@ foreach macro $macros {
         estimate_parasitics -placement
         set mean [mean_arrival $registers]
         set lead [expr {$mean - [clock_arrival [$macro findITerm A_CLK]]}]
+        puts [format "MACRO_TRY %s net %s loads %d lead_ns %.3f" [$macro getName] [$net getName] [expr {[llength [$net getITerms]] - 1}] $lead]
+        if {$lead > $best_lead} {
+            set best_lead $lead
+            set best_net $net
+            set best_place [list $x $y]
+        }
         if {$lead >= $lead_min} {
             set tap $net
             break
         }
     }
+    # Where no net with room reaches the lead, the tap takes the net with the largest, which the clock report then shows.
     if {$tap eq "NULL"} {
-        error "no tree net runs $lead_min ns ahead of the capture registers of [$macro getName]"
+        if {![info exists best_net]} {
+            error "no tree net above the capture registers of [$macro getName] has room for a load"
+        }
+        puts "WARNING macro [$macro getName] reaches a lead of [format %.3f $best_lead] ns at most, under $lead_min"
+        set tap $best_net
+        $buffer setLocation {*}$best_place
+        $buffer_input disconnect
+        $buffer_input connect $tap
+        estimate_parasitics -placement
+        set mean [mean_arrival $registers]
+        set lead [expr {$mean - [clock_arrival [$macro findITerm A_CLK]]}]
     }
-    puts [format "MACRO_TAP %s registers %d mean_ns %.3f a_clk_ns %.3f lead_ns %.3f net %s" \
-        [$macro getName] [llength $registers] $mean [clock_arrival [$macro findITerm A_CLK]] $lead [$tap getName]]
+    # The first net with room may run far ahead (the wide tree of buf_8 and buf_16 leaves its nets near the leaves
+    # full): pad cells ahead of the tap buffer bring the lead back to 0.1 ns under the window's top.
+    set pads 0
+    while {$lead > $lead_max - 0.1 && $pads < 10} {
+        pad_clock_input $buffer
+        incr pads
+        estimate_parasitics -placement
+        set lead [expr {$mean - [clock_arrival [$macro findITerm A_CLK]]}]
+    }
+    puts [format "MACRO_TAP %s registers %d mean_ns %.3f a_clk_ns %.3f lead_ns %.3f net %s pads %d" \
+        [$macro getName] [llength $registers] $mean [clock_arrival [$macro findITerm A_CLK]] $lead [$tap getName] $pads]
     if {$lead > $lead_max} {
         puts "WARNING macro [$macro getName] leads its capture registers by [format %.3f $lead] ns, over $lead_max"
     }

@@ -94,7 +94,7 @@ if {$caps_before > 0} {
     repair_design
 }
 if {$setup_before < 0.0} {
-    repair_timing -setup -max_passes $::env(REPAIR_PASSES) -max_utilization $::env(REPAIR_MAX_UTIL)
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_passes $::env(REPAIR_PASSES) -max_utilization $::env(REPAIR_MAX_UTIL)
 }
 if {$hold_before < 0.0} {
     unset_dont_use sg13g2_dlygate4sd3_1
