@@ -154,8 +154,9 @@ $(FLOW)/6_final.gds: $(FLOW)/6_final.def scripts/stream_gds.py
 
 # PICTURES
 # The congestion picture is the global route with its overflowing tiles in red; the layout picture is the final GDS.
+# The router writes its congestion report only where a tile overflows, so a clean route gives a picture without marks.
 picture: $(FLOW)/5_grt.odb
-	$(PYTHON_EXE) scripts/layout_picture.py $(FLOW)/5_grt.def $(REPORT_DIR)/congestion.png $(REPORT_DIR)/5_grt_congestion.rpt
+	$(PYTHON_EXE) scripts/layout_picture.py $(FLOW)/5_grt.def $(REPORT_DIR)/congestion.png $(wildcard $(REPORT_DIR)/5_grt_congestion.rpt)
 	if [ -f $(FLOW)/6_final.gds ]; then $(PYTHON_EXE) scripts/layout_picture.py $(FLOW)/6_final.gds $(REPORT_DIR)/layout.png; fi
 
 # HAND-OFF VIEWS
