@@ -30,6 +30,13 @@ foreach unit $::env(UNITS) {
     setattr -mod -set keep_hierarchy 1 $unit
 }
 
+# MEMORIES
+# Arrays become registers element by element before generic synthesis, so that each keeps its RTL name: there the
+# memory passes merged the scheduler's queue_rank (16 x 4 bits) and retry_attempts into two wide words each, whose
+# bits had no partners in the RTL (R08's rtl check, 45 registers).
+yosys proc
+memory -nowiden -nordff
+
 # GENERIC SYNTHESIS
 # Every register of the netlist keeps its partner in the RTL: state registers keep their encoding (-nofsm), and a
 # register map's address register is not merged into a read-only table whose output becomes a new register (-nordff).
