@@ -79,6 +79,9 @@ HOLD_MAX_BUFFER_PCT := 10
 ROUTING_LAYERS := Metal2-Metal5
 # Clock nets on the upper layers, whose resistance the tree's estimates assume (Metal4); Metal2 and Metal3 have 4 and 2.4 times it
 CLOCK_ROUTING_LAYERS := Metal4-Metal5
+# Clock balance again on the global routes: window under the latest register, in ns, and rounds
+GRT_BALANCE_WINDOW := 0.2
+GRT_BALANCE_ROUNDS := gate leaf leaf leaf
 # Global-route capacity taken off each layer, Metal2 most because pin access crowds it
 GRT_ADJUSTMENT := Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 GRT_ITERATIONS := 50

@@ -1,26 +1,17 @@
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/clock_tree.tcl
+source $::env(FLOW_DIR)/clock_leads.tcl
 load_stage $::env(OUT_DIR)/5_route.odb $::env(REPAIR_CORNERS)
 set_kit_rc
 set_flow_routing_layers
 set block [ord::get_db_block]
 set slow [lindex [sta::scenes] 0]
 
-# NET NAMES
-# A SPEF node is written as NET:INDEX, which a reader takes for a pin where an instance has the same name, as insert_buffer gives a buffer and its net. Such nets are renamed.
-set renamed 0
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$block findInst $name] ne "NULL"} {
-        $net rename ${name}_net
-        incr renamed
-    }
-}
-puts "ECO nets renamed $renamed"
-
 # EXTRACTED PARASITICS
+# Pad cells of this stage can bring new nets named like instances (R08), so the names are checked before each.
 proc read_extraction {name} {
+    puts "ECO nets renamed [rename_instance_named_nets]"
     extract_and_read $::env(OUT_DIR)/$name.spef
 }
 read_extraction 5_eco_before
@@ -32,17 +23,6 @@ proc capacitance_violations {} {
     sta::redirect_string_begin
     report_check_types -max_capacitance -violators
     return [regexp -all {\(VIOLATED\)} [sta::redirect_string_end]]
-}
-
-proc macro_leads {} {
-    global block
-    set leads {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} {
-            lappend leads $inst [expr {[mean_arrival [capture_registers $inst]] - [clock_arrival [$inst findITerm A_CLK]]}]
-        }
-    }
-    return $leads
 }
 
 set setup_before [worst_slack -max]
@@ -73,17 +53,7 @@ remove_fillers
 # that an edit touches loses its extracted parasitics in this session, so the tree is not balanced here again (on run
 # R07's route, two leaf rounds read 1,500 padded groups as earlier than before).
 set balance_master $::env(CTS_BALANCE_BUF)
-# A macro that leads its capture registers by more than the window allows gets pad cells ahead of its tap buffer, one
-# for each balance step over 0.2 ns under the window's top.
-foreach {macro lead} [macro_leads] {
-    if {$lead > $::env(CTS_MACRO_LEAD_MAX) - $::env(ECO_LEAD_GUARD)} {
-        set pads [expr {int(ceil(($lead - $::env(CTS_MACRO_LEAD_MAX) + 0.2) / $::env(CTS_BALANCE_STEP)))}]
-        for {set pad 0} {$pad < $pads} {incr pad} {
-            pad_clock_input [[clock_driver [$macro findITerm A_CLK]] getInst]
-        }
-        puts [format "ECO lead pads %s %d" [$macro getName] $pads]
-    }
-}
+pad_macro_leads $::env(CTS_MACRO_LEAD_MAX) $::env(ECO_LEAD_GUARD) $::env(CTS_BALANCE_STEP)
 
 # REPAIR ON THE ROUTED DATABASE
 # Only cells that repair adds or resizes move. The whole design is then routed again, globally and in detail: on R07 an incremental detailed route stopped at non-orthogonal Metal2 wires beside the macro pins (DRT-1010) on nets that the repair had not touched, and incremental guides came out congested (DRT-0352).

@@ -161,6 +161,41 @@ write_db $::env(OUT_DIR)/5_grt_unrepaired.odb
 estimate_parasitics -global_routing
 source $::env(FLOW_DIR)/report_timing.tcl
 
+# CLOCK BALANCE ON THE GLOBAL ROUTES
+# Placement estimates misjudge the routed tree: on R08's first route the registers' extracted arrivals differed from
+# the estimates by -0.34 to +0.46 ns (long tree nets around the macro blocks slower, short local nets faster), and a
+# tree balanced to 0.200 ns spread to 0.820 ns. The global routes carry the layers and the detours, so the tree is
+# balanced again on them: each round's pad cells are legalized and routed incrementally before the arrivals are read
+# again. On R08's tree this gave 0.432 ns at global route and 0.465 ns extracted after the detailed route.
+source $::env(FLOW_DIR)/clock_tree.tcl
+source $::env(FLOW_DIR)/clock_leads.tcl
+set slow [lindex [sta::scenes] 0]
+set balance_window $::env(GRT_BALANCE_WINDOW)
+set balance_step $::env(CTS_BALANCE_STEP)
+set balance_master $::env(CTS_BALANCE_BUF)
+proc refresh_global_routes {} {
+    connect_supplies
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/5_grt_balance_congestion.rpt
+    global_route -start_incremental
+    estimate_parasitics -global_routing
+}
+set ::clock_parasitics refresh_global_routes
+global_route -start_incremental
+balance_rounds $::env(GRT_BALANCE_ROUNDS)
+if {[pad_macro_leads $::env(CTS_MACRO_LEAD_MAX) $::env(ECO_LEAD_GUARD) $::env(CTS_BALANCE_STEP)]} {
+    connect_supplies
+    detailed_placement
+}
+global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/5_grt_balance_congestion.rpt
+estimate_parasitics -global_routing
+lassign [clock_spread [register_arrivals]] earliest latest
+puts [format "GRT balanced: setup %.3f ns, hold %.3f ns, clock earliest %.3f latest %.3f skew %.3f" \
+    [worst_slack -max] [worst_slack -min] $earliest $latest [expr {$latest - $earliest}]]
+foreach {macro lead} [macro_leads] {
+    puts [format "GRT lead %s %.3f ns" [$macro getName] $lead]
+}
+
 # ANTENNAS
 # Each repair round reroutes every net near a new diode, so the rounds are few and the margin is wide.
 check_antennas -report_file $::env(REPORT_DIR)/5_grt_antenna_before.rpt
