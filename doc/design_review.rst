@@ -85,43 +85,43 @@ testbench (``+test=NAME``); a study is in the reference model
      - moderate
      - Gate clusters on a 100 um grid, sparser flop clusters near the
        arbiter, canceller and register file.
-     - spare-cell script after the last buffer: 2.10% of cell area, farthest
-       cell 99.8 um from a cluster (run R07)
+     - spare-cell script after the last buffer: 2.05% of cell area, farthest
+       cell 99.4 um from a cluster (run R08)
    * - 10
      - A_CLK cannot share a leaf with 64 registers under the kit's fanout
        limit of 8.
      - moderate
      - Each bank port is one balanced sub-tree with A_CLK tapped 0.5 to 1 ns
        ahead.
-     - sign-off timing and the clock report on the final layout (run R07):
-       leads 0.584 to 1.054 ns, two over 1 ns; skew 0.642 ns at slow, over
-       budget
+     - sign-off timing and the clock report on the final layout (run R08):
+       leads 0.585 to 0.798 ns, all inside the window; skew 0.690 ns at slow,
+       over budget
    * - 11
      - A read-modify-write through the logic block is a 3.2 to 6.6 mm round
        trip.
      - moderate
      - Subtract and saturate in each channel; the replica is broadcast along
        the channels.
-     - channel subtract paths by name: +3.813 ns after routing, extracted
-       (run R07)
+     - channel subtract paths by name: +3.215 ns after routing, extracted
+       (run R08)
    * - 12
      - A_DIN hold at the slow corner needs about 800 delay cells with
        registers on the macro's own leaf.
      - moderate
      - The early A_CLK tap covers it.
-     - sign-off hold on R07: worst A_DIN miss -0.065 ns at slow (u_res7);
-       750 hold buffers at the tree, no delay-cell block at the macros
+     - sign-off hold on R08: met at every corner and mode; 799 hold buffers
+       at the tree and 1,361 in the ECO, no delay-cell block at the macros
    * - 13
      - The arbiter budget left little margin once summed.
      - moderate
      - Full budget with MEN slew capped, 1.5 ns kept for stepping B.
-     - arbiter paths by name: +2.525 ns after routing, extracted (run R07)
+     - arbiter paths by name: +2.056 ns after routing, extracted (run R08)
    * - 14
      - A per-block pre-mux would join channels N and S through the raw row.
      - moderate
      - Each channel has its own return buses.
-     - floorplan check (passes in CI); global route of R07 has no overflow
-       once no net crosses a macro row (run R06)
+     - floorplan check (passes in CI); global routes of R07 and R08 have no
+       overflow once no net crosses a macro row (run R06)
    * - 15
      - Stepping B needs ungated spare flops, kept select nets and antenna
        diodes.

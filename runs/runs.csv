@@ -6,3 +6,4 @@ R04,48ca429,clock tree with branch balance,-0.064,-0.091,0.038,,,,,clk insertion
 R05,ddc8298,global route for congestion (stopped),,,,,,,,antenna repair still rerouting after 45 min; no database written; see R05.rst
 R06,ce2635e,global route experiments on R05's database,,,,2325,,,,overflow over the middle macro row from nets crossing it; channel mouth buffers and scan order fix it; see R06.rst
 R07,58543d0,synthesis to GDS and whole sign-off,-0.352,-0.510,-0.065,0,0,1487795,101769,flow extracted setup +0.101; clock skew 0.642 at slow once routed; see R07.rst
+R08,6f94564,synthesis to GDS and whole sign-off,+0.405,0,+0.065,0,0,1537601,104675,setup and hold met in sign-off; clock skew 0.690 at slow once routed; rtl 45 registers; see R08.rst
