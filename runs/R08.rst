@@ -118,8 +118,12 @@ routes (four rounds with incremental global routing, 3,702 pads, and lead
 pads on eight taps) and reaches 0.432 ns there (2.867 to 3.298 ns). After
 its detailed route (no violation), the extracted spread is 0.465 ns (latest
 3.278 ns), against R08's 0.820 ns at the same point: better, still over
-0.3 ns. Its ECO had not finished at this record, and the trial is not in the
-committed flow.
+0.3 ns. After its ECO (hold and setup repair and a new full route) the
+extracted spread is 0.592 ns (latest 3.377 ns), with setup -0.222 ns and hold
+-0.078 ns, against R08's 0.690 ns, +0.092 ns and +0.027 ns after its ECO: the
+ECO's reroute spreads the tree again and the gain shrinks to 0.1 ns. The
+balance on the global routes was committed after R08 (56c3f62) on this
+evidence; it does not reach the budget alone.
 
 The own clock report on the final layout (``make check-clocks``)::
 

@@ -76,8 +76,8 @@ Weaknesses found along the way and not yet answered:
 - The clock tree is balanced to 0.200 ns on placement parasitics and spreads
   to 0.690 ns once routed; the registers' extracted arrivals differ from the
   estimates by -0.34 to +0.46 ns (runs/R08.rst). Balance on the global routes
-  brought a trial to 0.465 ns, still over budget, and insertion stays over
-  3 ns at the slow corner.
+  brought a trial to 0.465 ns after detailed routing and 0.592 ns after its
+  ECO, still over budget, and insertion stays over 3 ns at the slow corner.
 - SRAM outputs drive the long wires to their capture registers: 21 A_DOUT pins
   stay over 64 fF after the ECO's capacitance repair. A buffer beside each
   A_DOUT pin is the likely fix; it was not tried.
