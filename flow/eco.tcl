@@ -48,17 +48,30 @@ proc antenna_violators {report} {
     return $violators
 }
 
-# Gate area of each buffer's input, from the cell library's LEF, which OpenDB does not give to Tcl.
+# Gate area of each input pin, from the cell library's LEF, which OpenDB does not give to Tcl.
 set buffer_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set file [open $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef]
 set macro ""
+set lef_pin ""
 foreach line [split [read $file] \n] {
     regexp {^MACRO (\S+)} $line -> macro
-    if {[lsearch $buffer_sizes $macro] >= 0 && [regexp {ANTENNAGATEAREA ([0-9.]+)} $line -> area]} {
-        dict set gate_areas $macro $area
+    regexp {^\s*PIN (\S+)} $line -> lef_pin
+    if {[regexp {ANTENNAGATEAREA ([0-9.]+)} $line -> area]} {
+        dict set pin_gate_areas $macro $lef_pin $area
+        if {[lsearch $buffer_sizes $macro] >= 0} {
+            dict set gate_areas $macro $area
+        }
     }
 }
 close $file
+proc pin_gate_area {master pin} {
+    global pin_gate_areas
+    if {[dict exists $pin_gate_areas $master $pin]} {
+        return [dict get $pin_gate_areas $master $pin]
+    }
+    return 0.0
+}
+set antenna_buffers 0
 foreach master $buffer_sizes {
     if {![dict exists $gate_areas $master]} {
         error "no gate area for $master in the cell library's LEF"
@@ -340,7 +353,40 @@ if {[worst_slack -max] < 0.0 || [worst_slack -min] < 0.0 || $antennas_round > 0}
         set master [[$inst getMaster] getName]
         set index [lsearch $buffer_sizes $master]
         if {$index < 0} {
-            puts "ECO round 2 antenna on $net at $inst_name/$pin ($master) left: not a buffer input"
+            # Any other input (R12: a register's scan input at ratio 240.55, which diodes, the jump and the
+            # buffer sizes left) gets a buffer of its own beside it, whose larger gate ends the long run instead.
+            set sink [$inst findITerm $pin]
+            set gate_area [pin_gate_area $master $pin]
+            if {$sink eq "NULL" || $gate_area <= 0.0} {
+                puts "ECO round 2 antenna on $net at $inst_name/$pin ($master) left: no gate area for the pin"
+                continue
+            }
+            set target [expr {$ratio * $gate_area / ($limit * (1.0 - $::env(ANTENNA_MARGIN) / 100.0))}]
+            set chosen ""
+            foreach candidate $buffer_sizes {
+                if {[dict get $gate_areas $candidate] >= $target} {
+                    set chosen $candidate
+                    break
+                }
+            }
+            if {$chosen eq ""} {
+                puts "ECO round 2 antenna on $net at $inst_name/$pin ($master) left: no buffer has gate area $target"
+                continue
+            }
+            set old_net [$sink getNet]
+            set name eco_antenna_[incr antenna_buffers]
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $chosen] $name]
+            set new_net [odb::dbNet_create $block ${name}_net]
+            $new_net setSigType SIGNAL
+            $sink disconnect
+            $sink connect $new_net
+            [$buffer findITerm A] connect $old_net
+            [$buffer findITerm X] connect $new_net
+            $buffer setLocation {*}[$inst getLocation]
+            $buffer setPlacementStatus PLACED
+            puts [format "ECO round 2 antenna on %s: %s %s ahead of %s/%s (ratio %.2f, gate area %.4f -> %.4f)" \
+                $net $chosen $name $inst_name $pin $ratio $gate_area [dict get $gate_areas $chosen]]
+            incr upsized
             continue
         }
         set target [expr {$ratio * [dict get $gate_areas $master] / ($limit * (1.0 - $::env(ANTENNA_MARGIN) / 100.0))}]
@@ -384,7 +430,7 @@ if {[worst_slack -max] < 0.0 || [worst_slack -min] < 0.0 || $antennas_round > 0}
             odb::dbWire_destroy [$net getWire]
         }
     }
-    puts "ECO round 2 cells added or resized [llength $changed], buffers upsized for antennas $upsized, nets cleared [dict size $touched]"
+    puts "ECO round 2 cells added or resized [llength $changed], buffers upsized or added for antennas $upsized, nets cleared [dict size $touched]"
     global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/5_eco_round_congestion.rpt
     detailed_route \
         -output_drc $::env(REPORT_DIR)/5_eco_drc.rpt \

@@ -17,7 +17,9 @@ proc add_cell {master_name name x y} {
 # SPARE CELLS AFTER THE LAST BUFFER
 # The tree, its balance buffers and hold repair put cells where no spare cluster placed before them reaches. Each such cell gets a gate cluster of the placement's kind at its own place, and the clusters after it count from there.
 set spare_gates {sg13g2_mux2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21o_1 sg13g2_inv_1 sg13g2_inv_1 sg13g2_antennanp sg13g2_antennanp}
-set reach $::env(SPARE_REACH)
+# The ECO that follows puts hold and repair buffers beside the cells that it serves, up to a few micrometres away (R12:
+# u_detector/hold31378 at 102.4 um), so clusters here reach SPARE_ECO_GUARD short of the rule.
+set reach [expr {$::env(SPARE_REACH) - $::env(SPARE_ECO_GUARD)}]
 set last_cluster 0
 set others {}
 foreach inst [$block getInsts] {
