@@ -319,7 +319,10 @@ read_extraction 5_eco_round
 set report $::env(REPORT_DIR)/5_eco_round_antenna.rpt
 set antennas_round [check_antennas -report_file $report]
 puts [format "ECO round 2 before: setup %.3f ns, hold %.3f ns, antenna nets %d" [worst_slack -max] [worst_slack -min] $antennas_round]
-if {[worst_slack -max] < 0.0 || [worst_slack -min] < 0.0 || $antennas_round > 0} {
+source $::env(FLOW_DIR)/spare_clusters.tcl
+set spare_gaps [llength [add_spare_clusters $::env(SPARE_REACH) 0]]
+puts "ECO round 2 cells beyond $::env(SPARE_REACH) um of a spare cluster: $spare_gaps"
+if {[worst_slack -max] < 0.0 || [worst_slack -min] < 0.0 || $antennas_round > 0 || $spare_gaps > 0} {
     global_route -start_incremental
     set before {}
     foreach inst [$block getInsts] {
@@ -406,7 +409,16 @@ if {[worst_slack -max] < 0.0 || [worst_slack -min] < 0.0 || $antennas_round > 0}
             $net $inst_name $master $chosen $ratio [dict get $gate_areas $master] [dict get $gate_areas $chosen]]
         incr upsized
     }
+    # SPARES AFTER THE LAST BUFFER
+    # A buffer of the first round or of this one that no cluster reaches gets one beside it (R12: a hold buffer at
+    # 102.4 um). Clusters added at global route for a margin instead took the share from 2.7% to 3.3% (R13's first
+    # try, 141 clusters at 85 um), over the statement of work's 3%.
+    set new_spares [add_spare_clusters $::env(SPARE_REACH)]
+    puts "ECO round 2 spare clusters added [expr {[llength $new_spares] / 9}]"
     connect_supplies
+    foreach inst $new_spares {
+        $inst setDoNotTouch 1
+    }
 
     # Every net on a new, resized or moved cell, or on a pin whose net changed (pin swaps, removed delay cells), is
     # routed again.

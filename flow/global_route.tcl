@@ -6,90 +6,12 @@ set_flow_routing_layers
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
-proc add_cell {master_name name x y} {
-    global block dbu
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
-    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-    $inst setPlacementStatus PLACED
-    return $inst
-}
-
-# SPARE CELLS AFTER THE LAST BUFFER
-# The tree, its balance buffers and hold repair put cells where no spare cluster placed before them reaches. Each such cell gets a gate cluster of the placement's kind at its own place, and the clusters after it count from there.
-set spare_gates {sg13g2_mux2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21o_1 sg13g2_inv_1 sg13g2_inv_1 sg13g2_antennanp sg13g2_antennanp}
-# The ECO that follows puts hold and repair buffers beside the cells that it serves, up to a few micrometres away (R12:
-# u_detector/hold31378 at 102.4 um), so clusters here reach SPARE_ECO_GUARD short of the rule.
-set reach [expr {$::env(SPARE_REACH) - $::env(SPARE_ECO_GUARD)}]
-set last_cluster 0
-set others {}
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock]} {
-        continue
-    }
-    set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    if {[regexp {^spare_gate_(\d+)_} [$inst getName] -> number]} {
-        dict lappend clusters $number [list $x $y]
-        set last_cluster [expr {max($last_cluster, $number)}]
-    } elseif {![string match spare_* [$inst getName]]} {
-        lappend others [list $x $y]
-    }
-}
-proc bin_of {x y} {
-    global reach
-    return [list [expr {int(floor($x / $reach))}] [expr {int(floor($y / $reach))}]]
-}
-dict for {number points} $clusters {
-    set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
-    dict lappend bins [bin_of $x $y] [list $x $y]
-}
-proc is_covered {x y} {
-    global bins reach
-    lassign [bin_of $x $y] i j
-    foreach di {-1 0 1} {
-        foreach dj {-1 0 1} {
-            set key [list [expr {$i + $di}] [expr {$j + $dj}]]
-            if {![dict exists $bins $key]} {
-                continue
-            }
-            foreach centre [dict get $bins $key] {
-                if {hypot($x - [lindex $centre 0], $y - [lindex $centre 1]) <= $reach} {
-                    return 1
-                }
-            }
-        }
-    }
-    return 0
-}
-set added 0
-set new_spares {}
-foreach point $others {
-    lassign $point x y
-    if {[is_covered $x $y]} {
-        continue
-    }
-    set name spare_gate_[incr last_cluster]
-    set tie [add_cell sg13g2_tielo ${name}_tie $x $y]
-    set net [odb::dbNet_create $block ${name}_lo]
-    [$tie findITerm L_LO] connect $net
-    lappend new_spares $tie
-    set index 0
-    foreach master $spare_gates {
-        set inst [add_cell $master ${name}_[incr index] $x $y]
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {
-                $iterm connect $net
-            }
-        }
-        lappend new_spares $inst
-    }
-    dict lappend bins [bin_of $x $y] [list $x $y]
-    incr added
-}
-puts "SPARES added_gate_clusters $added"
+# SPARE CELLS AFTER THE TREE
+# The tree, its balance buffers and hold repair put cells where no spare cluster placed before them reaches; the ECO
+# checks again after its last buffer.
+source $::env(FLOW_DIR)/spare_clusters.tcl
+set new_spares [add_spare_clusters $::env(SPARE_REACH)]
+puts "SPARES added_gate_clusters [expr {[llength $new_spares] / 9}]"
 
 # MACRO ANTENNA DIODES
 # The macro's abstract has no antenna values, so neither the router nor the check can judge a net that crosses its edge. Each macro input on a net driven by logic, and each gate that a macro output drives, gets a diode beside the pin.
