@@ -114,6 +114,11 @@ ECO_HOLD_CELL_SLACK := 0.5
 ECO_LEAD_GUARD := 0.05
 # Rounds of diodes and detailed routing after the ECO's route
 ECO_ANTENNA_ROUNDS := 4
+# Stepping B's scratch route of the patch's nets, every other wire held: Metal4 and Metal5 free of the flow's
+# adjustment, and rounds that release the held signal nets at its violations.
+RESPIN_GRT_ADJUSTMENT := Metal2 0.65 Metal3 0.5 Metal4 0 Metal5 0
+RESPIN_RELEASE_ROUNDS := 2
+RESPIN_DRT_END_ITER := 8
 
 # FINAL VIEWS
 RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules

@@ -1,5 +1,166 @@
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/setup.tcl
+
+# SCRATCH ROUTE
+# The router moves any regular wire that it meets, FIXED or not, so the nets to be routed get a session of their own.
+# It reads the patched DEF (from the .odb it crashes) and turns every other net into a special net whose wires are
+# special boxes, which the router only avoids. The new wires go back to the main session as records of their paths.
+if {[info exists ::env(RESPIN_ROUTE)]} {
+    read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+    read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+    read_lef $kit/sg13g2_sram/lef/$macro_cell.lef
+    read_def $::env(RESPIN_ROUTE)
+    set block [ord::get_db_block]
+    set_flow_routing_layers
+
+    # A segment's box comes from the database's own shape of it, so widths, extensions and rules are as loaded.
+    proc hold_net {net} {
+        set wire [$net getWire]
+        set swire [odb::dbSWire_create $net ROUTED]
+        set decoder [odb::dbWireDecoder]
+        $decoder begin $wire
+        set points 0
+        while {[set op [$decoder next]] != 12} {
+            switch $op {
+                0 - 1 - 3 {
+                    set points 0
+                }
+                2 {
+                    set points 1
+                    set point [$wire getCoord [$decoder getJunctionValue]]
+                    set x [$point getX]
+                    set y [$point getY]
+                }
+                4 - 5 {
+                    lassign [$decoder getPoint] x y
+                    if {[incr points] > 1} {
+                        set shape [$wire getShape [$decoder getJunctionId]]
+                        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+                    }
+                }
+                6 {
+                    odb::dbSBox_create $swire [$decoder getVia] $x $y NONE
+                }
+                7 {
+                    odb::dbSBox_create $swire [$decoder getTechVia] $x $y NONE
+                }
+                8 {
+                    set index [$decoder getJunctionId]
+                    set delta {}
+                    for {set offset 0} {$offset < 4} {incr offset} {
+                        lappend delta [$wire getData [expr {$index + $offset}]]
+                    }
+                    lassign $delta x1 y1 x2 y2
+                    odb::dbSBox_create $swire [$decoder getLayer] [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}] NONE
+                }
+            }
+        }
+        odb::dbWire_destroy $wire
+        $net setSpecial
+    }
+
+    set file [open $::env(RESPIN_NETS)]
+    set routed {}
+    foreach name [split [string trim [read $file]] \n] {
+        dict set routed $name 1
+    }
+    close $file
+    set held 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [dict exists $routed [$net getName]]} {
+            continue
+        }
+        if {[$net getWire] ne "NULL"} {
+            hold_net $net
+            incr held
+        } else {
+            $net setSpecial
+        }
+    }
+    puts "RESPIN scratch route: [dict size $routed] nets to route, $held held as special wires"
+
+    # The held wires already take most of Metal4 and Metal5 in the route's capacity, so the scratch route has its
+    # own adjustments; with the flow's, the patch's long nets went onto Metal2 and Metal3 (R11B-H: 572 um of
+    # 26,000 um on Metal4, priority path -0.246 ns).
+    foreach {layer adjustment} $::env(RESPIN_GRT_ADJUSTMENT) {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -allow_congestion -congestion_report_file $::env(RESPIN_CONGESTION)
+    # Passes past the first few only shuffle the last violations against wires that may not move (R11B-H: 23 or 24
+    # from pass 4 to 39); the release rounds answer those instead.
+    detailed_route \
+        -output_drc $::env(REPORT_DIR)/6_respin_drc.rpt \
+        -droute_end_iter $::env(RESPIN_DRT_END_ITER) \
+        -verbose 1
+
+    # Paths as the decoder gives them, with junctions by their index in the wire.
+    set file [open $::env(RESPIN_WIRES) w]
+    foreach name [dict keys $routed] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "net $name is not in the scratch DEF"
+        }
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            puts $file [list $name {}]
+            continue
+        }
+        set decoder [odb::dbWireDecoder]
+        $decoder begin $wire
+        set records {}
+        while {[set op [$decoder next]] != 12} {
+            switch $op {
+                0 - 1 - 2 - 3 {
+                    set record [list [lindex {path short junction vwire} $op] [$decoder getWireType]]
+                    if {$op == 0} {
+                        lappend record [[$decoder getLayer] getName]
+                    } elseif {$op == 2} {
+                        lappend record [$decoder getJunctionValue]
+                    } else {
+                        lappend record [$decoder getJunctionValue] [[$decoder getLayer] getName]
+                    }
+                    if {[$decoder peek] == 11} {
+                        $decoder next
+                        set rule [$decoder getRule]
+                        lappend record [list [[$rule getNonDefaultRule] getName] [[$rule getLayer] getName]]
+                    }
+                    lappend records $record
+                }
+                4 {
+                    lappend records [list point [$decoder getJunctionId] {*}[$decoder getPoint]]
+                }
+                5 {
+                    lappend records [list point [$decoder getJunctionId] {*}[$decoder getPoint_ext]]
+                }
+                6 {
+                    lappend records [list via [$decoder getJunctionId] [[$decoder getVia] getName]]
+                }
+                7 {
+                    lappend records [list techvia [$decoder getJunctionId] [[$decoder getTechVia] getName]]
+                }
+                8 {
+                    set index [$decoder getJunctionId]
+                    set record rect
+                    for {set offset 0} {$offset < 4} {incr offset} {
+                        lappend record [$wire getData [expr {$index + $offset}]]
+                    }
+                    lappend records $record
+                }
+                9 {
+                    set iterm [$decoder getITerm]
+                    lappend records [list iterm [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+                }
+                10 {
+                    lappend records [list bterm [[$decoder getBTerm] getName]]
+                }
+            }
+        }
+        puts $file [list $name $records]
+    }
+    close $file
+    exit
+}
+
 package require json
 load_stage $::env(RESPIN_BASE) $::env(REPAIR_CORNERS)
 set_kit_rc
@@ -277,11 +438,6 @@ foreach change [dict get $patch changes] {
 }
 
 # EDITS
-# Guides of the global route are kept for every net that the edits leave alone.
-foreach {layer adjustment} $::env(GRT_ADJUSTMENT) {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -start_incremental
 set touched {}
 
 proc net_of {ref} {
@@ -355,17 +511,158 @@ foreach entry [dict get $patch reconnect] {
 puts "RESPIN nets touched [dict size $touched]: [lsort [dict keys $touched]]"
 
 # ROUTING
-# Only the touched nets lose their wires. The detailed router then routes them and repairs what they meet.
-foreach net [dict values $touched] {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+# The nets lose their wires here and are routed in a scratch session of this script. Their new paths are encoded
+# again on the same nets, and no other wire of this database is rewritten.
+proc route_apart {nets label} {
+    global block out
+    set tech [[ord::get_db] getTech]
+    foreach net $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    set ::env(RESPIN_ROUTE) $out/6_respin_$label.def
+    set ::env(RESPIN_NETS) $out/6_respin_$label.nets
+    set ::env(RESPIN_WIRES) $out/6_respin_$label.wires
+    set ::env(RESPIN_CONGESTION) $::env(REPORT_DIR)/6_respin_congestion_$label.rpt
+    write_def $::env(RESPIN_ROUTE)
+    file delete -force $::env(REPORT_DIR)/6_respin_drc.rpt
+    set file [open $::env(RESPIN_NETS) w]
+    foreach net $nets {
+        puts $file [$net getName]
+    }
+    close $file
+    exec openroad -no_init -threads $::env(THREADS) -exit $::env(FLOW_DIR)/respin.tcl >@ stdout 2>@ stderr
+    unset ::env(RESPIN_ROUTE)
+
+    set file [open $::env(RESPIN_WIRES)]
+    set lines [split [string trim [read $file]] \n]
+    close $file
+    if {[llength $lines] != [llength $nets]} {
+        error "scratch route returned [llength $lines] of [llength $nets] nets"
+    }
+    foreach line $lines {
+        lassign $line name records
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "scratch route returned an unknown net $name"
+        }
+        if {![llength $records]} {
+            continue
+        }
+        set encoder [odb::dbWireEncoder]
+        $encoder begin [odb::dbWire_create $net]
+        set ids {}
+        foreach record $records {
+            set rest [lassign $record kind]
+            switch $kind {
+                path - junction - short - vwire {
+                    set rule ""
+                    switch $kind {
+                        path {
+                            lassign $rest type layer rule
+                            set arguments [list [$tech findLayer $layer] $type]
+                        }
+                        junction {
+                            lassign $rest type id rule
+                            set arguments [list [dict get $ids $id] $type]
+                        }
+                        default {
+                            lassign $rest type id layer rule
+                            set arguments [list [dict get $ids $id] [$tech findLayer $layer] $type]
+                        }
+                    }
+                    if {$rule ne ""} {
+                        lassign $rule rule_name rule_layer
+                        set ndr [$block findNonDefaultRule $rule_name]
+                        if {$ndr eq "NULL"} {
+                            set ndr [$tech findNonDefaultRule $rule_name]
+                        }
+                        lappend arguments [$ndr getLayerRule [$tech findLayer $rule_layer]]
+                    }
+                    switch $kind {
+                        path - junction { $encoder newPath {*}$arguments }
+                        short { $encoder newPathShort {*}$arguments }
+                        vwire { $encoder newPathVirtualWire {*}$arguments }
+                    }
+                }
+                point {
+                    # With three integers the call takes the third as an extension, not as a property.
+                    lassign $rest id x y extension
+                    if {$extension eq ""} {
+                        dict set ids $id [$encoder addPoint $x $y]
+                    } else {
+                        dict set ids $id [$encoder addPoint $x $y $extension]
+                    }
+                }
+                via {
+                    lassign $rest id name
+                    dict set ids $id [$encoder addVia [$block findVia $name]]
+                }
+                techvia {
+                    lassign $rest id name
+                    dict set ids $id [$encoder addTechVia [$tech findVia $name]]
+                }
+                rect {
+                    $encoder addRect {*}$rest
+                }
+                iterm {
+                    $encoder addITerm [[$block findInst [lindex $rest 0]] findITerm [lindex $rest 1]]
+                }
+                bterm {
+                    $encoder addBTerm [$block findBTerm [lindex $rest 0]]
+                }
+            }
+        }
+        $encoder end
     }
 }
-global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/6_respin_congestion.rpt
-detailed_route \
-    -output_drc $::env(REPORT_DIR)/6_respin_drc.rpt \
-    -droute_end_iter $::env(DRT_END_ITER) \
-    -verbose 1
+
+route_apart [dict values $touched] patch
+
+# HELD NEIGHBOURS
+# A held wire that crosses a rewired pin leaves the new net's landing no room, and the router may not move it
+# (R11B-H: 24 Metal2 shorts and spacings, each between a touched net and a held signal net). The signal nets that
+# the scratch route's violations name are released, and only they, and routed again with the touched nets. Clock
+# nets stay held.
+proc drc_neighbours {report routed} {
+    global block
+    set neighbours {}
+    if {![file exists $report]} {
+        error "the scratch route wrote no violation report $report"
+    }
+    set file [open $report]
+    foreach line [split [read $file] \n] {
+        if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+            continue
+        }
+        foreach source $sources {
+            if {![regexp {^net:(.+)$} $source -> name]} {
+                continue
+            }
+            # The report gives names without the database's escapes.
+            set net [find_object Net [string map {\\ {}} $name]]
+            if {[dict exists $routed [$net getName]] || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+                continue
+            }
+            dict set neighbours [$net getName] $net
+        }
+    }
+    close $file
+    return $neighbours
+}
+set routed $touched
+set released {}
+for {set round 1} {$round <= $::env(RESPIN_RELEASE_ROUNDS)} {incr round} {
+    set neighbours [drc_neighbours $::env(REPORT_DIR)/6_respin_drc.rpt $routed]
+    if {![dict size $neighbours]} {
+        break
+    }
+    puts "RESPIN release round $round: [dict size $neighbours] held nets at the violations: [lsort [dict keys $neighbours]]"
+    set routed [dict merge $routed $neighbours]
+    set released [dict merge $released $neighbours]
+    route_apart [dict values $routed] release$round
+}
 
 # ANTENNAS
 # A touched net that breaks the antenna rule takes the nearest free spare diode at the pin that the report names, and
@@ -393,7 +690,7 @@ for {set round 1} {$round <= 2} {incr round} {
     check_antennas -report_file $::env(REPORT_DIR)/6_respin_antenna.rpt
     set repairs {}
     dict for {name where} [antenna_violators $::env(REPORT_DIR)/6_respin_antenna.rpt] {
-        if {![dict exists $touched [string map {\\ {}} $name]] && ![dict exists $touched $name]} {
+        if {![dict exists $routed [string map {\\ {}} $name]] && ![dict exists $routed $name]} {
             puts "RESPIN antenna on untouched net $name"
             continue
         }
@@ -402,8 +699,7 @@ for {set round 1} {$round <= 2} {incr round} {
     if {![dict size $repairs]} {
         break
     }
-    global_route -start_incremental
-    set rerouted_nets {}
+    set repaired {}
     dict for {name point} $repairs {
         set net [find_object Net [string map {\\ {}} $name]]
         dict set new_points new:antenna [list $point]
@@ -413,16 +709,9 @@ for {set round 1} {$round <= 2} {incr round} {
         [$diode findITerm A] connect $net
         $diode setDoNotTouch 1
         puts [format "RESPIN antenna round %d: %s takes %s at (%.1f, %.1f)" $round $name [$diode getName] {*}[location $diode]]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
+        lappend repaired $net
     }
-    # Without a report file the router wrote its congestion report to a garbled name in the working folder.
-    global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/6_respin_congestion_antenna.rpt
-    detailed_route \
-        -output_drc $::env(REPORT_DIR)/6_respin_drc.rpt \
-        -droute_end_iter $::env(DRT_END_ITER) \
-        -verbose 1
+    route_apart $repaired antenna$round
 }
 check_antennas -report_file $::env(REPORT_DIR)/6_respin_antenna.rpt
 set antennas [dict keys [antenna_violators $::env(REPORT_DIR)/6_respin_antenna.rpt]]
@@ -448,6 +737,7 @@ if {[file exists $::env(REPORT_DIR)/6_respin_drc.rpt]} {
     close $file
 }
 puts "RESPIN rerouted [llength $rerouted]: $rerouted"
+puts "RESPIN released nets [dict size $released]: [lsort [dict keys $released]]"
 puts "RESPIN other nets with changed wires [llength $moved]: [lrange $moved 0 50]"
 puts "RESPIN drc $drc antenna nets [llength $antennas]: $antennas"
 
