@@ -41,7 +41,7 @@ COMMON := flow/setup.tcl $(SDC)
 COMMON_SETTINGS := $(ROUTING_LAYERS) $(CLOCK_ROUTING_LAYERS) $(RC_CORNER_SCALE)
 
 .PHONY: synth floorplan pdn place_global spares scan place cts global_route route eco final gds picture views \
-    flow-ci check-floorplan check-clocks check-spares exception-report scan-sim reset-sim power-sources early signoff signoff-base signoff-stepb stepb-rtl stepb-formal stepb-test stepb clean FORCE
+    flow-ci check-floorplan check-clocks check-spares exception-report scan-sim reset-sim power-sources early signoff signoff-base signoff-stepb stepb-rtl stepb-formal stepb-test stepb layer-compare layer-compare-selftest respin-gates clean FORCE
 
 synth: $(FLOW)/1_synth.odb
 floorplan: $(FLOW)/2_floorplan.odb
@@ -297,6 +297,8 @@ signoff-stepb: $(FLOW)/6_final.gds
 	$(MAKE) --no-print-directory stepb THREADS=$(SIGNOFF_THREADS) || touch $(STEPB)/signoff.failed
 	$(MAKE) --no-print-directory stepb-formal stepb-test || touch $(STEPB)/signoff.failed
 	signoff run signoff/basalt_rx_b.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/stepb || touch $(STEPB)/signoff.failed
+	$(MAKE) --no-print-directory layer-compare-selftest layer-compare || touch $(STEPB)/signoff.failed
+	$(MAKE) --no-print-directory respin-gates || touch $(STEPB)/signoff.failed
 
 # STEPPING B
 # The frozen RTL stays as it is. Stepping B is a patch applied to a copy of rtl/ and formal/, which
@@ -364,6 +366,25 @@ $(STEPB_FLOW)/timing.stamp: $(STEPB_FLOW)/6_final.odb flow/respin_timing.tcl flo
 	        $(OPENROAD) flow/respin_timing.tcl 2>&1 | tee $(STEPB_FLOW)/logs/6_respin_$$mode.log; \
 	done
 	touch $@
+
+# The layer comparison of the two revisions' GDS files: nothing but metal and via layers may differ. Its self-test
+# writes small layouts with a metal-only change, a moved active box and a missing base layer.
+LAYER_PROPERTIES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+
+layer-compare-selftest:
+	$(PYTHON_EXE) scripts/layer_compare_selftest.py $(LAYER_PROPERTIES) $(STEPB)/layer_selftest 2>&1 | tee $(STEPB)/layer_selftest.log
+	grep -q '^SELFTEST PASS' $(STEPB)/layer_selftest.log
+
+layer-compare: $(FLOW)/6_final.gds $(STEPB_FLOW)/6_final.gds
+	$(PYTHON_EXE) scripts/layer_compare.py $^ $(LAYER_PROPERTIES) $(THREADS) 2>&1 | tee $(STEPB)/layer_compare.log
+	grep -q '^LAYERS PASS' $(STEPB)/layer_compare.log
+
+# Spare gates each change took, from the respin's own count, against the statement of work's 30.
+respin-gates: $(STEPB_FLOW)/logs/6_respin.log
+	@awk '/^RESPIN change /{ gates = $$(NF - 3); print; if (gates + 0 > $(STEPB_MAX_GATES)) bad = 1; n++ } \
+	    END { if (n != 2) { print "GATES FAIL " n + 0 " changes reported"; exit 1 } \
+	          if (bad) { print "GATES FAIL a change takes more than $(STEPB_MAX_GATES) gates"; exit 1 } \
+	          print "GATES PASS" }' $<
 
 clean:
 	rm -rf $(FLOW)
