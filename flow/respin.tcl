@@ -86,6 +86,9 @@ if {[info exists ::env(RESPIN_ROUTE)]} {
         set_global_routing_layer_adjustment $layer $adjustment
     }
     global_route -allow_congestion -congestion_report_file $::env(RESPIN_CONGESTION)
+    # A long run into a gate that breaks the antenna rule takes a jump to the next layer in its guides, which adds
+    # no cell (R12's held trial: u_banks/net19237 kept its violation with two spare diodes at the pin).
+    repair_antennas sg13g2_antennanp -jumper_only -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN)
     # Passes past the first few only shuffle the last violations against wires that may not move (R11B-H: 23 or 24
     # from pass 4 to 39); the release rounds answer those instead.
     detailed_route \
@@ -618,8 +621,6 @@ proc route_apart {nets label} {
     }
 }
 
-route_apart [dict values $touched] patch
-
 # HELD NEIGHBOURS
 # A held wire that crosses a rewired pin leaves the new net's landing no room, and the router may not move it
 # (R11B-H: 24 Metal2 shorts and spacings, each between a touched net and a held signal net). The signal nets that
@@ -651,18 +652,33 @@ proc drc_neighbours {report routed} {
     close $file
     return $neighbours
 }
+# Each route releases in this way; the nets that a route has released stay in the routed set of the rounds after it.
 set routed $touched
 set released {}
-for {set round 1} {$round <= $::env(RESPIN_RELEASE_ROUNDS)} {incr round} {
-    set neighbours [drc_neighbours $::env(REPORT_DIR)/6_respin_drc.rpt $routed]
-    if {![dict size $neighbours]} {
-        break
+proc route_with_release {nets label} {
+    global routed released
+    foreach net $nets {
+        dict set routed [$net getName] $net
     }
-    puts "RESPIN release round $round: [dict size $neighbours] held nets at the violations: [lsort [dict keys $neighbours]]"
-    set routed [dict merge $routed $neighbours]
-    set released [dict merge $released $neighbours]
-    route_apart [dict values $routed] release$round
+    route_apart $nets $label
+    for {set round 1} {$round <= $::env(RESPIN_RELEASE_ROUNDS)} {incr round} {
+        set neighbours [drc_neighbours $::env(REPORT_DIR)/6_respin_drc.rpt $routed]
+        if {![dict size $neighbours]} {
+            break
+        }
+        puts "RESPIN $label release round $round: [dict size $neighbours] held nets at the violations: [lsort [dict keys $neighbours]]"
+        set routed [dict merge $routed $neighbours]
+        set released [dict merge $released $neighbours]
+        lappend nets {*}[dict values $neighbours]
+        route_apart $nets ${label}_release$round
+    }
+    set file [open $::env(REPORT_DIR)/6_respin_drc.rpt]
+    set count [regexp -all -line {^\s*violation type} [read $file]]
+    close $file
+    puts "RESPIN $label route: $count violations left"
+    return $count
 }
+set drc [route_with_release [dict values $touched] patch]
 
 # ANTENNAS
 # A touched net that breaks the antenna rule takes the nearest free spare diode at the pin that the report names, and
@@ -711,7 +727,7 @@ for {set round 1} {$round <= 2} {incr round} {
         puts [format "RESPIN antenna round %d: %s takes %s at (%.1f, %.1f)" $round $name [$diode getName] {*}[location $diode]]
         lappend repaired $net
     }
-    route_apart $repaired antenna$round
+    incr drc [route_with_release $repaired antenna$round]
 }
 check_antennas -report_file $::env(REPORT_DIR)/6_respin_antenna.rpt
 set antennas [dict keys [antenna_violators $::env(REPORT_DIR)/6_respin_antenna.rpt]]
@@ -729,12 +745,6 @@ foreach net [$block getNets] {
     } else {
         lappend moved $name
     }
-}
-set drc 0
-if {[file exists $::env(REPORT_DIR)/6_respin_drc.rpt]} {
-    set file [open $::env(REPORT_DIR)/6_respin_drc.rpt]
-    set drc [regexp -all -line {^\s*violation type} [read $file]]
-    close $file
 }
 puts "RESPIN rerouted [llength $rerouted]: $rerouted"
 puts "RESPIN released nets [dict size $released]: [lsort [dict keys $released]]"

@@ -13,7 +13,8 @@ import klayout.db as db
 # Layers a metal-only change may alter: the routing metals and the cuts between them, every purpose.
 METAL_LAYERS = re.compile(r"^(Metal[1-5]|Via[1-4]|TopMetal[12]|TopVia[12])$")
 # Layers that must be present in the base for the comparison to mean anything: active, poly, implants, well, contact.
-REQUIRED = ["Activ", "GatPoly", "nSD", "pSD", "NWell", "Cont"]
+# The kit's cells draw no nSD: n+ diffusion is active outside pSD.
+REQUIRED = ["Activ", "GatPoly", "pSD", "NWell", "Cont"]
 
 
 def fail(message):
@@ -104,11 +105,11 @@ def main():
         else:
             base_changed.append("%s (%d/%d, %d polygons)" % (name, key[0], key[1], count))
 
+    print("LAYERS compared %d layer/datatype pairs" % compared)
+    print("LAYERS metal and via layers changed: " + (", ".join(metal_changed) if metal_changed else "none"))
     missing = [layer for layer in REQUIRED if layer not in present]
     if missing:
         fail("the base GDS has no shapes on " + " ".join(missing))
-    print("LAYERS compared %d layer/datatype pairs" % compared)
-    print("LAYERS metal and via layers changed: " + (", ".join(metal_changed) if metal_changed else "none"))
     if base_changed:
         fail("base layers differ: " + ", ".join(base_changed))
     print("LAYERS PASS no layer outside the metal and via layers differs")

@@ -1,6 +1,6 @@
 # Self-test of scripts/layer_compare.py on small layouts that it writes into a scratch folder: a base, a respin that
 # changes only Metal2 and Via1 (must pass and list them), and one that also moves an Activ box (must fail), and one
-# that lacks the base layers (must fail). The last line is SELFTEST PASS or SELFTEST FAIL.
+# that lacks a base layer (must fail). The last line is SELFTEST PASS or SELFTEST FAIL.
 #
 #   $PYTHON_EXE scripts/layer_compare_selftest.py LAYER_PROPERTIES.lyp SCRATCH_FOLDER
 import os
@@ -46,7 +46,7 @@ def main():
     write(base, {})
     write(metal, {"Metal2": 100, "Via1": 100, "route": 500})
     write(active, {"Metal2": 100, "Activ": 100})
-    write(empty, {}, leave_out=("Activ", "GatPoly", "Cont", "nSD", "pSD", "NWell"))
+    write(empty, {}, leave_out=("pSD",))
     failures = []
     code, out = run(lyp, base, metal)
     if code != 0 or "Metal2" not in out or "Via1" not in out:
