@@ -119,6 +119,9 @@ ECO_ANTENNA_ROUNDS := 4
 RESPIN_GRT_ADJUSTMENT := Metal2 0.65 Metal3 0.5 Metal4 0 Metal5 0
 RESPIN_RELEASE_ROUNDS := 2
 RESPIN_DRT_END_ITER := 8
+# A patch gate that reads a base net with less setup slack than this at slow (ns) weighs its distance so many times
+RESPIN_CRITICAL_SLACK := 0.5
+RESPIN_CRITICAL_WEIGHT := 10
 
 # FINAL VIEWS
 RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules

@@ -305,6 +305,39 @@ proc net_points {ref} {
     return {}
 }
 
+# SLACK OF THE BASE NETS
+# A gate that reads a base net with little setup slack sits beside that net's pins, since its branch and its input
+# load go onto a path that had no room for them: on R12 a priority mux about 150 um from the loads of the arbiter's
+# write-back register added 300 um of wire to u_res7's address path (-0.776 ns at slow). The base's own extraction
+# is read at the slow corner, and such a net's distance counts RESPIN_CRITICAL_WEIGHT times.
+read_corner_spef [file rootname $::env(RESPIN_BASE)].spef [lindex [sta::scenes] 0]
+set weights {}
+proc weight {ref} {
+    global weights
+    if {![string match base:* $ref]} {
+        return 1.0
+    }
+    if {![dict exists $weights $ref]} {
+        set net [find_object Net [string range $ref 5 end]]
+        set slack ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+                if {[llength $pin]} {
+                    set slack [get_property $pin slack_max]
+                }
+            }
+        }
+        set weight 1.0
+        if {[string is double -strict $slack] && $slack < $::env(RESPIN_CRITICAL_SLACK)} {
+            set weight $::env(RESPIN_CRITICAL_WEIGHT)
+            puts [format "RESPIN critical base net %s: setup slack %.3f ns at its driver" [string range $ref 5 end] $slack]
+        }
+        dict set weights $ref $weight
+    }
+    return [dict get $weights $ref]
+}
+
 # A base net counts by its nearest pin, a new net by every point that it joins: its wire reaches all of them.
 proc cost {point refs} {
     lassign $point x y
@@ -321,7 +354,7 @@ proc cost {point refs} {
             continue
         }
         if {[string match base:* $ref]} {
-            set total [expr {$total + [tcl::mathfunc::min {*}$distances]}]
+            set total [expr {$total + [weight $ref] * [tcl::mathfunc::min {*}$distances]}]
         } else {
             set total [expr {$total + [tcl::mathop::+ {*}$distances]}]
         }
@@ -347,7 +380,8 @@ proc choose {master refs change} {
 }
 
 # CHOICE OF SPARES
-# Items with the most placed connection points go first, each to the free spare of its type nearest to them.
+# Items with the most placed connection points go first, each to the free spare of its type nearest to them; new
+# registers first, then gates that read a critical base net.
 set items {}
 foreach gate [dict get $patch gates] {
     set refs {}
@@ -401,6 +435,10 @@ while {[llength $items]} {
         foreach ref [lindex $item 3] {
             if {[llength [net_points $ref]]} {
                 incr score
+            }
+            # A gate on a critical base net chooses before the others take the spares beside that net.
+            if {[weight $ref] > 1.0} {
+                incr score 100
             }
         }
         if {$score > $best_score} {

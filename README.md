@@ -157,6 +157,9 @@ The flow, driven by make (outputs under `build/`):
     make stepb-formal                # stepping B: the arbiter's proof on that copy
     make stepb-test                  # stepping B: directed run of the write-back priority
     make stepb                       # stepping B: the ECO on build/flow/6_final.odb, into build/stepb/flow
+    make layer-compare               # stepping B: KLayout XOR of the two GDS files, base layers must be equal
+    make layer-compare-selftest      # the layer comparison on small layouts that must fail and pass
+    make respin-gates                # stepping B: spare gates each change took, against 30
     make views                       # hand-off views of both revisions under build/views/ (base, stepb)
     python3 model/gen_cases.py       # regenerates tests/cases from the model
     python3 model/studies.py         # the model studies
@@ -172,5 +175,6 @@ views).
 
 The flow and checks need, as installed on the build machine: `signoff` (the
 project's sign-off), Yosys with `read_slang`, OpenROAD, OpenSTA, KLayout,
-Verilator, Icarus Verilog, sby with z3, Python 3 with numpy, GNU make, `jq` and
+Verilator, Icarus Verilog, sby with z3, Python 3 with numpy, KLayout's Python
+module in `$PYTHON_EXE`, GNU make, `jq` and
 the IHP SG13G2 kit in `$PDK_ROOT`.
