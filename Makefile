@@ -14,7 +14,7 @@ export PIN_BUFFER PIN_BUFFER_REACH CLOCK_TRUNK_LAYERS CLOCK_TRUNK_WIDTH CLOCK_TR
 export THREADS SDC TOP UNITS CELL_AREA UTILIZATION PORT_BAND MACRO_HALO PLACE_DENSITY GPL_TIMING_DRIVEN REPAIR_SLEW SPARE_NEAR PATH_CHANNEL PATH_LANES ROUTING_LAYERS
 export CLOCK_ROUTING_LAYERS RC_CORNER_SCALE CHANNEL_BUF SCAN_CHAINS SCAN_COLUMN SCAN_SYNC_FIRST REPAIR_CORNERS REPAIR_TNS REPAIR_PASSES REPAIR_MAX_UTIL HOLD_MARGIN HOLD_MAX_BUFFER_PCT
 export CTS_SPLIT_BUF CTS_ROOT_BUF CTS_MACRO_BUF CTS_BUF_LIST CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_MACRO_LEAD_MIN CTS_MACRO_LEAD_MAX CTS_BALANCE_WINDOW CTS_BALANCE_STEP CTS_BALANCE_BUF CTS_BALANCE_GUARD CTS_BALANCE_ROUNDS CTS_BALANCE_ROUNDS_AFTER
-export TAP_REPEAT_SPAN GRT_BALANCE_WINDOW GRT_BALANCE_ROUNDS ECO_SETUP_MARGIN ECO_LEAD_GUARD ECO_ANTENNA_ROUNDS ECO_HOLD_MARGIN ECO_HOLD_CELL_SLACK GRT_ADJUSTMENT GRT_ITERATIONS GRT_CRITICAL_NETS_PCT ANTENNA_ITERATIONS ANTENNA_MARGIN DRT_END_ITER RCX_RULES CLOCK_INSERTION_MAX CLOCK_SKEW_MAX SPARE_SHARE_MIN SPARE_SHARE_MAX SPARE_REACH
+export TAP_REPEAT_SPAN GRT_BALANCE_WINDOW GRT_BALANCE_ROUNDS ECO_SETUP_MARGIN ECO_LEAD_GUARD ECO_ANTENNA_ROUNDS ECO_HOLD_MARGIN ECO_HOLD_CELL_SLACK GRT_ADJUSTMENT GRT_ITERATIONS GRT_CRITICAL_NETS_PCT ANTENNA_ITERATIONS ANTENNA_MARGIN DRT_END_ITER RCX_RULES CLOCK_INSERTION_MAX CLOCK_SKEW_MAX SPARE_SHARE_MIN SPARE_SHARE_MAX SPARE_REACH RESPIN_GRT_ADJUSTMENT RESPIN_RELEASE_ROUNDS RESPIN_DRT_END_ITER RESPIN_CRITICAL_SLACK RESPIN_CRITICAL_WEIGHT
 export FLOW_DIR := flow
 export OUT_DIR := $(FLOW)
 export REPORT_DIR := $(FLOW)/reports
@@ -41,7 +41,7 @@ COMMON := flow/setup.tcl $(SDC)
 COMMON_SETTINGS := $(ROUTING_LAYERS) $(CLOCK_ROUTING_LAYERS) $(RC_CORNER_SCALE)
 
 .PHONY: synth floorplan pdn place_global spares scan place cts global_route route eco final gds picture views \
-    flow-ci check-floorplan check-clocks check-spares exception-report scan-sim reset-sim power-sources early signoff signoff-base signoff-stepb stepb-rtl stepb-formal stepb-test stepb clean FORCE
+    flow-ci check-floorplan check-clocks check-spares exception-report scan-sim reset-sim power-sources early signoff signoff-base signoff-stepb stepb-rtl stepb-formal stepb-test stepb layer-compare layer-compare-selftest respin-gates clean FORCE
 
 synth: $(FLOW)/1_synth.odb
 floorplan: $(FLOW)/2_floorplan.odb
@@ -297,6 +297,8 @@ signoff-stepb: $(FLOW)/6_final.gds
 	$(MAKE) --no-print-directory stepb THREADS=$(SIGNOFF_THREADS) || touch $(STEPB)/signoff.failed
 	$(MAKE) --no-print-directory stepb-formal stepb-test || touch $(STEPB)/signoff.failed
 	signoff run signoff/basalt_rx_b.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/stepb || touch $(STEPB)/signoff.failed
+	$(MAKE) --no-print-directory layer-compare-selftest layer-compare || touch $(STEPB)/signoff.failed
+	$(MAKE) --no-print-directory respin-gates || touch $(STEPB)/signoff.failed
 
 # STEPPING B
 # The frozen RTL stays as it is. Stepping B is a patch applied to a copy of rtl/ and formal/, which
@@ -348,7 +350,7 @@ $(STEPB_FLOW)/patch.json: $(STEPB_FLOW)/1_synth_flat.v $(STEPB_BASE) scripts/res
 	RESPIN_UNITS="$(STEPB_UNITS)" RESPIN_MAX_GATES=$(STEPB_MAX_GATES) $(PYTHON_EXE) scripts/respin_patch.py $(basename $(STEPB_BASE)).v $< \
 	    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $@ 2>&1 | tee $(STEPB_FLOW)/logs/patch.log
 
-$(STEPB_FLOW)/6_final.odb: $(STEPB_FLOW)/patch.json $(STEPB_BASE) flow/respin.tcl $(COMMON)
+$(STEPB_FLOW)/6_final.odb: $(STEPB_FLOW)/patch.json $(STEPB_BASE) flow/respin.tcl flow/config.mk $(COMMON)
 	STAGE=6_respin OUT_DIR=$(STEPB_FLOW) REPORT_DIR=$(STEPB_FLOW)/reports RESPIN_BASE=$(STEPB_BASE) RESPIN_PATCH=$< RESPIN_MAX_GATES=$(STEPB_MAX_GATES) \
 	    $(OPENROAD) flow/respin.tcl 2>&1 | tee $(STEPB_FLOW)/logs/6_respin.log
 
@@ -364,6 +366,25 @@ $(STEPB_FLOW)/timing.stamp: $(STEPB_FLOW)/6_final.odb flow/respin_timing.tcl flo
 	        $(OPENROAD) flow/respin_timing.tcl 2>&1 | tee $(STEPB_FLOW)/logs/6_respin_$$mode.log; \
 	done
 	touch $@
+
+# The layer comparison of the two revisions' GDS files: nothing but metal and via layers may differ. Its self-test
+# writes small layouts with a metal-only change, a moved active box and a missing base layer.
+LAYER_PROPERTIES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+
+layer-compare-selftest:
+	$(PYTHON_EXE) scripts/layer_compare_selftest.py $(LAYER_PROPERTIES) $(STEPB)/layer_selftest 2>&1 | tee $(STEPB)/layer_selftest.log
+	grep -q '^SELFTEST PASS' $(STEPB)/layer_selftest.log
+
+layer-compare: $(FLOW)/6_final.gds $(STEPB_FLOW)/6_final.gds
+	$(PYTHON_EXE) scripts/layer_compare.py $^ $(LAYER_PROPERTIES) $(THREADS) 2>&1 | tee $(STEPB)/layer_compare.log
+	grep -q '^LAYERS PASS' $(STEPB)/layer_compare.log
+
+# Spare gates each change took, from the respin's own count, against the statement of work's 30.
+respin-gates: $(STEPB_FLOW)/logs/6_respin.log
+	@awk '/^RESPIN change /{ gates = $$(NF - 3); print; if (gates + 0 > $(STEPB_MAX_GATES)) bad = 1; n++ } \
+	    END { if (n != 2) { print "GATES FAIL " n + 0 " changes reported"; exit 1 } \
+	          if (bad) { print "GATES FAIL a change takes more than $(STEPB_MAX_GATES) gates"; exit 1 } \
+	          print "GATES PASS" }' $<
 
 clean:
 	rm -rf $(FLOW)
