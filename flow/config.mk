@@ -117,7 +117,7 @@ ECO_ANTENNA_ROUNDS := 4
 # Stepping B's scratch route of the patch's nets, every other wire held: Metal4 and Metal5 free of the flow's
 # adjustment, and rounds that release the held signal nets at its violations.
 RESPIN_GRT_ADJUSTMENT := Metal2 0.65 Metal3 0.5 Metal4 0 Metal5 0
-RESPIN_RELEASE_ROUNDS := 2
+RESPIN_RELEASE_ROUNDS := 3
 RESPIN_DRT_END_ITER := 8
 # A patch gate that reads a base net with less setup slack than this at slow (ns) weighs its distance so many times
 RESPIN_CRITICAL_SLACK := 0.5

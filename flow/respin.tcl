@@ -309,15 +309,15 @@ proc net_points {ref} {
 # A gate that reads a base net with little setup slack sits beside that net's pins, since its branch and its input
 # load go onto a path that had no room for them: on R12 a priority mux about 150 um from the loads of the arbiter's
 # write-back register added 300 um of wire to u_res7's address path (-0.776 ns at slow). The base's own extraction
-# is read at the slow corner, and such a net's distance counts RESPIN_CRITICAL_WEIGHT times.
+# is read at the slow corner, and such a net's distance counts up to RESPIN_CRITICAL_WEIGHT times.
 read_corner_spef [file rootname $::env(RESPIN_BASE)].spef [lindex [sta::scenes] 0]
-set weights {}
-proc weight {ref} {
-    global weights
+set slacks {}
+proc base_slack {ref} {
+    global slacks
     if {![string match base:* $ref]} {
-        return 1.0
+        return ""
     }
-    if {![dict exists $weights $ref]} {
+    if {![dict exists $slacks $ref]} {
         set net [find_object Net [string range $ref 5 end]]
         set slack ""
         foreach iterm [$net getITerms] {
@@ -328,14 +328,23 @@ proc weight {ref} {
                 }
             }
         }
-        set weight 1.0
-        if {[string is double -strict $slack] && $slack < $::env(RESPIN_CRITICAL_SLACK)} {
-            set weight $::env(RESPIN_CRITICAL_WEIGHT)
+        if {![string is double -strict $slack]} {
+            set slack ""
+        } elseif {$slack < $::env(RESPIN_CRITICAL_SLACK)} {
             puts [format "RESPIN critical base net %s: setup slack %.3f ns at its driver" [string range $ref 5 end] $slack]
         }
-        dict set weights $ref $weight
+        dict set slacks $ref $slack
     }
-    return [dict get $weights $ref]
+    return [dict get $slacks $ref]
+}
+# The weight rises from 1 at RESPIN_CRITICAL_SLACK to RESPIN_CRITICAL_WEIGHT at no slack.
+proc weight {ref} {
+    set slack [base_slack $ref]
+    if {$slack eq "" || $slack >= $::env(RESPIN_CRITICAL_SLACK)} {
+        return 1.0
+    }
+    set share [expr {min(1.0, ($::env(RESPIN_CRITICAL_SLACK) - $slack) / $::env(RESPIN_CRITICAL_SLACK))}]
+    return [expr {1.0 + ($::env(RESPIN_CRITICAL_WEIGHT) - 1.0) * $share}]
 }
 
 # A base net counts by its nearest pin, a new net by every point that it joins: its wire reaches all of them.
@@ -436,9 +445,10 @@ while {[llength $items]} {
             if {[llength [net_points $ref]]} {
                 incr score
             }
-            # A gate on a critical base net chooses before the others take the spares beside that net.
+            # A gate on a critical base net chooses before the others take the spares beside that net, the one with
+            # the least slack first.
             if {[weight $ref] > 1.0} {
-                incr score 100
+                set score [expr {max($score, 100 + round(10 * [weight $ref]))}]
             }
         }
         if {$score > $best_score} {
@@ -695,18 +705,27 @@ set routed $touched
 set released {}
 proc route_with_release {nets label} {
     global routed released
+    set current {}
     foreach net $nets {
         dict set routed [$net getName] $net
+        dict set current [$net getName] $net
     }
     route_apart $nets $label
     for {set round 1} {$round <= $::env(RESPIN_RELEASE_ROUNDS)} {incr round} {
-        set neighbours [drc_neighbours $::env(REPORT_DIR)/6_respin_drc.rpt $routed]
+        # Nets that an earlier route placed are held in this one, and are released like any other (R12's trial: the
+        # antenna round's net against a patch net).
+        set neighbours [drc_neighbours $::env(REPORT_DIR)/6_respin_drc.rpt $current]
         if {![dict size $neighbours]} {
             break
         }
         puts "RESPIN $label release round $round: [dict size $neighbours] held nets at the violations: [lsort [dict keys $neighbours]]"
         set routed [dict merge $routed $neighbours]
-        set released [dict merge $released $neighbours]
+        set current [dict merge $current $neighbours]
+        dict for {name net} $neighbours {
+            if {![dict exists $::touched $name]} {
+                dict set released $name $net
+            }
+        }
         lappend nets {*}[dict values $neighbours]
         route_apart $nets ${label}_release$round
     }
