@@ -1444,12 +1444,22 @@ that netlist and the base layout's netlist:
 
 ``flow/respin.tcl`` then takes the nearest free spares (summed distance to the
 nets that each one joins), rewires them by odb, and reroutes only the touched
-nets. It creates and moves no cell. The script compares every other wire with
-the base's and reports any that changed, since the router moves regular wires
-that it meets. A route of the touched nets alone, with every other net held as
-special wiring in a scratch session from the patched DEF, kept every other
-wire on R11 but left 24 Metal2 violations (runs/R11B.rst, R11B-H; commit
-cde3e24), so the script routes in the database as before. A new register whose data input is a base
+nets. It creates and moves no cell. A gate that reads a base net with less
+than 0.5 ns of setup slack at the slow corner (read from the base's own
+extraction) chooses its spare before the other gates, and that net's distance
+counts up to ten times, so that the added branch and input load stay short on
+a path that has no room for them. The router moves any regular wire that it
+meets, so the touched nets are routed in a scratch session of the same script
+that reads the patched DEF and turns every other net into special wiring,
+which the router only avoids; their paths are encoded back onto the same
+nets, and no other wire of the database is written. A held wire that crosses
+a rewired pin leaves the new net no landing, so the signal nets that the
+scratch route's violations name are released, and only they, and routed
+again with the touched nets, up to three times; clock nets stay held. The
+scratch route jumps layers on a net over the antenna rule, and a touched net
+still over it takes a free spare diode at the pin. The script compares every
+other wire with the base's and reports those that changed, which are the
+released nets. A new register whose data input is a base
 net sits beside that source. One whose data comes from added gates, such as
 ``replica_half``, sits beside its loads, and its gates beside their sources.
 Where the base has no free ``buf_4`` (R11 predates them), the buffer is left
@@ -1457,6 +1467,18 @@ out and the register drives its loads itself. ``flow/respin_timing.tcl``
 reports both modes at the slow and fast corners on extracted parasitics, with
 the worst path through each change's gates and the worst path from each new
 register.
+
+Two own checks judge what sign-off does not. ``make layer-compare`` compares
+the two revisions' GDS files with KLayout, layer by layer through the cell
+hierarchy (``scripts/layer_compare.py``): every layer that is not a metal or
+via layer (Metal1 to Metal5, TopMetal1 and 2 and the cuts between them) must
+give an empty XOR, the base must have shapes on Activ, GatPoly, pSD, NWell and
+Cont (the kit's cells draw no nSD), and the metal and via layers that differ
+are listed. Its self-test, ``make layer-compare-selftest``, writes small
+layouts and requires a metal-only change to pass and a moved Activ box, a
+missing base layer and a missing file to fail. ``make respin-gates`` reads
+the respin's count of spare gates for each change and fails over 30. Both run
+in ``make signoff``.
 
 What was run
 ~~~~~~~~~~~~
