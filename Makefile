@@ -372,6 +372,7 @@ $(STEPB_FLOW)/timing.stamp: $(STEPB_FLOW)/6_final.odb flow/respin_timing.tcl flo
 LAYER_PROPERTIES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 
 layer-compare-selftest:
+	@mkdir -p $(STEPB)
 	$(PYTHON_EXE) scripts/layer_compare_selftest.py $(LAYER_PROPERTIES) $(STEPB)/layer_selftest 2>&1 | tee $(STEPB)/layer_selftest.log
 	grep -q '^SELFTEST PASS' $(STEPB)/layer_selftest.log
 
