@@ -388,6 +388,55 @@ proc choose {master refs change} {
     return $inst
 }
 
+# BUFFERED COPIES OF CRITICAL NETS
+# A critical base net driven by a cell of the smallest size takes a new load badly: on R12 a priority mux about
+# 50 um from a nand2_1's output put 14 fF on it and 0.12 ns on u_res7's address path. Where a buffer of the base
+# already repeats such a net, the gate reads the buffer's output instead, which carries the same value.
+proc buffered_copy {ref} {
+    set net [find_object Net [string range $ref 5 end]]
+    set driver ""
+    set copy ""
+    set copy_size 0
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isOutputSignal]} {
+            set driver [$master getName]
+        } elseif {[regexp {^sg13g2_buf_(\d+)$} [$master getName] -> size] && [[$iterm getMTerm] getName] eq "A"
+                  && $size > $copy_size} {
+            set output [[[$iterm getInst] findITerm X] getNet]
+            if {$output ne "NULL"} {
+                set copy $output
+                set copy_size $size
+            }
+        }
+    }
+    if {$copy eq "" || ![string match *_1 $driver]} {
+        return $ref
+    }
+    return base:[string map {\\ {}} [$copy getName]]
+}
+set copies {}
+foreach gate [dict get $patch gates] {
+    dict for {pin ref} [dict get $gate pins] {
+        if {[string match base:* $ref] && [weight $ref] > 1.0 && ![dict exists $copies $ref]} {
+            dict set copies $ref [buffered_copy $ref]
+            if {[dict get $copies $ref] ne $ref} {
+                puts "RESPIN critical base net [string range $ref 5 end] is read from its buffered copy [string range [dict get $copies $ref] 5 end]"
+            }
+        }
+    }
+}
+set gates {}
+foreach gate [dict get $patch gates] {
+    dict for {pin ref} [dict get $gate pins] {
+        if {[dict exists $copies $ref]} {
+            dict set gate pins $pin [dict get $copies $ref]
+        }
+    }
+    lappend gates $gate
+}
+dict set patch gates $gates
+
 # CHOICE OF SPARES
 # Items with the most placed connection points go first, each to the free spare of its type nearest to them; new
 # registers first, then gates that read a critical base net.
