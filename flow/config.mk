@@ -122,6 +122,8 @@ RESPIN_DRT_END_ITER := 8
 # A patch gate that reads a base net with less setup slack than this at slow (ns) weighs its distance so many times
 RESPIN_CRITICAL_SLACK := 0.5
 RESPIN_CRITICAL_WEIGHT := 10
+# Loads a net may drive, as the cell library's max_fanout
+RESPIN_MAX_FANOUT := 8
 
 # FINAL VIEWS
 RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules

@@ -388,49 +388,135 @@ proc choose {master refs change} {
     return $inst
 }
 
-# BUFFERED COPIES OF CRITICAL NETS
-# A critical base net driven by a cell of the smallest size takes a new load badly: on R12 a priority mux about
-# 50 um from a nand2_1's output put 14 fF on it and 0.12 ns on u_res7's address path. Where a buffer of the base
-# already repeats such a net, the gate reads the buffer's output instead, which carries the same value.
-proc buffered_copy {ref} {
-    set net [find_object Net [string range $ref 5 end]]
-    set driver ""
-    set copy ""
-    set copy_size 0
+# EQUIVALENT NETS
+# A base buffer carries the same value on its output as on its input, so a gate may read any net of such a chain.
+# The gate reads the net itself unless that would put more than RESPIN_MAX_FANOUT loads on it (R12B: nine at five
+# base fanout buffers), or the net is critical and driven by a cell of the smallest size, which takes a new load
+# badly (R12's held trial: a mux about 50 um from a nand2_1's output put 14 fF on it and 0.12 ns on u_res7's address
+# path). It then reads the member of the chain, two buffers either way, with room for the load, preferring a net
+# driven by a larger buffer and then more slack.
+proc net_loads {net} {
+    set loads [llength [$net getBTerms]]
     foreach iterm [$net getITerms] {
-        set master [[$iterm getInst] getMaster]
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    return $loads
+}
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
-            set driver [$master getName]
-        } elseif {[regexp {^sg13g2_buf_(\d+)$} [$master getName] -> size] && [[$iterm getMTerm] getName] eq "A"
-                  && $size > $copy_size} {
+            return $iterm
+        }
+    }
+    return ""
+}
+proc buffer_size {inst} {
+    if {[regexp {^sg13g2_buf_(\d+)$} [[$inst getMaster] getName] -> size]} {
+        return $size
+    }
+    return 0
+}
+proc chain {net depth} {
+    set members [list $net]
+    if {$depth == 0} {
+        return $members
+    }
+    set driver [net_driver $net]
+    if {$driver ne "" && [buffer_size [$driver getInst]] > 0} {
+        set input [[[$driver getInst] findITerm A] getNet]
+        if {$input ne "NULL"} {
+            lappend members {*}[chain_up $input [expr {$depth - 1}]]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [buffer_size [$iterm getInst]] > 0} {
             set output [[[$iterm getInst] findITerm X] getNet]
             if {$output ne "NULL"} {
-                set copy $output
-                set copy_size $size
+                lappend members {*}[chain_down $output [expr {$depth - 1}]]
             }
         }
     }
-    if {$copy eq "" || ![string match *_1 $driver]} {
-        return $ref
-    }
-    return base:[string map {\\ {}} [$copy getName]]
+    return $members
 }
-set copies {}
-foreach gate [dict get $patch gates] {
-    dict for {pin ref} [dict get $gate pins] {
-        if {[string match base:* $ref] && [weight $ref] > 1.0 && ![dict exists $copies $ref]} {
-            dict set copies $ref [buffered_copy $ref]
-            if {[dict get $copies $ref] ne $ref} {
-                puts "RESPIN critical base net [string range $ref 5 end] is read from its buffered copy [string range [dict get $copies $ref] 5 end]"
+proc chain_up {net depth} {
+    set members [list $net]
+    set driver [net_driver $net]
+    if {$depth > 0 && $driver ne "" && [buffer_size [$driver getInst]] > 0} {
+        set input [[[$driver getInst] findITerm A] getNet]
+        if {$input ne "NULL"} {
+            lappend members {*}[chain_up $input [expr {$depth - 1}]]
+        }
+    }
+    return $members
+}
+proc chain_down {net depth} {
+    set members [list $net]
+    if {$depth == 0} {
+        return $members
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [buffer_size [$iterm getInst]] > 0} {
+            set output [[[$iterm getInst] findITerm X] getNet]
+            if {$output ne "NULL"} {
+                lappend members {*}[chain_down $output [expr {$depth - 1}]]
             }
         }
     }
+    return $members
+}
+proc ref_of {net} {
+    return base:[string map {\\ {}} [$net getName]]
+}
+set added_loads {}
+proc equivalent {ref} {
+    global added_loads
+    set net [find_object Net [string range $ref 5 end]]
+    set driver [net_driver $net]
+    set weak [expr {$driver ne "" && [string match *_1 [[[$driver getInst] getMaster] getName]]}]
+    set extra [expr {[dict exists $added_loads [$net getName]] ? [dict get $added_loads [$net getName]] : 0}]
+    set room [expr {[net_loads $net] + $extra + 1 <= $::env(RESPIN_MAX_FANOUT)}]
+    set chosen $net
+    if {!$room || ($weak && [weight $ref] > 1.0)} {
+        set best ""
+        foreach member [chain $net 2] {
+            if {$member eq $net && !$room} {
+                continue
+            }
+            set extra [expr {[dict exists $added_loads [$member getName]] ? [dict get $added_loads [$member getName]] : 0}]
+            if {[net_loads $member] + $extra + 1 > $::env(RESPIN_MAX_FANOUT)} {
+                continue
+            }
+            set member_driver [net_driver $member]
+            set size [expr {$member_driver eq "" ? 0 : [buffer_size [$member_driver getInst]]}]
+            set slack [base_slack [ref_of $member]]
+            if {$slack eq ""} {
+                set slack 1e9
+            }
+            if {$best eq "" || $size > [lindex $best 1] || ($size == [lindex $best 1] && $slack > [lindex $best 2])} {
+                set best [list $member $size $slack]
+            }
+        }
+        if {$best ne ""} {
+            set chosen [lindex $best 0]
+        } elseif {!$room} {
+            # Left to sign-off's fanout limit and listed: a spare buffer that takes some of the net's loads is not
+            # written yet.
+            puts "RESPIN fanout over: base net [string range $ref 5 end] takes a load beyond $::env(RESPIN_MAX_FANOUT) with no equivalent net that has room"
+        }
+    }
+    dict incr added_loads [$chosen getName]
+    if {$chosen ne $net} {
+        puts "RESPIN base net [string range $ref 5 end] is read from its equivalent [string map {\\ {}} [$chosen getName]]"
+    }
+    return [ref_of $chosen]
 }
 set gates {}
 foreach gate [dict get $patch gates] {
     dict for {pin ref} [dict get $gate pins] {
-        if {[dict exists $copies $ref]} {
-            dict set gate pins $pin [dict get $copies $ref]
+        if {[string match base:* $ref]} {
+            dict set gate pins $pin [equivalent $ref]
         }
     }
     lappend gates $gate
