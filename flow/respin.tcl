@@ -470,7 +470,44 @@ proc ref_of {net} {
     return base:[string map {\\ {}} [$net getName]]
 }
 set added_loads {}
-proc equivalent {ref} {
+# A net at the limit with no such equivalent is split: a free spare buf_4 hangs on it and takes the new load and the
+# existing load with the most setup slack, so that the net keeps its count. The buffer counts as a gate of the change.
+set splits 0
+set extra_gates {}
+set extra_reconnects {}
+proc split_net {net change} {
+    global splits extra_gates extra_reconnects new_points
+    set moved ""
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [string match spare_* [[$iterm getInst] getName]]} {
+            continue
+        }
+        set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        if {![llength $pin]} {
+            continue
+        }
+        set slack [get_property $pin slack_max]
+        if {![string is double -strict $slack]} {
+            set slack 1e9
+        }
+        if {$moved eq "" || $slack > [lindex $moved 1]} {
+            set moved [list $iterm $slack]
+        }
+    }
+    if {$moved eq ""} {
+        error "base net [$net getName] is at the fanout limit and has no load to move"
+    }
+    set iterm [lindex $moved 0]
+    set name new:stepb_split_[incr splits]
+    set inst_name [string map {\\ {}} [[$iterm getInst] getName]]
+    lappend extra_gates [dict create type sg13g2_buf_4 pins [dict create A [ref_of $net] X $name] change $change id split_$splits]
+    lappend extra_reconnects [dict create inst $inst_name pin [[$iterm getMTerm] getName] net $name change $change]
+    dict lappend new_points $name [location [$iterm getInst]]
+    puts [format "RESPIN fanout: base net %s is at %d loads; a spare buf_4 takes the new load and %s/%s (setup slack %.3f ns)" \
+        [string map {\\ {}} [$net getName]] [net_loads $net] $inst_name [[$iterm getMTerm] getName] [lindex $moved 1]]
+    return $name
+}
+proc equivalent {ref change} {
     global added_loads
     set net [find_object Net [string range $ref 5 end]]
     set driver [net_driver $net]
@@ -501,9 +538,7 @@ proc equivalent {ref} {
         if {$best ne ""} {
             set chosen [lindex $best 0]
         } elseif {!$room} {
-            # Left to sign-off's fanout limit and listed: a spare buffer that takes some of the net's loads is not
-            # written yet.
-            puts "RESPIN fanout over: base net [string range $ref 5 end] takes a load beyond $::env(RESPIN_MAX_FANOUT) with no equivalent net that has room"
+            return [split_net $net $change]
         }
     }
     dict incr added_loads [$chosen getName]
@@ -516,12 +551,13 @@ set gates {}
 foreach gate [dict get $patch gates] {
     dict for {pin ref} [dict get $gate pins] {
         if {[string match base:* $ref]} {
-            dict set gate pins $pin [equivalent $ref]
+            dict set gate pins $pin [equivalent $ref [dict get $gate change]]
         }
     }
     lappend gates $gate
 }
-dict set patch gates $gates
+dict set patch gates [concat $gates $extra_gates]
+dict set patch reconnect [concat [dict get $patch reconnect] $extra_reconnects]
 
 # CHOICE OF SPARES
 # Items with the most placed connection points go first, each to the free spare of its type nearest to them; new
