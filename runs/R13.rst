@@ -131,3 +131,41 @@ The priority path itself meets in every trial (D: +0.702 ns at slow,
 +6.283 ns at fast). A base net at the fanout limit with no equivalent net
 (``u_regs/_0423_``, 8 loads, which would take 9) is now split by a spare
 ``buf_4`` (eb303f2); that was written after D and first runs on R13.
+
+Stepping B on R13
+-----------------
+
+``make stepb THREADS=4`` ran on R13's final database at 1f7fd71 (the respin
+of trial D with the fanout split). From its log and ``flow/respin_timing.tcl``
+on the flow's extraction:
+
+* the write-back priority took 23 spare gates and 1 spare flop, the
+  saturation flag 23 gates and 4 flops, the spare ``buf_4`` that splits
+  ``u_regs/_0423_`` among them (the respin fails over 30 a change);
+* the respin's last detailed route left no violation and its antenna check
+  no net; 21 held nets were released at the scratch route's violations, and
+  19 other nets' wires changed besides the touched ones;
+* setup at slow -0.074 ns, on ``u_estimator/est_rd_word[1]`` into
+  ``u_canceller/cnl_rmw_replica[52]``, a base path (R13 +0.052 ns on the same
+  extraction; sign-off read the base's worst 0.175 ns better than the flow,
+  section Sign-off); hold at slow and fast equal to R13's (+0.178 and
+  +0.050 ns); the priority path +0.508 ns at slow and +6.168 ns at fast;
+* ``make stepb-formal`` (4 properties) and ``make stepb-test`` passed, and
+  ``make layer-compare`` found the base layers equal, with Metal1 to Metal5
+  and Via1 to Via4 changed.
+
+Sign-off (interrupted)
+----------------------
+
+``make signoff-base`` and ``make signoff-stepb`` ran at 1f7fd71 at 8 threads
+each and were cut off when the build machine stopped, with DRC, rtl, gatesim,
+mutants, routing and the record not yet reported and no own script run. The
+checks that had reported on the base all passed: lock, design, size,
+structure, crossings, antenna, placement, equiv, bench, coverage, grid,
+parasitics, electrical, slack, corners, power, constrained, clocks,
+exceptions, sdc and lvs. Sign-off's worst setup was +0.228 ns (func, slow),
+on ``u_chan_es.cancel_select[7]`` into ``cnl_rdata[63]``; the flow's worst
+path above read +0.339 ns there. On stepping B lock, design, size, structure,
+bench, crossings, antenna and placement had passed. The build folder was lost
+with the machine, and the next run (R14) is the clean-checkout ``make
+signoff`` of the same flow.
