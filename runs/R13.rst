@@ -147,8 +147,8 @@ on the flow's extraction:
   19 other nets' wires changed besides the touched ones;
 * setup at slow -0.074 ns, on ``u_estimator/est_rd_word[1]`` into
   ``u_canceller/cnl_rmw_replica[52]``, a base path (R13 +0.052 ns on the same
-  extraction; sign-off read the base's worst 0.175 ns better than the flow,
-  section Sign-off); hold at slow and fast equal to R13's (+0.178 and
+  extraction; sign-off read that path on the base 0.287 ns better than the
+  flow, section Sign-off); hold at slow and fast equal to R13's (+0.178 and
   +0.050 ns); the priority path +0.508 ns at slow and +6.168 ns at fast;
 * ``make stepb-formal`` (4 properties) and ``make stepb-test`` passed, and
   ``make layer-compare`` found the base layers equal, with Metal1 to Metal5
@@ -164,8 +164,9 @@ checks that had reported on the base all passed: lock, design, size,
 structure, crossings, antenna, placement, equiv, bench, coverage, grid,
 parasitics, electrical, slack, corners, power, constrained, clocks,
 exceptions, sdc and lvs. Sign-off's worst setup was +0.228 ns (func, slow),
-on ``u_chan_es.cancel_select[7]`` into ``cnl_rdata[63]``; the flow's worst
-path above read +0.339 ns there. On stepping B lock, design, size, structure,
+on ``u_chan_es.cancel_select[7]`` into ``cnl_rdata[63]``, and it read the
+flow's worst path (``est_rd_word[1]`` into ``cnl_rmw_replica[52]``, +0.052 ns
+in the flow) at +0.339 ns. On stepping B lock, design, size, structure,
 bench, crossings, antenna and placement had passed. The build folder was lost
 with the machine, and the next run (R14) is the clean-checkout ``make
 signoff`` of the same flow.
