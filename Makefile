@@ -296,7 +296,7 @@ signoff-stepb: $(FLOW)/6_final.gds
 	@mkdir -p $(STEPB)
 	$(MAKE) --no-print-directory stepb THREADS=$(SIGNOFF_THREADS) || touch $(STEPB)/signoff.failed
 	$(MAKE) --no-print-directory stepb-formal stepb-test || touch $(STEPB)/signoff.failed
-	signoff run signoff/basalt_rx_b.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/stepb || touch $(STEPB)/signoff.failed
+	signoff run signoff/basalt_rx_b.toml -j $(SIGNOFF_THREADS) --record --out $(BUILD)/signoff/stepb || touch $(STEPB)/signoff.failed
 	$(MAKE) --no-print-directory layer-compare-selftest layer-compare || touch $(STEPB)/signoff.failed
 	$(MAKE) --no-print-directory respin-gates || touch $(STEPB)/signoff.failed
 

@@ -948,12 +948,20 @@ for {set round 1} {$round <= 2} {incr round} {
         set net [find_object Net [string map {\\ {}} $name]]
         dict set new_points new:antenna [list $point]
         set diode [choose sg13g2_antennanp [list new:antenna] antenna]
+        # The diode leaves its cluster's tie net, whose wire still ends on the diode's pin: that net is routed again
+        # with the repaired one (R14B: a Metal1 short between spare_gate_34_lo and stepb_net42 at the pin, which the
+        # scratch route did not report and sign-off's routing and lvs checks did).
+        set tie [[$diode findITerm A] getNet]
         $diode setDoNotTouch 0
         [$diode findITerm A] disconnect
         [$diode findITerm A] connect $net
         $diode setDoNotTouch 1
         puts [format "RESPIN antenna round %d: %s takes %s at (%.1f, %.1f)" $round $name [$diode getName] {*}[location $diode]]
         lappend repaired $net
+        if {$tie ne "NULL" && [lsearch -exact $repaired $tie] < 0} {
+            dict set touched [$tie getName] $tie
+            lappend repaired $tie
+        }
     }
     incr drc [route_with_release $repaired antenna$round]
 }
