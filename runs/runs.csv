@@ -13,3 +13,7 @@ R11,d1799dd,synthesis to GDS and whole sign-off,-0.400,-0.400,+0.047,0,0,1582000
 R11B,996f205,stepping B ECO on R11's final database (flow extraction),-0.326,-4.652,-0.320,,0,1582000,,metal-only: 22 spare gates and 1 spare flop for the priority and 22 gates and 4 flops for the flag; priority path +0.204 at slow; the reroute moved the clk_regs trunk and hold fails (fast -0.226); see R11B.rst
 R11B-H,a18d39a,stepping B ECO on R11 with the touched nets routed apart (flow extraction),-0.601,-10.384,+0.007,,24,1582000,,0 other nets with changed wires; hold back to R11; 24 Metal2 violations at rewired pins; DRT_END_ITER=10; priority path -0.246 at slow; see R11B.rst
 R12,72cd97a,synthesis to GDS and whole sign-off,-0.024,-0.024,+0.048,0,0,1602857,,sign-off setup and hold met; electrical routing lvs parasitics pass; 1 antenna net; clock skew 0.319 at slow; see R12.rst
+R13,fdcfeb2,synthesis to GDS (sign-off cut off by the machine's stop),+0.052,0,+0.050,0,0,1607675,,antenna and spares pass; sign-off setup +0.228 at slow; clock skew 0.362 at slow and two A_CLK leads under 0.5 ns; see R13.rst
+R13B,1f7fd71,stepping B ECO on R13's final database (flow extraction),-0.074,,+0.050,,0,1607675,,metal-only: 23 gates and 1 flop and 23 gates and 4 flops; 19 other nets with changed wires; no violation or antenna net; priority path +0.508 at slow; see R13.rst
+R14,ca60e52,one make signoff from a clean checkout: synthesis to GDS and whole sign-off,+0.052,0,+0.050,0,0,1607675,,sign-off setup +0.228 and hold +0.081; 28 checks pass; rtl fails on two merged registers (passes alone at fee9e2d); clock skew 0.362 at slow; see R14.rst
+R14B,ca60e52,stepping B ECO and whole sign-off in R14's make signoff,-0.074,-0.524,+0.050,,0,1607675,,sign-off setup +0.213 and hold +0.081; fails on a short at a spare diode from the antenna round, one spare at 318 fF, four buffers at 9 loads, 20 undecided registers in equiv; see R14.rst
