@@ -89,7 +89,8 @@ testbench (``+test=NAME``); a study is in the reference model
      - Gate clusters on a 100 um grid, sparser flop clusters near the
        arbiter, canceller and register file.
      - spare-cell script after the last buffer: 2.05% of cell area, farthest
-       cell 99.4 um from a cluster (run R08)
+       cell 99.4 um from a cluster (run R08); 2.66%, farthest cell 99.8 um,
+       with two clusters that the ECO's second round added (run R14)
    * - 10
      - A_CLK cannot share a leaf with 64 registers under the kit's fanout
        limit of 8.
@@ -99,8 +100,10 @@ testbench (``+test=NAME``); a study is in the reference model
      - sign-off timing and the clock report on the final layout (run R08):
        leads 0.585 to 0.798 ns, all inside the window; skew 0.690 ns at slow,
        over budget. Run R12, the ECO's extraction: leads 0.501 to 0.737 ns,
-       but u_raw3 -0.078 ns from a tap raise that moved the wrong cell (the
-       script is fixed, not yet run); skew 0.319 ns at slow
+       but u_raw3 -0.078 ns from a tap raise that moved the wrong cell; skew
+       0.319 ns at slow. Run R14, own clock report: the fixed tap raise puts
+       u_raw3 at 0.740 ns, u_res6 0.428 and u_res0 0.490 ns miss the window,
+       the other ten 0.540 to 0.850 ns; skew 0.362 ns at slow (listed miss)
    * - 11
      - A read-modify-write through the logic block is a 3.2 to 6.6 mm round
        trip.
@@ -137,7 +140,10 @@ testbench (``+test=NAME``); a study is in the reference model
      - moderate
      - Flop spares on ungated leaves, kept ``side_select`` nets, diodes in
        gate clusters.
-     - stepping-B ECO run and its sign-off (not run yet)
+     - stepping-B ECO run on R14's final database: 23 spare gates and 1
+       spare flop for the priority, 23 gates and 4 flops for the flag; its
+       sign-off fails on a short at a spare diode, a spare's load, four
+       buffers' fanout and equivalence (run R14)
    * - 16
      - Smaller points: a 12-bit LFSR repeats, LANES not dividing 8,192, no
        debug path to the raw banks, a 16-word replica FIFO, the short pclk

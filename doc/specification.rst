@@ -1042,6 +1042,9 @@ The same report on run R11's final layout (with the timing fraction) counts
 the same endpoints for every exception but ``rst_n`` in shift mode, which
 reaches 1,352 endpoints there (17 more reset pins, not broken down by unit):
 678 excepted endpoints of 21,139 timed in func and 3,446 of 20,215 in shift.
+On run R14's final layout (``make exception-report``) every exception covers
+the same endpoints as on R11: 678 excepted of 21,271 timed in func and 3,446
+of 20,347 in shift.
 
 .. list-table::
    :header-rows: 1
