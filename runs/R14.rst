@@ -6,7 +6,10 @@ whose build folder started empty, on a build machine that held nothing of
 earlier runs. It built the base from synthesis to GDS at 8 threads, then ran
 stepping B's ECO on the base's final database and ``signoff run`` on both
 revisions side by side (4 threads each, the base with ``--record``), and the
-own scripts. The flow is R13's (its last flow commit, fdcfeb2, has the same
+own scripts, and ended with ``SIGN-OFF FAILED`` after 349 minutes of wall
+time. After stepping B's sign-off, ``make layer-compare`` passed (base layers
+equal; Metal1 to Metal5 and Via1 to Via4 changed) and ``make respin-gates``
+passed (23 and 23 gates against 30). The flow is R13's (its last flow commit, fdcfeb2, has the same
 stage inputs as ca60e52), and R14 is the first run of it in one make
 invocation from nothing.
 
