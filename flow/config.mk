@@ -124,6 +124,10 @@ RESPIN_CRITICAL_SLACK := 0.5
 RESPIN_CRITICAL_WEIGHT := 10
 # Loads a net may drive, as the cell library's max_fanout
 RESPIN_MAX_FANOUT := 8
+# A new net's wire capacitance per um of its points' half perimeter, from R14B's extraction (318.1 fF on a 2,392 um
+# net), and the share of its driver's max_capacitance above which a spare buf_4 drives its loads
+RESPIN_WIRE_FF_PER_UM := 0.135
+RESPIN_LOAD_SHARE := 0.7
 
 # FINAL VIEWS
 RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules

@@ -347,11 +347,13 @@ proc weight {ref} {
     return [expr {1.0 + ($::env(RESPIN_CRITICAL_WEIGHT) - 1.0) * $share}]
 }
 
-# A base net counts by its nearest pin, a new net by every point that it joins: its wire reaches all of them.
+# A base net counts by its nearest pin, a new net by every point that it joins: its wire reaches all of them. A net on
+# two pins of the gate counts once, as one wire (R14B: an OR built from an a21o with both AND inputs on one net drew
+# its gate toward that net's side of the die, and a 2.4 mm net to the other side cost no more).
 proc cost {point refs} {
     lassign $point x y
     set total 0.0
-    foreach ref $refs {
+    foreach ref [lsort -unique $refs] {
         set distances {}
         foreach other [net_points $ref] {
             set distance [expr {abs($x - [lindex $other 0]) + abs($y - [lindex $other 1])}]
@@ -556,6 +558,15 @@ foreach gate [dict get $patch gates] {
     }
     lappend gates $gate
 }
+# A new register's data input is a load like any other (R14B: the respin checked only the gates' inputs).
+set flops {}
+foreach flop [dict get $patch flops] {
+    if {[string match base:* [dict get $flop D]]} {
+        dict set flop D [equivalent [dict get $flop D] [dict get $flop change]]
+    }
+    lappend flops $flop
+}
+dict set patch flops $flops
 dict set patch gates [concat $gates $extra_gates]
 dict set patch reconnect [concat [dict get $patch reconnect] $extra_reconnects]
 
@@ -639,6 +650,160 @@ while {[llength $items]} {
     }
 }
 
+# REFINEMENT
+# A gate chosen early saw only the points placed before it: on R14B the saturation flag's OR of the east channels sat
+# beside them and the OR after it beside the west ones, so that one new net crossed 2.4 mm of the die. Each gate is
+# chosen again with every other point in place, until no gate moves, which lowers the same cost at each move.
+proc take_point {ref point} {
+    global new_points
+    if {![string match new:* $ref] || ![dict exists $new_points $ref]} {
+        return
+    }
+    set points [dict get $new_points $ref]
+    set index [lsearch -exact $points $point]
+    if {$index >= 0} {
+        dict set new_points $ref [lreplace $points $index $index]
+    }
+}
+for {set pass 1} {$pass <= 5} {incr pass} {
+    set moves 0
+    for {set index 0} {$index < [llength $chosen]} {incr index} {
+        lassign [lindex $chosen $index] kind inst entry refs nets
+        if {$kind ne "gate"} {
+            continue
+        }
+        set here [location $inst]
+        set before [cost $here $refs]
+        foreach ref $nets {
+            take_point $ref $here
+        }
+        set master [[$inst getMaster] getName]
+        dict lappend free $master $inst
+        set best [choose $master $refs [dict get $entry change]]
+        # A move must gain a micron, or gates of equal cost trade places in every pass.
+        if {$best ne $inst && [cost [location $best] $refs] > $before - 1.0} {
+            dict set free $master [lsearch -all -inline -not -exact [dict get $free $master] $inst]
+            dict lappend free $master $best
+            set best $inst
+        }
+        foreach ref $nets {
+            if {[string match new:* $ref]} {
+                dict lappend new_points $ref [location $best]
+            }
+        }
+        if {$best ne $inst} {
+            incr moves
+            lset chosen $index [list $kind $best $entry $refs $nets]
+            puts [format "RESPIN refinement pass %d: %s gate %s moves from %s to %s, %.1f um to %.1f um" $pass \
+                [dict get $entry change] [dict get $entry id] [$inst getName] [$best getName] $before [cost [location $best] $refs]]
+        }
+    }
+    if {$moves == 0} {
+        break
+    }
+}
+
+# LOADS OF THE NEW NETS
+# A new net's capacitance is estimated from its points' half perimeter at RESPIN_WIRE_FF_PER_UM and its input pins.
+# Where that passes RESPIN_LOAD_SHARE of its driver's limit at slow, a free spare buf_4 beside the driver takes the
+# net's loads (R14B: a spare a21o_1 drove 318.1 fF over 2.4 mm against 300 fF).
+# The limit is the output pin's max_capacitance in the slow corner's Liberty, the first after the cell's name.
+set liberty_file [open $kit/sg13g2_stdcell/lib/[lindex [dict get $corner_views slow] 0].lib]
+set liberty_text [read $liberty_file]
+close $liberty_file
+proc max_capacitance {master} {
+    set start [string first "cell ($master)" $::liberty_text]
+    if {$start < 0 || ![regexp -start $start {max_capacitance : ([0-9.]+)} $::liberty_text -> limit]} {
+        error "no max_capacitance of $master in the slow Liberty"
+    }
+    return [expr {1000.0 * $limit}]
+}
+proc net_estimate {ref} {
+    global new_points chosen
+    set points [dict get $new_points $ref]
+    set xs {}
+    set ys {}
+    foreach point $points {
+        lappend xs [lindex $point 0]
+        lappend ys [lindex $point 1]
+    }
+    set length [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    return [list $length [expr {$length * $::env(RESPIN_WIRE_FF_PER_UM) + 3.0 * [llength $points]}]]
+}
+set repeaters 0
+foreach item $chosen {
+    lassign $item kind inst entry refs nets
+    if {$kind eq "gate"} {
+        set pins [dict get $entry pins]
+        set output [expr {[dict exists $pins X] ? "X" : "Y"}]
+    } else {
+        set output Q
+        set pins [dict create Q [dict get $entry Q]]
+    }
+    set ref [dict get $pins $output]
+    if {![dict exists $new_points $ref]} {
+        continue
+    }
+    set master [[$inst getMaster] getName]
+    lassign [net_estimate $ref] length load
+    set limit [max_capacitance $master]
+    puts [format "RESPIN load of %s: %.0f um, about %.0f fF, driven by %s %s (limit %.0f fF)" [string range $ref 4 end] $length $load [$inst getName] $master $limit]
+    if {$load <= $::env(RESPIN_LOAD_SHARE) * $limit || $master eq "sg13g2_buf_4"} {
+        continue
+    }
+    # The buffer sits at the driver and drives every load of the net on a new net. Where the nearest free buf_4 leaves
+    # the driver's own wire over the share, none is taken, the line says so, and sign-off's electrical check judges.
+    set driver_point [location $inst]
+    dict set new_points new:repeater [list $driver_point]
+    set buffer [choose sg13g2_buf_4 [list new:repeater] [dict get $entry change]]
+    set span [expr {abs([lindex $driver_point 0] - [lindex [location $buffer] 0]) + abs([lindex $driver_point 1] - [lindex [location $buffer] 1])}]
+    if {$span * $::env(RESPIN_WIRE_FF_PER_UM) + 6.0 > $::env(RESPIN_LOAD_SHARE) * $limit} {
+        dict lappend free sg13g2_buf_4 $buffer
+        puts [format "RESPIN load over the share on %s: the nearest free buf_4 %s is %.0f um from its driver, and none is taken" \
+            [string range $ref 4 end] [$buffer getName] $span]
+        continue
+    }
+    set fresh new:stepb_repeater_[incr repeaters]
+    set moved {}
+    foreach point [dict get $new_points $ref] {
+        if {$point ne $driver_point} {
+            lappend moved $point
+        }
+    }
+    dict set new_points $fresh $moved
+    dict set new_points $ref [list $driver_point [location $buffer]]
+    set updated {}
+    foreach other $chosen {
+        lassign $other other_kind other_inst other_entry other_refs other_nets
+        if {$other_kind eq "gate"} {
+            set other_pins [dict get $other_entry pins]
+            dict for {pin net} $other_pins {
+                if {$net eq $ref && !($other_inst eq $inst && $pin eq $output)} {
+                    dict set other_entry pins $pin $fresh
+                }
+            }
+        } elseif {[dict get $other_entry D] eq $ref} {
+            dict set other_entry D $fresh
+        }
+        set other_refs [lmap r $other_refs {expr {$r eq $ref && $other_inst ne $inst ? $fresh : $r}}]
+        set other_nets [lmap r $other_nets {expr {$r eq $ref && $other_inst ne $inst ? $fresh : $r}}]
+        lappend updated [list $other_kind $other_inst $other_entry $other_refs $other_nets]
+    }
+    set chosen $updated
+    set entries {}
+    foreach reconnect [dict get $patch reconnect] {
+        if {[dict get $reconnect net] eq $ref} {
+            dict set reconnect net $fresh
+        }
+        lappend entries $reconnect
+    }
+    dict set patch reconnect $entries
+    set gate [dict create type sg13g2_buf_4 pins [dict create A $ref X $fresh] change [dict get $entry change] id repeater_$repeaters]
+    lappend chosen [list gate $buffer $gate [list $ref $fresh] [list $ref $fresh]]
+    lassign [net_estimate $fresh] length load
+    puts [format "RESPIN repeater %s at (%.1f, %.1f) takes the loads of %s: %.0f um, about %.0f fF" [$buffer getName] {*}[location $buffer] [string range $ref 4 end] $length $load]
+}
+
 foreach item $chosen {
     lassign $item kind inst entry refs
     set label [expr {$kind eq "gate" ? "gate [dict get $entry id]" : "register [dict get $entry register]"}]
@@ -716,13 +881,23 @@ foreach item $chosen {
             net_of [dict get $entry Q]
         }
         attach $inst D [dict get $entry D]
+        # The nearest branch of the reset tree with room for one more load (R14B: four reset buffers at 9 loads).
         set nearest ""
         foreach ref [dict get $entry reset] {
+            set net [find_object Net [string range $ref 5 end]]
+            set extra [expr {[dict exists $added_loads [$net getName]] ? [dict get $added_loads [$net getName]] : 0}]
+            if {[net_loads $net] + $extra + 1 > $::env(RESPIN_MAX_FANOUT)} {
+                continue
+            }
             set distance [cost [location $inst] [list $ref]]
             if {$nearest eq "" || $distance < [lindex $nearest 1]} {
-                set nearest [list $ref $distance]
+                set nearest [list $ref $distance $net]
             }
         }
+        if {$nearest eq ""} {
+            error "no branch of the reset tree has room for register [dict get $entry register]"
+        }
+        dict incr added_loads [[lindex $nearest 2] getName]
         attach $inst RESET_B [lindex $nearest 0]
     }
     $inst setDoNotTouch 1

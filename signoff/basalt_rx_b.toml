@@ -6,8 +6,11 @@ design = "eco/stepping_b.json"
 # A metal-only change of the base layout: no cell is added or moved, and the base layers of the final
 # database stay exactly as they were. The power feed points join this file with the base's.
 
+# The netlist for equiv is the patched RTL's synthesis with the canceller kept as the base synthesized it, plus the
+# cone of its one new output (scripts/stepb_synth_graft.py): the canceller's resynthesis maps its products anew, and
+# 20 of their registers were undecided against the layout (R14B). rtl compares the layout with the patched RTL itself.
 [files]
-synth = "build/stepb/flow/1_synth.v"
+synth = "build/stepb/flow/1_synth_graft.v"
 odb = "build/stepb/flow/6_final.odb"
 gds = "build/stepb/flow/6_final.gds"
 
