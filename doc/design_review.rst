@@ -143,7 +143,11 @@ testbench (``+test=NAME``); a study is in the reference model
      - stepping-B ECO run on R14's final database: 23 spare gates and 1
        spare flop for the priority, 23 gates and 4 flops for the flag; its
        sign-off fails on a short at a spare diode, a spare's load, four
-       buffers' fanout and equivalence (run R14)
+       buffers' fanout and equivalence (run R14). Run R16B, with the
+       respin's fanout rule on reset and data pins, its refined spare choice,
+       the diode's tie net rerouted and equiv's netlist keeping the base's
+       canceller: SIGNOFF PASS for stepping B, the largest spare load
+       282.9 fF against 300 fF
    * - 16
      - Smaller points: a 12-bit LFSR repeats, LANES not dividing 8,192, no
        debug path to the raw banks, a 16-word replica FIFO, the short pclk

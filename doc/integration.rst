@@ -248,7 +248,7 @@ fast     sg13g2_stdcell_fast_1p32V_m40C     RM_IHPSG13_1P_1024x64_c2_bm_bist_fas
   is not part of ``make views``.
 
 ``make views`` ran on R14's final files for both revisions, after R14's
-``make signoff`` had built them.
+``make signoff`` had built them, and ``make views-stepb`` again on R16B's.
 
 Stepping B
 ----------
@@ -279,17 +279,23 @@ stepping from the system. In the bench's workload and contention runs the
 priority never decided a contention, and both revisions gave the same cycle
 counts (specification, section Stepping B).
 
-``make stepb`` ran on R14's final database within R14's ``make signoff``
-(runs/R14.rst, section Stepping B). The write-back priority took 23 spare
-gates and 1 spare flop and the saturation flag 23 gates and 4 flops; the
-respin's route left no violation and no antenna net, and besides the nets it
-touched it changed the wires of 19 nets. On the flow's extraction the
-priority path meets setup with 0.508 ns at slow, hold is the base's at every
-corner, and the worst setup, -0.074 ns at slow, is a base path from the
-estimator into the canceller whose wires the respin moved (sign-off: +0.213 ns). Stepping B's sign-off fails: a short at a spare diode that the respin's antenna
-round connected, one spare gate over its capacitance limit, four base buffers
-one load over their fanout limit, and 20 undecided registers in equivalence
-(``signoff/pending``). Stepping B is not for tape-out until they close.
+``make stepb`` at fada7cb ran on R14's final database (run R16B,
+runs/R16B.rst). The write-back priority took 23 spare gates and 1 spare flop
+and the saturation flag 23 gates and 4 flops; the respin's route left no
+violation and no antenna net, and besides the nets it touched it changed the
+wires of 21 nets. Stepping B's sign-off passed whole (``SIGNOFF PASS
+basalt_rx-b``, 30 checks): setup +0.210 ns at slow and hold +0.081 ns at
+fast in both modes, equivalence with the patched synthesis (whose canceller
+is the base's synthesis plus the cone of its one new output) and rtl with the
+patched RTL, no cell added, moved or removed, DRC and LVS clean, IR drop
+0.135%. The largest load of a spare is ``spare_gate_202_4`` (``a21o_1``, the
+flag's OR of the east channels) at 282.9 fF against 300 fF at slow. On the
+flow's extraction the priority path meets setup with 0.498 ns at slow.
+
+The base of R16B is R14's database; R14B, stepping B in R14's own run, failed
+on a short, a spare's load, four reset buffers' fanout and equivalence, which
+the respin and equiv's netlist now answer (runs/R16B.rst). The views of
+stepping B in ``build/views/stepb`` are R16B's.
 
 Known misses
 ------------
@@ -297,8 +303,8 @@ Known misses
 This is the row of ``signoff/pending`` after R14. It is inside the block and
 changes no pin. Sign-off's own checks, setup and hold among them, pass on the
 base on R14 except ``rtl``, which failed on two registers that synthesis
-merged and passed alone after they were listed (runs/R14.rst). Stepping B's
-rows are in the section above.
+merged and passed alone after they were listed (runs/R14.rst). Stepping B
+has no row since R16B.
 
 =================================  ========================================================  ======================
 item                               figure                                                    run

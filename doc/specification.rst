@@ -1466,7 +1466,16 @@ released nets. A new register whose data input is a base
 net sits beside that source. One whose data comes from added gates, such as
 ``replica_half``, sits beside its loads, and its gates beside their sources.
 Where the base has no free ``buf_4`` (R11 predates them), the buffer is left
-out and the register drives its loads itself. ``flow/respin_timing.tcl``
+out and the register drives its loads itself. Once every item has a spare,
+each gate is chosen again with all other points in place, until no gate
+moves by more than a micron, and a net on two pins of one gate counts once.
+A new register's data and reset pins, like a gate's inputs, take only a net
+with room for one more load under the fanout limit of 8, a reset pin the
+nearest branch of the reset tree that has it. Each new net's load is
+estimated from its points' half perimeter (0.135 fF a micron, from R14B's
+extraction) and its pins; over 70% of its driver's limit at slow, a free
+spare ``buf_4`` beside the driver takes the net's loads, and where none is
+near the log says so. ``flow/respin_timing.tcl``
 reports both modes at the slow and fast corners on extracted parasitics, with
 the worst path through each change's gates and the worst path from each new
 register.
@@ -1576,6 +1585,19 @@ runs/R11B.rst), no other wire changed and hold returned to R11's figures
 (+0.007 ns at fast, no failing endpoint). That route leaves 24 Metal2
 violations at the rewired pins, and setup at slow misses by 0.601 ns, with
 the priority path at -0.246 ns.
+
+On R14's final database (runs/R14.rst, R14B) the respin's route was clean and
+the priority path met setup with 0.508 ns at slow, but sign-off failed on a
+short that the antenna round's diode left with its cluster's tie net, a
+spare ``a21o_1`` driving 318.1 fF against 300 fF, four reset buffers at 9
+loads, and 20 canceller registers that equiv left undecided against the
+canceller's resynthesis. With the rules above, the tie net rerouted with the
+repaired net, and equiv's netlist taking the canceller from the base's
+synthesis plus the cone of its new output (``scripts/stepb_synth_graft.py``),
+``make stepb`` on the same database gives ``SIGNOFF PASS basalt_rx-b`` (run
+R16B, runs/R16B.rst): setup +0.210 ns at slow and hold +0.081 ns at fast in
+both modes, the largest spare load 282.9 fF, the priority path +0.498 ns at
+slow on the flow's extraction.
 
 The testbench is shared by both revisions. ``eco/stepping_b.json`` adds
 ``+stepping=b`` to every run, which selects the expectations of stepping B.
