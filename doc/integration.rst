@@ -9,7 +9,9 @@ the chip must provide and what it gets from ``make views``.
 
 Every figure below names the run that made it. Run R14 (commit ca60e52) is
 one ``make signoff`` from a clean checkout (runs/R14.rst), and ``make views``
-ran on its layouts. Where a section still gives R11's figures (commit
+ran on its layouts. Run R15 (commit 014e067, runs/R15.rst) is the next one;
+its final database is R14's to the last bit, and its base sign-off passed
+whole (``SIGNOFF PASS basalt_rx``), so R14's figures below are R15's too. Where a section still gives R11's figures (commit
 d1799dd, runs/R11.rst), it says so; the floorplan, pins and supplies are the
 same in both. The misses are listed in the last section.
 
@@ -300,16 +302,14 @@ stepping B in ``build/views/stepb`` are R16B's.
 Known misses
 ------------
 
-This is the row of ``signoff/pending`` after R14. It is inside the block and
-changes no pin. Sign-off's own checks, setup and hold among them, pass on the
-base on R14 except ``rtl``, which failed on two registers that synthesis
-merged and passed alone after they were listed (runs/R14.rst). Stepping B
-has no row since R16B.
+This is the only row of ``signoff/pending`` after R15 and R16B. It is inside
+the block and changes no pin. Sign-off passes whole on the base (R15) and on
+stepping B (R16B), setup and hold at every corner among its checks.
 
 =================================  ========================================================  ======================
 item                               figure                                                    run
 =================================  ========================================================  ======================
-clock skew (``clock_report``)      spread of ``clk`` arrivals 0.362 ns at slow, 0.327 ns     R14, own clock report
+clock skew (``clock_report``)      spread of ``clk`` arrivals 0.362 ns at slow, 0.327 ns     R15, own clock report
                                    at typical and 0.313 ns at fast against 0.3 ns; at
                                    slow u_res6's A_CLK leads its registers by 0.428 ns
                                    and u_res0's by 0.490 ns, under the 0.5 to 1.0 ns

@@ -1366,8 +1366,8 @@ gate made by repair would read the same ``a21o`` and need no cells of its own.
 change                 added logic                                      spare cells
 =====================  ===============================================  =================
 write-back priority    ``replica_half_next`` from the count's           21 gates,
-                       next-state nets (5 on R11); the ``replica_half``  1 scan flop
-                       register; for each bank,
+                       next-state nets (5 on R11); the                  1 scan flop
+                       ``replica_half`` register; for each bank,
                        ``turn | (replica_half & writeback)``, an
                        ``a21o`` into the decision gate (8), and the
                        update gate's input, a ``mux2`` on ``det_want``

@@ -13,51 +13,37 @@ resets), the design review, the model results and the integration notes.
 
 ![Routed layout, run R14](runs/R14_layout.png)
 
-The final layout of run R14: the residual and raw SRAMs in two blocks of two
+The final layout of run R14 (R15's is the same file): the residual and raw SRAMs in two blocks of two
 columns by three rows, the logic block between them, and the bank ports in the
 channels.
 
 ## Status
 
-Not signed off. Run R14 (runs/R14.rst) is one `make signoff THREADS=8` from
-a clean checkout of main at ca60e52: a new worktree whose build folder
-started empty, on a build machine that held nothing of earlier runs. It
-built the base from synthesis to GDS (3 h 32 min), stepping B's ECO on the
-base's final database, `signoff run` whole on both revisions side by side
-with 4 threads each (the base with `--record`), the layer comparison, the
-respin's gate count and the own scripts. Its flow figures equal R13's to the
-last digit. `make views` then wrote every view of both revisions.
+The base is signed off; stepping B is signed off on the same base layout,
+but not yet in the same `make signoff` run, so release 1.0 has not been made.
 
-- Base: `SIGNOFF FAIL basalt_rx (not signed off): 28 passed; failed: rtl`.
-  Every physical and timing check passes: setup +0.228 ns at slow and hold
-  +0.081 ns at fast on sign-off's parasitics in both modes, no antenna net,
-  no DRC marker, LVS clean, no open, every SRAM output pin within its
-  capacitance limit, and the extraction row of R08 and R11 passes. `rtl`
-  failed on 50 registers that read two RTL registers which synthesis merged
-  into identical copies (`u_detector.word_valid_1` into `shift_enable`,
-  `u_scheduler.near_lower[0]` into `incoming_position[0]`); fee9e2d lists
-  the two in a `[[retimed]]` entry with that reason. `signoff run --only rtl` at fee9e2d
-  then passed on R14's layouts of both revisions (7 of 7 items); a whole
-  `signoff run` at fee9e2d has not been made.
-- Stepping B: `SIGNOFF FAIL basalt_rx-b (not signed off): 26 passed;
-  failed: equiv, routing, lvs, electrical, record`. The respin's antenna round
-  connected a spare diode to `stepb_net42` but left its cluster's tie net
-  `spare_gate_34_lo` wired to the diode's pin: a Metal1 short at
-  (1194.2, 433.4) um, which the respin's scratch route did not report and
-  sign-off's routing and lvs checks did. `stepb_net42` itself runs 2.4 mm
-  from an `a21o_1` spare (`spare_gate_207_4`), 318 fF against its 300 fF
-  limit at slow, and four base buffers that the respin read as equivalent
-  nets reach 9 loads against 8. Equivalence leaves 20 of the canceller's
-  multiplier registers undecided, and `make signoff-stepb` ran without
-  `--record`. The tie net's reroute and `--record` are committed after R14
-  and have not run; the respin does not yet check a spare's load or a base
-  buffer's fanout. Sign-off's setup (+0.213 ns at slow) and hold (+0.081 ns
-  at fast), rtl, bench, gatesim, frozen, placement, antenna, DRC and IR pass
-  for stepping B in that run.
-- Own scripts on the base: floorplan, spares (2.66%, farthest cell
+- Base: run R15 (runs/R15.rst) is one `make signoff THREADS=8` from a clean
+  checkout of main at 014e067: a new worktree whose build folder started
+  empty. It built the base from synthesis to GDS in 2 h 43 min and ran
+  `signoff run` whole on it with `--record`:
+  `SIGNOFF PASS basalt_rx: 29 passed; not applicable: frozen, rebuilt,
+  levels, faults, record`. Setup +0.228 ns at slow and hold +0.081 ns at fast
+  on sign-off's parasitics in both modes, no antenna net, no DRC marker, LVS
+  clean, every pin within its limits, IR drop 0.14%, rtl and equiv pass.
+  R15's final database is R14's to the last bit.
+- Stepping B: run R16B (runs/R16B.rst) is `make stepb` at fada7cb on that
+  base layout (R14's build, the same files as R15's) and a whole `signoff
+  run` with `--record`: `SIGNOFF PASS basalt_rx-b: 30 passed; not applicable:
+  rebuilt, levels, faults, record`. Setup +0.210 ns at slow, hold +0.081 ns
+  at fast, no cell added, moved or removed, base layers equal (own layer
+  comparison), 23 gates and 1 flop and 23 gates and 4 flops against 30 (own
+  count). R15's own stepping B ran the respin from before fada7cb and repeats
+  R14B's failures (runs/R15.rst, section R15B).
+- Own scripts on the base (R15): floorplan, spares (2.66%, farthest cell
   99.8 um), scan shift and reset simulations pass; the clock report fails
-  (below). Stepping B's layer comparison and gate count (23 gates and 1 flop,
-  23 gates and 4 flops, against 30) pass.
+  (below). On stepping B (R16B): the patched arbiter's proof, the directed
+  priority run, the layer comparison and its self-test, and the gate count
+  pass.
 
 Open, from the own clock report (`make check-clocks`, the row in
 `signoff/pending`): the spread of `clk` arrivals over the 9,433 registers is
@@ -68,45 +54,45 @@ of the window at slow (u_res6 0.428 ns, u_res0 0.490 ns). Insertion is
 (R04), on the global routes (R08), and built with a wide trunk on a
 non-default rule from Metal2 to Metal5 (R10 to R12; best 0.316 ns at slow on
 R11). In each run the spread grew once the detailed router and the ECO's
-full new route had drawn the leaves (R14: 0.329 ns after the detailed route,
-0.362 ns after the ECO). After three attempts the row stands with this
-figure, and no further runs go to it. Sign-off's own clocks check and its
-hold check at every corner pass on the same layout.
+full new route had drawn the leaves (R14 and R15: 0.329 ns after the
+detailed route, 0.362 ns after the ECO). After three attempts the row stands
+with this figure, and no further runs go to it. Sign-off's own clocks check
+and its hold check at every corner pass on the same layout.
 
 There is one level, so flat timing across a hierarchy does not apply.
 
-| target | specification | base, R14 | stepping B, R14 |
+| target | specification | base, R15 | stepping B, R16B |
 |---|---|---|---|
-| core clock at slow corner | 10 ns | sign-off: setup +0.228 ns (func); flow +0.052 ns extracted | sign-off: setup +0.213 ns; flow -0.074 ns extracted, on a base path; priority path +0.508 ns |
+| core clock at slow corner | 10 ns | sign-off: setup +0.228 ns (func); flow +0.052 ns extracted | sign-off: setup +0.210 ns; flow -0.077 ns extracted, on a base path; priority path +0.498 ns |
 | APB clock | 20 ns | flow +1.236 ns extracted | flow +7.702 ns extracted |
-| hold, all corners and modes | met | sign-off: +0.081 ns at fast, both modes ns; flow +0.050 ns at fast | sign-off: +0.081 ns at fast, both modes ns; flow +0.050 ns at fast |
+| hold, all corners and modes | met | sign-off: +0.081 ns at fast, both modes; flow +0.050 ns at fast | sign-off: +0.081 ns at fast, both modes; flow +0.049 ns at fast |
 | clock insertion, skew | under 3 ns, under 300 ps | 2.974 ns; skew 0.362 ns at slow, 0.327 typ, 0.313 fast (miss) | the base's tree and leaves; not measured apart |
 | A_CLK lead | 0.5 to 1 ns | 0.540 to 0.850 ns at slow, but u_res6 0.428 and u_res0 0.490 ns (miss) | as the base |
 | global route | no overflow | 0 | |
-| detailed route | no violation | 0; sign-off routing no open, short or violation | respin route 0; sign-off routing 1 Metal1 short and 1 minimum area at an antenna diode (miss) |
+| detailed route | no violation | 0; sign-off routing no open, short or violation | respin route 0; sign-off routing no open, short or violation |
 | antennas | none | none (sign-off) | none (sign-off) |
-| SRAM output capacitance | 64 fF | passes at every corner (sign-off electrical) | passes; one spare gate 318 fF against 300 fF and 4 base buffers at 9 loads against 8 (miss) |
+| SRAM output capacitance | 64 fF | passes at every corner (sign-off electrical) | passes; largest spare load 282.9 fF against 300 fF |
 | cells | about 31,000 | 69,059 after synthesis (specification, section Cell estimate) | no cell added, moved or removed |
 | outline | 3:1 from 52% | 4,955.52 x 1,651.86 um core, 51.96% at freeze | frozen |
 | spare cells | 2 to 3%, none over 100 um | 2.66%, farthest 99.8 um | 23 gates and 1 flop, 23 gates and 4 flops used (30 a change) |
 | base layers | equal to the base | | layer comparison: equal; Metal1 to Metal5 and Via1 to Via4 changed |
-| despread plus cancel | 9,000 cycles | 8,580 (`FIGURE cancel_cycles`) | the base's figure (bench on the patched RTL) |
-| detection pass | about 131,250 at 8 lanes | 135,184 (`FIGURE pass_cycles`) | the base's figure (bench on the patched RTL) |
-| step work | 1,600,000 cycles | 1,554,976 worst step (`FIGURE step_cycles`) | the base's figure (bench on the patched RTL) |
+| despread plus cancel | 9,000 cycles | 8,580 (`FIGURE cancel_cycles`) | 8,580 (bench on the patched RTL) |
+| detection pass | about 131,250 at 8 lanes | 135,184 (`FIGURE pass_cycles`) | 135,184 (bench on the patched RTL) |
+| step work | 1,600,000 cycles | 1,554,976 worst step (`FIGURE step_cycles`) | 1,554,976 (bench on the patched RTL) |
 | bench | every run passes | 16 of 16 items; gatesim 24 of 24 | 16 of 16 items; gatesim 24 of 24; `make stepb-test` and `make stepb-formal` pass |
-| coverage | 90% lines and branches | 99.10% lines, 98.52% branches | |
-| mutants | 85% of 30, 70% of 20 control | 93.3%, control 90% | |
+| coverage | 90% lines and branches | 99.10% lines, 98.52% branches | 99.11% lines, 98.52% branches |
+| mutants | 85% of 30, 70% of 20 control | 93.3%, control 90% | 90%, control 90% |
 | power | | 58.6 mW, workload run | 58.6 mW, workload run |
 | static IR drop | 3% a rail | 0.14% (1.65 mV) | 0.13% (1.62 mV) |
-| LVS | clean | clean | 1 short at that diode (miss) |
-| DRC | clean | no marker (5,307 s) | no marker (4,970 s) |
-| equivalence, rtl, parasitics | pass | equivalence and parasitics pass; rtl fails at ca60e52, passes at fee9e2d (`--only rtl`) | rtl and parasitics pass; equivalence leaves 20 multiplier registers undecided (miss) |
+| LVS | clean | clean | clean |
+| DRC | clean | no marker (4,173 s) | no marker (5,829 s) |
+| equivalence, rtl, parasitics | pass | pass | pass (equivalence against the patched synthesis with the base's canceller, runs/R16B.rst) |
 
 Weaknesses found along the way and not yet answered:
 
 - The ECO routes the whole design again, which moves the clock tree's wires
-  (R14: spread 0.329 ns after the detailed route, 0.362 ns after the ECO),
-  and it is the longest stage (134 minutes on R14). Its second round runs in
+  (R14 and R15: spread 0.329 ns after the detailed route, 0.362 ns after the
+  ECO), and it is the longest stage (134 minutes on R14, 96 on R15). Its second round runs in
   the same session, since the detailed router cannot read back a routed
   database from disk (DRT-1010 on the off-grid ends of macro-pin wires, seen
   on R11's database).
@@ -120,13 +106,21 @@ Weaknesses found along the way and not yet answered:
 - The ECO's buffer ahead of an input over the antenna rule (written for R12's
   scan input) has not been used by a run: R13 and R14 had only a buffer's
   input over the rule, which the ECO upsized.
-- Stepping B's respin picks spare gates by distance and slack but does not
-  check a gate's load against its capacitance limit. On R14B an `a21o_1` drives 2.4 mm
-  (318 fF against 300 fF at slow).
+- Stepping B's respin estimates a new net's load from the half perimeter of
+  its points; on R16B it read about 163 fF for `stepb_net42` and extraction
+  gives 282.9 fF, since the scratch route went round held wires. The net
+  passes its 300 fF limit with 17 fF to spare; no rule foresees such a
+  detour.
+- Stepping B's equivalence netlist keeps the base's canceller and copies the
+  cone of its one new output from the patched synthesis
+  (`scripts/stepb_synth_graft.py`), since the canceller's resynthesis left 20
+  product registers undecided (R14B). The script checks ports and registers
+  only; `rtl`, which compares the layout with the patched RTL, judges the
+  rest, with the products on random runs as in the base.
 - Stepping B's respin releases held nets at the scratch route's violations
-  and reroutes them (R14: 21 released, 19 with changed wires); those can
-  move base paths (R14: the estimator-to-canceller path -0.074 ns on the
-  flow's extraction, +0.052 ns on the base).
+  and reroutes them (R16B: 23 released, 21 with changed wires); those can
+  move base paths (R16B: the estimator-to-canceller path -0.077 ns on the
+  flow's extraction, +0.052 ns on the base; sign-off reads +0.210 ns).
 - No stimulus at the ports makes stepping B's priority decide, so the bench
   does not cover it. `make stepb-test` and the arbiter's proof do, and a hand
   mutant that takes half full as eight words fails the directed run.
@@ -148,11 +142,11 @@ Weaknesses found along the way and not yet answered:
 ## Release
 
 Release 1.0 has not been made. It rests on one `make signoff` from a clean
-checkout that gives SIGNOFF PASS for both revisions, and R14 does not: the
-base fails `rtl` on two merged registers (passing at fee9e2d with
-`--only rtl`, not yet in a whole run), stepping B fails electrical, routing
-and lvs at the respin's nets, and the own clock report misses (section
-Status). `signoff run --release` has not been run.
+checkout that gives SIGNOFF PASS for both revisions. R15 gives it for the
+base at 014e067, whose stepping B ran the older respin; R16B gives it for
+stepping B at fada7cb on the same base layout, but from steps started one by
+one. The next clean-checkout `make signoff` at a commit after fada7cb is the
+run that release 1.0 can rest on. `signoff run --release` has not been run.
 
 ## Running
 
