@@ -83,5 +83,32 @@ Stepping B in R15 (R15B)
 ------------------------
 
 R15's ``make signoff-stepb`` ran ``make stepb`` at 014e067 on R15's final
-database, with the respin from before fada7cb. Its sign-off had not ended
-when this section was written.
+database, with the respin from before fada7cb but with 6723fa5's reroute of
+the tie net that the antenna round's diode leaves. The respin placed every
+spare as R14B did (23 gates and 1 flop, 23 gates and 4 flops), put
+``spare_gate_34_8`` on ``stepb_net42`` and routed it with
+``spare_gate_34_lo``; flow extraction gave R14B's figures (setup -0.074 ns at
+slow, the priority path +0.508 ns). ``make stepb-formal``, ``make
+stepb-test``, the layer comparison and its self-test, and ``make
+respin-gates`` passed.
+
+Stepping B's sign-off did not finish. At 00:36, in its DRC, the kernel's
+out-of-memory killer stopped the ``signoff`` process (10 GB resident), after
+two further sign-off runs had been started beside it on the same machine
+(the ``--release`` runs in README.md, section Release); it wrote no
+report.json, and ``make signoff`` ended with ``SIGN-OFF FAILED``. The checks
+that had reported by then, from the log:
+
+* routing and lvs: nothing failed under the rows ``basalt_rx-b:routing`` and
+  ``basalt_rx-b:lvs``, which sign-off reports as a failure of each check
+  ("remove the row"): with the tie net rerouted, the short of R14B is gone;
+* electrical: open on its row, R14B's figures (``spare_gate_207_4`` at
+  318 fF, four reset buffers at 9 loads);
+* equiv: open on its row, the same 20 undecided canceller registers;
+* lock, design, size, structure, crossings, antenna, placement, bench, grid,
+  frozen, parasitics, slack, corners, coverage, macros, clocks, constrained,
+  exceptions, sdc, power, ir and gatesim passed; rtl, mutants and DRC had
+  not reported.
+
+So R15 gives no verdict for stepping B. The respin that answers electrical
+and equiv is fada7cb's (run R16B).

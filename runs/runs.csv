@@ -19,3 +19,4 @@ R14,ca60e52,one make signoff from a clean checkout: synthesis to GDS and whole s
 R14B,ca60e52,stepping B ECO and whole sign-off in R14's make signoff,-0.074,-0.524,+0.050,,0,1607675,,sign-off setup +0.213 and hold +0.081; fails on a short at a spare diode from the antenna round, one spare at 318 fF, four buffers at 9 loads, 20 undecided registers in equiv; see R14.rst
 R16B,fada7cb,stepping B ECO on R14's final database and whole sign-off,-0.077,-0.549,+0.049,,0,1607675,,SIGNOFF PASS basalt_rx-b (30 passed); sign-off setup +0.210 and hold +0.081; largest spare load 282.9 fF of 300; 23 gates and 1 flop and 23 gates and 4 flops; see R16B.rst
 R15,014e067,one make signoff from a clean checkout: synthesis to GDS and whole sign-off,+0.052,0,+0.050,0,0,1607675,,SIGNOFF PASS basalt_rx (29 passed); sign-off setup +0.228 and hold +0.081; final database equal to R14's; own clock report 0.362 at slow (listed miss); see R15.rst
+R15B,014e067,stepping B ECO in R15's make signoff with the respin from before fada7cb,-0.074,-0.524,+0.050,,0,1607675,,respin as R14B with the tie net rerouted; sign-off stopped by the out-of-memory killer in DRC; routing and lvs clean; electrical and equiv open as R14B; no verdict; see R15.rst
