@@ -37,8 +37,11 @@ but not yet in the same `make signoff` run, so release 1.0 has not been made.
   rebuilt, levels, faults, record`. Setup +0.210 ns at slow, hold +0.081 ns
   at fast, no cell added, moved or removed, base layers equal (own layer
   comparison), 23 gates and 1 flop and 23 gates and 4 flops against 30 (own
-  count). R15's own stepping B ran the respin from before fada7cb and repeats
-  R14B's failures (runs/R15.rst, section R15B).
+  count). R15's own stepping B ran the respin from before fada7cb: its
+  sign-off was stopped in DRC by the kernel's out-of-memory killer after two
+  more sign-off runs were started beside it, and until then it repeated
+  R14B's electrical and equivalence failures, with routing and lvs clean
+  (runs/R15.rst, section R15B).
 - Own scripts on the base (R15): floorplan, spares (2.66%, farthest cell
   99.8 um), scan shift and reset simulations pass; the clock report fails
   (below). On stepping B (R16B): the patched arbiter's proof, the directed
@@ -96,6 +99,10 @@ Weaknesses found along the way and not yet answered:
   the same session, since the detailed router cannot read back a routed
   database from disk (DRT-1010 on the off-grid ends of macro-pin wires, seen
   on R11's database).
+- Two sign-off runs side by side, as `make signoff` starts them, fit the
+  build machine's 47 GB; a third beside them did not (R15B's sign-off was
+  stopped at about 10 GB resident). Nothing in the Makefile guards against
+  it.
 - The balance on the global routes stopped with GRT-0183 twice on R12 when
   the macro clock repeaters went in before it; with them after it, it ran.
   The cause in the router was not traced.
