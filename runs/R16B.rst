@@ -131,3 +131,17 @@ What stays weak
   from R14B's net, which ran nearly straight; no rule yet foresees detours.
 * The base has six free ``buf_4`` spares, none near the east channels, so a
   repeater there could not have been taken.
+
+Release bars
+------------
+
+``signoff run signoff/basalt_rx_b.toml --release -j 5`` at 1b26856, on the
+same stepping B files (build/signoff/release_stepb), beside the same run of
+the base on R15's files::
+
+    SIGNOFF PASS basalt_rx-b: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS basalt_rx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The record check passed on both (19 of 19 figures within 2% of
+runs/signoff.csv). Release 1.0 still waits for one clean-checkout ``make
+signoff`` that carries fada7cb's respin.

@@ -106,12 +106,12 @@ Weaknesses found along the way and not yet answered:
 - The balance on the global routes stopped with GRT-0183 twice on R12 when
   the macro clock repeaters went in before it; with them after it, it ran.
   The cause in the router was not traced.
-- The tree stage's hold repair puts 1,637 buffers (R12 to R14), among them
+- The tree stage's hold repair puts 1,637 buffers (R12 to R15), among them
   delay cells with 1.5 to 2 ns of hold slack on setup-critical paths, which
   the ECO takes off again; why the tree stage judged those paths short was
   not traced.
 - The ECO's buffer ahead of an input over the antenna rule (written for R12's
-  scan input) has not been used by a run: R13 and R14 had only a buffer's
+  scan input) has not been used by a run: R13 to R15 had only a buffer's
   input over the rule, which the ECO upsized.
 - Stepping B's respin estimates a new net's load from the half perimeter of
   its points; on R16B it read about 163 fF for `stepb_net42` and extraction
@@ -153,7 +153,19 @@ checkout that gives SIGNOFF PASS for both revisions. R15 gives it for the
 base at 014e067, whose stepping B ran the older respin; R16B gives it for
 stepping B at fada7cb on the same base layout, but from steps started one by
 one. The next clean-checkout `make signoff` at a commit after fada7cb is the
-run that release 1.0 can rest on. `signoff run --release` has not been run.
+run that release 1.0 can rest on.
+
+`signoff run --release` (5 threads each, the two side by side) ran at
+1b26856 on R15's base files and on R16B's stepping B files, and passed on
+both; their last lines:
+
+    SIGNOFF PASS basalt_rx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS basalt_rx-b: 31 passed; not applicable: rebuilt, levels, faults
+
+In both, the record check found the figures within 2% of runs/signoff.csv,
+and DRC notes that the kit's extra rules are not run for a release of over
+10,000 cells. The own clock report's row stays open beside them (section
+Status).
 
 ## Running
 
