@@ -11,7 +11,10 @@ Every figure below names the run that made it. Run R14 (commit ca60e52) is
 one ``make signoff`` from a clean checkout (runs/R14.rst), and ``make views``
 ran on its layouts. Run R15 (commit 014e067, runs/R15.rst) is the next one;
 its final database is R14's to the last bit, and its base sign-off passed
-whole (``SIGNOFF PASS basalt_rx``), so R14's figures below are R15's too. Where a section still gives R11's figures (commit
+whole (``SIGNOFF PASS basalt_rx``), so R14's figures below are R15's too.
+Run R17 (commit 4069fe3, runs/R17.rst), on which release 1.0 rests, built
+R14's final database again and stepping B's as R16B built it, each to the
+last bit. Where a section still gives R11's figures (commit
 d1799dd, runs/R11.rst), it says so; the floorplan, pins and supplies are the
 same in both. The misses are listed in the last section.
 
@@ -250,7 +253,8 @@ fast     sg13g2_stdcell_fast_1p32V_m40C     RM_IHPSG13_1P_1024x64_c2_bm_bist_fas
   is not part of ``make views``.
 
 ``make views`` ran on R14's final files for both revisions, after R14's
-``make signoff`` had built them, and ``make views-stepb`` again on R16B's.
+``make signoff`` had built them, ``make views-stepb`` again on R16B's, and
+``make views`` on R17's for both revisions, after R17's ``make signoff``.
 
 Stepping B
 ----------
@@ -296,20 +300,28 @@ flow's extraction the priority path meets setup with 0.498 ns at slow.
 
 The base of R16B is R14's database; R14B, stepping B in R14's own run, failed
 on a short, a spare's load, four reset buffers' fanout and equivalence, which
-the respin and equiv's netlist now answer (runs/R16B.rst). The views of
-stepping B in ``build/views/stepb`` are R16B's.
+the respin and equiv's netlist now answer (runs/R16B.rst). R17's ``make
+signoff`` at 4069fe3 built stepping B again from its own base, to R16B's
+database to the last bit, and its sign-off there gave the same ``SIGNOFF PASS
+basalt_rx-b`` (runs/R17.rst). The views of release 1.0 in ``build/views``
+are R17's.
 
 Known misses
 ------------
 
-This is the only row of ``signoff/pending`` after R15 and R16B. It is inside
-the block and changes no pin. Sign-off passes whole on the base (R15) and on
-stepping B (R16B), setup and hold at every corner among its checks.
+This is the only row of ``signoff/pending`` after R15, R16B and R17. It is
+inside the block and changes no pin. Sign-off passes whole on the base (R15,
+and the release run on R17's files) and on stepping B (R16B and R17), setup
+and hold at every corner among its checks. In R17's own ``make signoff`` the
+base's ``rtl`` check ended in an error from its random runs ("nothing behind
+[[retimed]] changed in the random cycles") on the files on which it passed
+in R15 and in the release run; it changes nothing at the pins, and the
+README lists it.
 
 =================================  ========================================================  ======================
 item                               figure                                                    run
 =================================  ========================================================  ======================
-clock skew (``clock_report``)      spread of ``clk`` arrivals 0.362 ns at slow, 0.327 ns     R15, own clock report
+clock skew (``clock_report``)      spread of ``clk`` arrivals 0.362 ns at slow, 0.327 ns     R17, own clock report
                                    at typical and 0.313 ns at fast against 0.3 ns; at
                                    slow u_res6's A_CLK leads its registers by 0.428 ns
                                    and u_res0's by 0.490 ns, under the 0.5 to 1.0 ns

@@ -1599,6 +1599,11 @@ R16B, runs/R16B.rst): setup +0.210 ns at slow and hold +0.081 ns at fast in
 both modes, the largest spare load 282.9 fF, the priority path +0.498 ns at
 slow on the flow's extraction.
 
+One ``make signoff`` from a clean checkout at 4069fe3 (run R17,
+runs/R17.rst) built the base and then stepping B from it, each to the
+database of R14 and R16B to the last bit, and stepping B's sign-off there
+gave ``SIGNOFF PASS basalt_rx-b`` with R16B's figures.
+
 The testbench is shared by both revisions. ``eco/stepping_b.json`` adds
 ``+stepping=b`` to every run, which selects the expectations of stepping B.
 We keep one bench rather than a patched copy because the base must see the

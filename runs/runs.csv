@@ -16,7 +16,9 @@ R12,72cd97a,synthesis to GDS and whole sign-off,-0.024,-0.024,+0.048,0,0,1602857
 R13,fdcfeb2,synthesis to GDS (sign-off cut off by the machine's stop),+0.052,0,+0.050,0,0,1607675,,antenna and spares pass; sign-off setup +0.228 at slow; clock skew 0.362 at slow and two A_CLK leads under 0.5 ns; see R13.rst
 R13B,1f7fd71,stepping B ECO on R13's final database (flow extraction),-0.074,,+0.050,,0,1607675,,metal-only: 23 gates and 1 flop and 23 gates and 4 flops; 19 other nets with changed wires; no violation or antenna net; priority path +0.508 at slow; see R13.rst
 R14,ca60e52,one make signoff from a clean checkout: synthesis to GDS and whole sign-off,+0.052,0,+0.050,0,0,1607675,,sign-off setup +0.228 and hold +0.081; 28 checks pass; rtl fails on two merged registers (passes alone at fee9e2d); clock skew 0.362 at slow; see R14.rst
-R14B,ca60e52,stepping B ECO and whole sign-off in R14's make signoff,-0.074,-0.524,+0.050,,0,1607675,,sign-off setup +0.213 and hold +0.081; fails on a short at a spare diode from the antenna round, one spare at 318 fF, four buffers at 9 loads, 20 undecided registers in equiv; see R14.rst
+R14B,ca60e52,stepping B ECO and whole sign-off in R14's make signoff,-0.074,-0.524,+0.050,,0,1607675,,"sign-off setup +0.213 and hold +0.081; fails on a short at a spare diode from the antenna round, one spare at 318 fF, four buffers at 9 loads, 20 undecided registers in equiv; see R14.rst"
 R16B,fada7cb,stepping B ECO on R14's final database and whole sign-off,-0.077,-0.549,+0.049,,0,1607675,,SIGNOFF PASS basalt_rx-b (30 passed); sign-off setup +0.210 and hold +0.081; largest spare load 282.9 fF of 300; 23 gates and 1 flop and 23 gates and 4 flops; see R16B.rst
 R15,014e067,one make signoff from a clean checkout: synthesis to GDS and whole sign-off,+0.052,0,+0.050,0,0,1607675,,SIGNOFF PASS basalt_rx (29 passed); sign-off setup +0.228 and hold +0.081; final database equal to R14's; own clock report 0.362 at slow (listed miss); see R15.rst
 R15B,014e067,stepping B ECO in R15's make signoff with the respin from before fada7cb,-0.074,-0.524,+0.050,,0,1607675,,respin as R14B with the tie net rerouted; sign-off stopped by the out-of-memory killer in DRC; routing and lvs clean; electrical and equiv open as R14B; no verdict; see R15.rst
+R17,4069fe3,one make signoff from a clean checkout: synthesis to GDS and whole sign-off of both revisions; release 1.0,+0.052,0,+0.050,0,0,1607675,,base database equal to R14's and R15's; in-run sign-off SIGNOFF FAIL on rtl alone (random runs moved nothing behind [[retimed]]); --release run on R17's files SIGNOFF PASS basalt_rx (30 passed); own clock report 0.362 at slow (listed miss); see R17.rst
+R17B,4069fe3,stepping B ECO in R17's make signoff and whole sign-off,-0.077,-0.549,+0.049,,0,1607675,,database equal to R16B's; SIGNOFF PASS basalt_rx-b (30 passed) in the run; sign-off setup +0.210 and hold +0.081; see R17.rst
