@@ -106,7 +106,7 @@ remove_fillers
 foreach {layer adjustment} $::env(GRT_ADJUSTMENT) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -start_incremental
+global_route -start_incremental -congestion_report_file [congestion_report 5_eco_incremental_congestion.rpt]
 
 # Only cells that the lead pads and repair add or resize move.
 foreach inst [$block getInsts] {
@@ -264,7 +264,7 @@ puts "ECO cells added or resized [llength [place_changed $masters]]"
 # was tried on R09's route: the detailed router cannot read back the stored wires of macro-pin and port nets, which
 # end off the grid at the pin's centre (DRT-1010), and with those nets cleared as well it reported 1,044,877
 # violations after its first pass, nearly all shorts and minimum areas against the kept wires.
-global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/5_eco_incremental_congestion.rpt
+global_route -end_incremental -congestion_report_file [congestion_report 5_eco_incremental_congestion.rpt]
 set cleared 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
@@ -275,7 +275,7 @@ foreach net [$block getNets] {
 puts "ECO nets cleared for routing $cleared"
 global_route -allow_congestion -verbose -congestion_iterations $::env(GRT_ITERATIONS) \
     -critical_nets_percentage $::env(GRT_CRITICAL_NETS_PCT) \
-    -congestion_report_file $::env(REPORT_DIR)/5_eco_congestion.rpt
+    -congestion_report_file [congestion_report 5_eco_congestion.rpt]
 
 # Diodes against the new global routes, before any wire is drawn.
 repair_antennas sg13g2_antennanp -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN)
@@ -323,7 +323,7 @@ source $::env(FLOW_DIR)/spare_clusters.tcl
 set spare_gaps [llength [add_spare_clusters $::env(SPARE_REACH) 0]]
 puts "ECO round 2 cells beyond $::env(SPARE_REACH) um of a spare cluster: $spare_gaps"
 if {[worst_slack -max] < 0.0 || [worst_slack -min] < 0.0 || $antennas_round > 0 || $spare_gaps > 0} {
-    global_route -start_incremental
+    global_route -start_incremental -congestion_report_file [congestion_report 5_eco_round_congestion.rpt]
     set before {}
     foreach inst [$block getInsts] {
         dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -443,7 +443,7 @@ if {[worst_slack -max] < 0.0 || [worst_slack -min] < 0.0 || $antennas_round > 0 
         }
     }
     puts "ECO round 2 cells added or resized [llength $changed], buffers upsized or added for antennas $upsized, nets cleared [dict size $touched]"
-    global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/5_eco_round_congestion.rpt
+    global_route -end_incremental -congestion_report_file [congestion_report 5_eco_round_congestion.rpt]
     detailed_route \
         -output_drc $::env(REPORT_DIR)/5_eco_drc.rpt \
         -droute_end_iter $::env(DRT_END_ITER) \

@@ -114,7 +114,7 @@ foreach {layer adjustment} $::env(GRT_ADJUSTMENT) {
 # Routed for congestion alone: timing-driven maze routing estimated slack in every congestion pass and ran past 20 minutes at this size. The overflow is printed in the final congestion table, whose Total row the route stage reads; the database is written before antenna repair, so a failed repair still leaves the route to study.
 global_route -allow_congestion -verbose -congestion_iterations $::env(GRT_ITERATIONS) \
     -critical_nets_percentage $::env(GRT_CRITICAL_NETS_PCT) \
-    -congestion_report_file $::env(REPORT_DIR)/5_grt_congestion.rpt
+    -congestion_report_file [congestion_report 5_grt_congestion.rpt]
 write_db $::env(OUT_DIR)/5_grt_unrepaired.odb
 
 # TIMING AT GLOBAL ROUTE
@@ -136,12 +136,12 @@ set balance_master $::env(CTS_BALANCE_BUF)
 proc refresh_global_routes {} {
     connect_supplies
     detailed_placement
-    global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/5_grt_balance_congestion.rpt
-    global_route -start_incremental
+    global_route -end_incremental -congestion_report_file [congestion_report 5_grt_balance_congestion.rpt]
+    global_route -start_incremental -congestion_report_file [congestion_report 5_grt_balance_congestion.rpt]
     estimate_parasitics -global_routing
 }
 set ::clock_parasitics refresh_global_routes
-global_route -start_incremental
+global_route -start_incremental -congestion_report_file [congestion_report 5_grt_balance_congestion.rpt]
 
 balance_rounds $::env(GRT_BALANCE_ROUNDS)
 if {[pad_macro_leads $::env(CTS_MACRO_LEAD_MAX) $::env(ECO_LEAD_GUARD) $::env(CTS_BALANCE_STEP)]} {
@@ -192,7 +192,7 @@ puts "MACRO_REPEAT repeaters $repeaters"
 connect_supplies
 detailed_placement
 
-global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/5_grt_balance_congestion.rpt
+global_route -end_incremental -congestion_report_file [congestion_report 5_grt_balance_congestion.rpt]
 estimate_parasitics -global_routing
 lassign [clock_spread [register_arrivals]] earliest latest
 puts [format "GRT balanced: setup %.3f ns, hold %.3f ns, clock earliest %.3f latest %.3f skew %.3f" \

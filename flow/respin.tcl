@@ -85,7 +85,7 @@ if {[info exists ::env(RESPIN_ROUTE)]} {
     foreach {layer adjustment} $::env(RESPIN_GRT_ADJUSTMENT) {
         set_global_routing_layer_adjustment $layer $adjustment
     }
-    global_route -allow_congestion -congestion_report_file $::env(RESPIN_CONGESTION)
+    global_route -allow_congestion -congestion_report_file [congestion_report [file tail $::env(RESPIN_CONGESTION)]]
     # A long run into a gate that breaks the antenna rule takes a jump to the next layer in its guides, which adds
     # no cell (R12's held trial: u_banks/net19237 kept its violation with two spare diodes at the pin).
     repair_antennas sg13g2_antennanp -jumper_only -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN)

@@ -120,6 +120,17 @@ proc extract_and_read {spef} {
     read_corner_spef $spef
 }
 
+# CONGESTION REPORTS
+# An incremental global route can write its congestion report at any later update, from repair moves as well as at
+# -end_incremental. Each report's name is kept for the whole run, and every -start_incremental names its report, so a
+# report written later lands under its name (R17's ECO round 2 wrote one under an unprintable name in the working
+# folder).
+proc congestion_report {name} {
+    set path $::env(REPORT_DIR)/$name
+    lappend ::congestion_report_names $path
+    return $path
+}
+
 # SUPPLY CONNECTIONS
 # Run again after every step that adds cells.
 proc connect_supplies {} {

@@ -257,7 +257,8 @@ module diff_detector #(
     assign code_negative = chip_negative ^ chip_before_negative;
 
     // CONTROL, STAGE 1
-    logic word_valid_1;
+    // The stage-1 valid is shift_enable (stage 2 below), which loads word_valid with the same
+    // reset: one register, so that synthesis has no copy to merge.
     logic word_first_1;
     logic word_last_1;
     logic chip_1;
@@ -266,11 +267,9 @@ module diff_detector #(
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            word_valid_1 <= 1'b0;
             word_last_1 <= 1'b0;
             chip_1 <= 1'b0;
         end else begin
-            word_valid_1 <= word_valid;
             word_last_1 <= word_valid && word_last && !abort;
             chip_1 <= word_valid && word_chip;
         end
@@ -283,8 +282,8 @@ module diff_detector #(
     end
 
     // CONTROL, STAGE 2, BROADCAST TO THE LANES
-    // Yosys merges identical register copies, so each broadcast leaves one
-    // register and its fan-out tree is buffered at placement.
+    // Each broadcast is one register, whose fan-out tree is buffered at placement.
+    // shift_enable is also the stage-1 valid of the group energy.
     logic shift_enable;
     logic sum_enable;
     logic first_2;
@@ -363,7 +362,7 @@ module diff_detector #(
     logic [23:0] energy;
 
     always_ff @(posedge clk) begin
-        if (word_valid_1) begin
+        if (shift_enable) begin
             energy <= (word_first_1 ? 24'd0 : energy) + 24'(energy_even) + 24'(energy_odd);
         end
     end

@@ -162,7 +162,7 @@ module packet_scheduler (
     logic [13:0] incoming_position;
     logic [11:0] near_upper;              // (candidate + 2) >> 2
     logic [11:0] near_upper_less;         // near_upper - 1
-    logic [1:0]  near_lower;              // (candidate + 2) & 3
+    logic [1:0]  near_lower;              // (candidate + 2) & 3; bit 0 is incoming_position[0]
     logic [15:0] incoming_key;
     logic [23:0] incoming_corr;
 
@@ -726,6 +726,9 @@ module packet_scheduler (
 
     assign candidate_ahead = {pass_older, cand_offset} + 14'd2;
 
+    // Adding 2 leaves bit 0, so the low bit is the incoming position's own register.
+    assign near_lower[0] = incoming_position[0];
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             incoming_valid <= 1'b0;
@@ -742,7 +745,7 @@ module packet_scheduler (
 
     always_ff @(posedge clk) begin
         incoming_position <= {pass_older, cand_offset};
-        {near_upper, near_lower} <= candidate_ahead;
+        {near_upper, near_lower[1]} <= candidate_ahead[13:1];
         near_upper_less <= candidate_ahead[13:2] - 12'd1;
         incoming_key <= cand_key;
         incoming_corr <= {cand_corr_i, cand_corr_q};

@@ -73,10 +73,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops at the floorplan and the chains are stitched after placement, so the netlist from synthesis has neither"
 
-[[retimed]]
-registers = ["u_detector.word_valid_1", "u_scheduler.near_lower[0]"]
-reason = "synthesis merges identical register copies: u_detector.word_valid_1 and shift_enable both load word_valid with the same reset (the one register left drives the shift clock gates and is named g_group[0].u_shift_gate.enable in the netlist), and near_lower[0] and incoming_position[0] both load cand_offset[0] without a reset (adding 2 leaves bit 0), so each survives as its partner's register"
-
 # UNREAD INPUTS
 
 [[allow]]
