@@ -256,6 +256,42 @@ if {[worst_slack -min] < 0.0} {
     unset_dont_use sg13g2_dlygate4sd3_1
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_utilization $::env(REPAIR_MAX_UTIL)
 }
+
+# PORT BUFFERS
+# buffer_ports at global placement leaves out inputs that nothing reads yet, and a scan input is read only once its
+# chain is stitched, so the chain's first flop takes the port straight (R18: scan_in[6] on an SCD pin, which sign-off's
+# electrical check fails) unless hold repair happens to put a delay cell there. An input port whose net reaches any
+# other cell than a buffer, a delay cell or a diode gets a buffer of its own beside its pin, after hold repair.
+proc port_buffer_needed {net} {
+    foreach iterm [$net getITerms] {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master] && $master ne "sg13g2_antennanp"} {
+            return 1
+        }
+    }
+    return 0
+}
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL" || ![port_buffer_needed $net]} {
+        continue
+    }
+    set box [$bterm getBBox]
+    set margin [expr {5 * $dbu}]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $margin), [$core xMax] - $margin)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $margin), [$core yMax] - $margin)}]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    insert_buffer -buffer_cell $::env(PIN_BUFFER) -net [get_nets [$net getName]] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name port_buffer -net_name port_buffer
+    puts "ECO port buffer on [$bterm getName]"
+    incr port_buffers
+}
+puts "ECO port buffers added $port_buffers"
 connect_supplies
 
 puts "ECO cells added or resized [llength [place_changed $masters]]"
@@ -466,6 +502,91 @@ check_antennas -report_file $::env(REPORT_DIR)/5_eco_antenna.rpt
 save_stage 5_eco
 
 read_extraction 5_eco_after
+
+# NETS THAT EXTRACTION READS IN PIECES
+# The detailed router can join a net's wires at a point where four of its segments meet in a way that the extractor
+# does not follow, so that a pin of the net is left out of its resistor network although the wires touch (R18:
+# spare_gate_250_lo from the first route on, which sign-off's parasitics check fails). Each such net is routed again
+# alone and the layout extracted again; one that is still in pieces stops the stage.
+proc spef_root {parent_var node} {
+    upvar $parent_var parent
+    while {[dict exists $parent $node]} {
+        set node [dict get $parent $node]
+    }
+    return $node
+}
+proc split_nets {spef} {
+    set names {}
+    set split {}
+    set section ""
+    set pins {}
+    set parent {}
+    set file [open $spef]
+    while {[gets $file line] >= 0} {
+        switch -glob -- $line {
+            "\*NAME_MAP*" { set section map; continue }
+            "\*D_NET *" { set net [lindex $line 1]; set pins {}; set parent {}; set section net; continue }
+            "\*CONN*" { set section conn; continue }
+            "\*CAP*" { set section cap; continue }
+            "\*RES*" { set section res; continue }
+            "\*END*" {
+                if {$section in {cap res} && [llength $pins] > 1} {
+                    set roots {}
+                    foreach pin $pins {
+                        dict set roots [spef_root parent $pin] 1
+                    }
+                    if {[dict size $roots] > 1} {
+                        lappend split [expr {[dict exists $names $net] ? [dict get $names $net] : $net}]
+                    }
+                }
+                set section ""
+                continue
+            }
+        }
+        if {$section eq "map" && [regexp {^(\*\d+)\s+(\S+)} $line -> key name]} {
+            dict set names $key $name
+        } elseif {$section eq "conn" && [regexp {^\*[IP]\s+(\S+)} $line -> pin]} {
+            lappend pins $pin
+        } elseif {$section eq "res" && [regexp {^\d+\s+(\S+)\s+(\S+)\s+\S+} $line -> a b]} {
+            set root_a [spef_root parent $a]
+            set root_b [spef_root parent $b]
+            if {$root_a ne $root_b} {
+                dict set parent $root_a $root_b
+            }
+        }
+    }
+    close $file
+    return $split
+}
+set split [split_nets $::env(OUT_DIR)/5_eco_after.spef]
+puts "ECO nets in pieces on extraction: [llength $split] $split"
+if {[llength $split] > 0} {
+    global_route -start_incremental -congestion_report_file [congestion_report 5_eco_split_congestion.rpt]
+    foreach name $split {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            set net [$block findNet [string map {\\ {}} $name]]
+        }
+        if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+            error "net $name of the extraction has no routed wire in the database"
+        }
+        odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental -congestion_report_file [congestion_report 5_eco_split_congestion.rpt]
+    detailed_route \
+        -output_drc $::env(REPORT_DIR)/5_eco_drc.rpt \
+        -droute_end_iter $::env(DRT_END_ITER) \
+        -verbose 1
+    check_antennas -report_file $::env(REPORT_DIR)/5_eco_antenna.rpt
+    save_stage 5_eco
+    read_extraction 5_eco_after
+    set split [split_nets $::env(OUT_DIR)/5_eco_after.spef]
+    puts "ECO nets in pieces after routing them again: [llength $split] $split"
+    if {[llength $split] > 0} {
+        error "nets still in pieces on extraction: $split"
+    }
+}
+
 lassign [clock_spread [register_arrivals]] earliest latest
 puts [format "ECO after: setup %.3f ns, hold %.3f ns, capacitance pins %d, clock skew %.3f ns (latest %.3f)" \
     [worst_slack -max] [worst_slack -min] [capacitance_violations] [expr {$latest - $earliest}] $latest]
