@@ -504,10 +504,13 @@ save_stage 5_eco
 read_extraction 5_eco_after
 
 # NETS THAT EXTRACTION READS IN PIECES
-# The detailed router can join a net's wires at a point where four of its segments meet in a way that the extractor
-# does not follow, so that a pin of the net is left out of its resistor network although the wires touch (R18:
-# spare_gate_250_lo from the first route on, which sign-off's parasitics check fails). Each such net is routed again
-# alone and the layout extracted again; one that is still in pieces stops the stage.
+# The detailed router writes each wire segment as a path of its own. Where several of a net's segments and a via meet
+# at one point, OpenDB's ordering of those paths, which extraction uses, can end one tree there and start another, so
+# that part of the net is left out of its resistor network although the wires touch (R18: spare_gate_250_lo, from the
+# first route on, which sign-off's parasitics check fails; routed again alone it came out the same). On such a net each
+# run of collinear segments on one layer that touch end to end gets one more path over the whole run. That path lies on
+# metal the net already has, so the layout does not change, and the ordering then joins the run. A net still in pieces
+# after that stops the stage.
 proc spef_root {parent_var node} {
     upvar $parent_var parent
     while {[dict exists $parent $node]} {
@@ -558,10 +561,83 @@ proc split_nets {spef} {
     close $file
     return $split
 }
+
+# Runs of two or more collinear segments that touch end to end, as {layer type x1 y1 x2 y2}.
+proc collinear_runs {wire} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set paths {}
+    set path {}
+    while {1} {
+        set op [$decoder next]
+        if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_END_DECODE} {
+            if {[llength $path] > 0} {
+                lappend paths $path
+            }
+            if {$op == $odb::dbWireDecoder_END_DECODE} {
+                break
+            }
+            set path [list [$decoder getLayer] [$decoder getWireType] {} 1]
+        } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+            lset path 2 [concat [lindex $path 2] [list [lrange [$decoder getPoint] 0 1]]]
+        } else {
+            # A via, a patch or anything else: the path is not a plain segment.
+            lset path 3 0
+        }
+    }
+    set lines {}
+    foreach path $paths {
+        lassign $path layer type points plain
+        if {!$plain || [llength $points] != 2} {
+            continue
+        }
+        lassign $points a b
+        lassign $a x1 y1
+        lassign $b x2 y2
+        if {$y1 == $y2} {
+            dict lappend lines [list $layer $type h $y1] [list [expr {min($x1, $x2)}] [expr {max($x1, $x2)}]]
+        } elseif {$x1 == $x2} {
+            dict lappend lines [list $layer $type v $x1] [list [expr {min($y1, $y2)}] [expr {max($y1, $y2)}]]
+        }
+    }
+    set runs {}
+    dict for {key spans} $lines {
+        lassign $key layer type direction at
+        set spans [lsort -integer -index 0 $spans]
+        lassign [lindex $spans 0] low high
+        set count 1
+        foreach span [lrange $spans 1 end] {
+            lassign $span start end
+            if {$start <= $high} {
+                set high [expr {max($high, $end)}]
+                incr count
+                continue
+            }
+            if {$count > 1} {
+                lappend runs [list $layer $type $direction $at $low $high]
+            }
+            lassign $span low high
+            set count 1
+        }
+        if {$count > 1} {
+            lappend runs [list $layer $type $direction $at $low $high]
+        }
+    }
+    set result {}
+    foreach run $runs {
+        lassign $run layer type direction at low high
+        if {$direction eq "h"} {
+            lappend result [list $layer $type $low $at $high $at]
+        } else {
+            lappend result [list $layer $type $at $low $at $high]
+        }
+    }
+    return $result
+}
+
 set split [split_nets $::env(OUT_DIR)/5_eco_after.spef]
 puts "ECO nets in pieces on extraction: [llength $split] $split"
 if {[llength $split] > 0} {
-    global_route -start_incremental -congestion_report_file [congestion_report 5_eco_split_congestion.rpt]
     foreach name $split {
         set net [$block findNet $name]
         if {$net eq "NULL"} {
@@ -570,18 +646,22 @@ if {[llength $split] > 0} {
         if {$net eq "NULL" || [$net getWire] eq "NULL"} {
             error "net $name of the extraction has no routed wire in the database"
         }
-        odb::dbWire_destroy [$net getWire]
+        set runs [collinear_runs [$net getWire]]
+        set encoder [odb::dbWireEncoder]
+        $encoder append [$net getWire]
+        foreach run $runs {
+            lassign $run layer type x1 y1 x2 y2
+            $encoder newPath $layer $type
+            $encoder addPoint $x1 $y1
+            $encoder addPoint $x2 $y2
+        }
+        $encoder end
+        puts "ECO net [$net getName]: [llength $runs] paths over runs of collinear segments"
     }
-    global_route -end_incremental -congestion_report_file [congestion_report 5_eco_split_congestion.rpt]
-    detailed_route \
-        -output_drc $::env(REPORT_DIR)/5_eco_drc.rpt \
-        -droute_end_iter $::env(DRT_END_ITER) \
-        -verbose 1
-    check_antennas -report_file $::env(REPORT_DIR)/5_eco_antenna.rpt
     save_stage 5_eco
     read_extraction 5_eco_after
     set split [split_nets $::env(OUT_DIR)/5_eco_after.spef]
-    puts "ECO nets in pieces after routing them again: [llength $split] $split"
+    puts "ECO nets in pieces after the paths over runs: [llength $split] $split"
     if {[llength $split] > 0} {
         error "nets still in pieces on extraction: $split"
     }
