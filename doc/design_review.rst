@@ -7,7 +7,7 @@ that covers it. Rows 1 to 16 are from the first review of the plan; rows 17 to
 21 from a second review; rows 22 to 31 from the review of the stepping B plan.
 Rows 32 to 37 are from the review of the timing fraction, which came after
 the RTL freeze, and rows 38 and 39 from the review of the registered half-full
-flag of stepping B. A test named here is a run of the top-level
+flag of stepping B. Row 40 is from the sign-off report of run R17. A test named here is a run of the top-level
 testbench (``+test=NAME``); a study is in the reference model
 (``model/studies.py``).
 
@@ -401,3 +401,17 @@ testbench (``+test=NAME``); a study is in the reference model
        write-back at E3, and checks the winner and the six-cycle bound.
      - ``make stepb-test``; both hand changes fail it (specification,
        section Stepping B)
+   * - 40
+     - Two register pairs always carried the same value (the detector's
+       ``word_valid_1`` and ``shift_enable``; the scheduler's
+       ``near_lower[0]`` and ``incoming_position[0]``). Synthesis merged
+       each pair, the ``rtl`` check found no partner for one of each, and the
+       ``[[retimed]]`` entry that answered it left the detector's energy
+       registers to random cycles, which in R17 never moved them: the check
+       ended in an error on files that had passed it.
+     - moderate
+     - Each value is one register in the RTL: the group energy loads on
+       ``shift_enable``, and ``near_lower[0]`` is ``incoming_position[0]``.
+       The ``[[retimed]]`` entry is gone from both sign-off configurations.
+     - run R18 (``rtl`` in both revisions' sign-off, every register with a
+       partner); bench, coverage and mutants on the changed RTL

@@ -946,6 +946,20 @@ come to about 1,131,000 um2. The starting utilization is then about 52.5%
 instead of 51.96%, within the floorplan check's 52% +- 1 point. The macros
 take three quarters of the core, so the 5% more cells move it by half a point.
 
+A third RTL change after the freeze has its reason from a sign-off report.
+The detector held its stage-1 valid in two registers, ``word_valid_1`` and
+``shift_enable``, that load ``word_valid`` with the same reset, and the
+scheduler held ``near_lower[0]`` beside ``incoming_position[0]``, which
+always equals it, since adding 2 leaves bit 0. Synthesis merged each pair,
+so sign-off's ``rtl`` check found no netlist partner for one register of
+each and needed a ``[[retimed]]`` entry for them. That entry put what they
+feed on the check's random cycles, and in R17's base sign-off those cycles
+never moved the detector's energy registers, so the check ended in an error
+on files that passed it in other runs. Each value is now one register in the
+RTL: the energy accumulates on ``shift_enable``, and ``near_lower[0]`` is
+``incoming_position[0]``. No port, register or cycle count changes (design
+review, row 40). The outline stays as frozen.
+
 Floorplan
 ---------
 

@@ -22,3 +22,5 @@ R15,014e067,one make signoff from a clean checkout: synthesis to GDS and whole s
 R15B,014e067,stepping B ECO in R15's make signoff with the respin from before fada7cb,-0.074,-0.524,+0.050,,0,1607675,,respin as R14B with the tie net rerouted; sign-off stopped by the out-of-memory killer in DRC; routing and lvs clean; electrical and equiv open as R14B; no verdict; see R15.rst
 R17,4069fe3,one make signoff from a clean checkout: synthesis to GDS and whole sign-off of both revisions; release 1.0,+0.052,0,+0.050,0,0,1607675,,base database equal to R14's and R15's; in-run sign-off SIGNOFF FAIL on rtl alone (random runs moved nothing behind [[retimed]]); --release run on R17's files SIGNOFF PASS basalt_rx (30 passed); own clock report 0.362 at slow (listed miss); see R17.rst
 R17B,4069fe3,stepping B ECO in R17's make signoff and whole sign-off,-0.077,-0.549,+0.049,,0,1607675,,database equal to R16B's; SIGNOFF PASS basalt_rx-b (30 passed) in the run; sign-off setup +0.210 and hold +0.081; see R17.rst
+R18,f5fb247,one make signoff from a clean checkout at 12 threads: synthesis to GDS and whole sign-off; RTL with one register for each merged pair,+0.041,0,+0.040,0,0,1601941,,"flow ECO after on the new netlist (68,781 cells); base sign-off failed parasitics (spare_gate_250_lo read in pieces by extraction) and electrical (scan_in[6] with no port buffer) and was stopped before DRC and mutants; rtl passed with no [[retimed]] (242 next states on random runs); own clock report at slow: insertion 3.076 and skew 0.346; see R18.rst"
+R18B,f5fb247,stepping B ECO in R18's make signoff,-0.098,-0.755,+0.040,,0,1601941,,"respin clean (0 violations, 0 antenna nets), 22 gates and 1 flop and 23 gates and 4 flops; sign-off failed the base's two checks on the same net and port and was stopped; see R18.rst"

@@ -19,6 +19,52 @@ channels.
 
 ## Status
 
+### Toward release 1.0.1
+
+Release 1.0.1 is not made yet; release 1.0 (below) is the current release.
+Since release 1.0:
+
+- RTL (f5fb247): the detector's `word_valid_1` and `shift_enable`, and the
+  scheduler's `near_lower[0]` and `incoming_position[0]`, always carried the
+  same values and synthesis merged each pair; each value is now one
+  register, with no change at any port or register (specification, section
+  RTL freeze; design review, row 40). The `[[retimed]]` entry is gone from
+  both sign-off configurations. Bench 16 of 16, coverage 99.10% lines and
+  98.52% branches, mutants 93.3% and control 90% on the changed RTL, with
+  R17's survivors (runs/R18.rst).
+- Flow (f5fb247): every incremental global route names its congestion
+  report when it starts, and each name is kept for the run. The router keeps
+  the name as a pointer to the command's argument and writes later reports
+  under it, which gave R17's file with an unprintable name (runs/R18.rst).
+- ECO (4d30b1b, 755c74e): an input port that meets a cell other than a
+  buffer, delay cell or diode gets a buffer at its pin, and a net that the
+  flow's extraction reads in pieces gets one more path over each run of its
+  collinear segments, on metal it already has.
+
+Run R18 (runs/R18.rst), `make signoff THREADS=12` from a clean checkout of
+f5fb247, built the new netlist (68,781 cells) to GDS in 2 h 18 min. Its
+base sign-off passed `rtl` with no `[[retimed]]` entry (every register
+matched; 8,961 of 9,203 next states proved, 242 on the random runs) and
+failed two checks: `parasitics` (the extraction read the spare tie net
+`spare_gate_250_lo` in two pieces) and `electrical` (`scan_in[6]` met the
+first scan flop with no buffer). The ECO changes above answer both.
+
+Run R19 (runs/R19.rst) ran `make signoff THREADS=12` at 755c74e on a copy of
+R18's build up to the detailed route, so that only the ECO and what follows
+ran again. Its ECO added the port buffer on `scan_in[6]` and ended at setup
++0.092 ns and hold +0.039 ns on the flow's extraction, clock skew 0.357 ns
+and insertion 3.089 ns at slow, with no net in pieces.
+Its sign-off of both revisions was still running when this was written; runs/R19.rst gives what it found.
+
+Release 1.0.1 still needs one `make signoff` from a clean checkout of the
+release commit with an empty build folder, both revisions passing in it,
+`signoff run --release` on each revision's files, the release section below
+and the tag `release-1.0.1`. At 12 threads that is about 4 hours and 20
+minutes of runs, which this session's time did not leave.
+
+
+### Release 1.0
+
 Release 1.0 rests on run R17 (runs/R17.rst): one `make signoff THREADS=8`
 from a clean checkout of main at 4069fe3, a new worktree whose build folder
 started empty. It built the base from synthesis to GDS (2 h 57 min),
@@ -99,20 +145,16 @@ the last bit, so their flow reports give the same figures.
 
 Weaknesses found along the way and not yet answered:
 
-- Sign-off's `rtl` rests the registers behind the `[[retimed]]` entry
-  (`u_detector.word_valid_1`, which synthesis merges with `shift_enable`, and
-  `u_scheduler.near_lower[0]`) on its random runs, which must change some of
-  what they feed. In R17's base sign-off they did not, and the check ended in
-  an error; on the same files it passed in R15, in the release run at
-  1b26856 and in R17's own release run. What makes the random runs reach the
-  detector's energy registers was not traced. Keeping the merged registers
-  apart in synthesis would let `rtl` prove them and drop the entry; that
-  needs a new run from synthesis.
-- The ECO's second incremental global route wrote its congestion report
-  into the working folder under a name of unprintable bytes (R17, 03:51), and
-  not to `reports/5_eco_round_congestion.rpt`, the name that the ECO script
-  gives it; the router's handling of that name was not traced. The file was
-  deleted and not committed.
+- Sign-off's `rtl` matches every register of the RTL with one of the
+  netlist since R18, but it does not prove every next state: on R18's first
+  placed layout 8,961 of 9,203 were proved, and the other 242, all outputs
+  of products or sums of products (the detector's `feed_i`, `feed_q`,
+  `power_*` and `energy_*`, the estimator's `product` and `s2_x*`, the
+  canceller's `product_*` and `cnl_rmw_replica`), rest on the check's 64
+  random runs of 20,000 cycles, as its note says. Three changes to the
+  synthesis script, each judged by `rtl` on the synthesized netlist, did not
+  prove them: ABC without `dch` left 286, synthesis without resource sharing
+  241, and the generic optimization without `-full` 213 (runs/R18.rst).
 - The ECO routes the whole design again, which moves the clock tree's wires
   (R14, R15 and R17: spread 0.329 ns after the detailed route, 0.362 ns after the
   ECO), and it is the longest stage (134 minutes on R14, 96 on R15, 106 on R17). Its second round runs in
