@@ -14,7 +14,11 @@ its final database is R14's to the last bit, and its base sign-off passed
 whole (``SIGNOFF PASS basalt_rx``), so R14's figures below are R15's too.
 Run R17 (commit 4069fe3, runs/R17.rst), on which release 1.0 rests, built
 R14's final database again and stepping B's as R16B built it, each to the
-last bit. Where a section still gives R11's figures (commit
+last bit. Runs R18 and R19 (runs/R18.rst, runs/R19.rst) build the RTL of
+f5fb247, which keeps one register for each of two merged pairs and changes
+nothing at the pins; their pin positions equal R17's (global-route DEF
+compared pin by pin), and the views of release 1.0 stay R17's until release
+1.0.1 is made. Where a section still gives R11's figures (commit
 d1799dd, runs/R11.rst), it says so; the floorplan, pins and supplies are the
 same in both. The misses are listed in the last section.
 

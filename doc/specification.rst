@@ -1618,6 +1618,12 @@ runs/R17.rst) built the base and then stepping B from it, each to the
 database of R14 and R16B to the last bit, and stepping B's sign-off there
 gave ``SIGNOFF PASS basalt_rx-b`` with R16B's figures.
 
+On the RTL of f5fb247 (section RTL freeze), stepping B's patch applies
+unchanged. In run R18 its respin on R18's base took 22 gates and 1 flop and
+23 gates and 4 flops and routed clean; the sign-off of both revisions
+failed on the base's two layout faults, which the ECO now answers, and run
+R19 repeats the respin on the answered base (runs/R18.rst, runs/R19.rst).
+
 The testbench is shared by both revisions. ``eco/stepping_b.json`` adds
 ``+stepping=b`` to every run, which selects the expectations of stepping B.
 We keep one bench rather than a patched copy because the base must see the
