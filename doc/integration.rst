@@ -332,6 +332,10 @@ clock skew (``clock_report``)      spread of ``clk`` arrivals 0.362 ns at slow, 
                                    window
 =================================  ========================================================  ======================
 
+On the layout of the RTL since f5fb247 (run R19) the same row reads, at
+slow: spread 0.357 ns, insertion 3.089 ns against 3 ns, and u_res0's A_CLK
+leading by 0.429 ns; typical and fast pass (0.296 and 0.265 ns).
+
 The spread was balanced three ways (on placement estimates, on the global
 routes, and with a wide trunk on a non-default rule) and grows each time the
 detailed route and the ECO's full new route draw the leaves. The block's

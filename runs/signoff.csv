@@ -2,20 +2,20 @@ name,figure,value
 basalt_rx,bench_cancel_cycles,8580
 basalt_rx,bench_pass_cycles,135184
 basalt_rx,bench_step_cycles,1.55498e+06
-basalt_rx,cell_area_um2,1.60767e+06
+basalt_rx,cell_area_um2,1.60171e+06
 basalt_rx,core_area_um2,8.18583e+06
 basalt_rx,die_area_um2,8.38735e+06
 basalt_rx,excepted_endpoints,4124
 basalt_rx,exceptions,20
-basalt_rx,hold_slack_ns,0.080549
+basalt_rx,hold_slack_ns,0.077478
 basalt_rx,max_delays_ns,80
 basalt_rx,period_ns,10
-basalt_rx,power_mw,58.5551
-basalt_rx,setup_slack_ns,0.22756
+basalt_rx,power_mw,59.3161
+basalt_rx,setup_slack_ns,0.352681
 basalt_rx,step_work_cycles,952576
-basalt_rx,synth_cells,69047
-basalt_rx,timed_endpoints,41618
-basalt_rx,wire_length_um,7.43725e+06
+basalt_rx,synth_cells,68769
+basalt_rx,timed_endpoints,41612
+basalt_rx,wire_length_um,7.38637e+06
 basalt_rx-b,bench_cancel_cycles,8580
 basalt_rx-b,bench_pass_cycles,135184
 basalt_rx-b,bench_step_cycles,1.55498e+06

@@ -54,7 +54,19 @@ R18's build up to the detailed route, so that only the ECO and what follows
 ran again. Its ECO added the port buffer on `scan_in[6]` and ended at setup
 +0.092 ns and hold +0.039 ns on the flow's extraction, clock skew 0.357 ns
 and insertion 3.089 ns at slow, with no net in pieces.
-Its sign-off of both revisions was still running when this was written; runs/R19.rst gives what it found.
+Its base sign-off gave `SIGNOFF PASS basalt_rx: 29 passed; not applicable:
+frozen, rebuilt, levels, faults, record`: setup +0.353 ns at slow, hold
++0.077 ns at fast, `parasitics` and `electrical` passing, `rtl` 7 of 7 with
+no `[[retimed]]` entry, DRC clean (5,309 s), IR drop 0.096%. Stepping B's
+respin took 22 gates and 1 flop and 23 gates and 4 flops (against 30) with
+base layers equal, but its sign-off was stopped by the out-of-memory killer
+at 9.8 GB, beside the base's DRC, after 25 checks had passed (frozen, equiv,
+rtl, parasitics and electrical among them); its DRC, LVS, routing and
+gatesim were run again alone (runs/R19.rst). The own scripts passed but the
+clock report, which on R19 fails at slow only: skew 0.357 ns, insertion
+3.089 ns (over 3 ns for the first time) and u_res0's lead 0.429 ns; typical
+and fast pass (the row in `signoff/pending`). R19 is not a clean-checkout
+run and does not make the release.
 
 Release 1.0.1 still needs one `make signoff` from a clean checkout of the
 release commit with an empty build folder, both revisions passing in it,
@@ -162,9 +174,11 @@ Weaknesses found along the way and not yet answered:
   database from disk (DRT-1010 on the off-grid ends of macro-pin wires, seen
   on R11's database).
 - Two sign-off runs side by side, as `make signoff` starts them, fit the
-  build machine's 47 GB; a third beside them did not (R15B's sign-off was
-  stopped at about 10 GB resident). Nothing in the Makefile guards against
-  it.
+  build machine's 47 GB at `THREADS=8` (4 threads each: R15, R17), and a
+  third beside them did not (R15B). At `THREADS=12` (6 threads each) they did
+  not: in R19 the out-of-memory killer stopped stepping B's sign-off at
+  9.8 GB resident, with its DRC still running beside the base's. Nothing in
+  the Makefile caps the sign-off threads or guards against it.
 - The balance on the global routes stopped with GRT-0183 twice on R12 when
   the macro clock repeaters went in before it; with them after it, it ran.
   The cause in the router was not traced.
