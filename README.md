@@ -224,6 +224,9 @@ Weaknesses found along the way and not yet answered:
 
 ## Release
 
+Release 1.0.1 is not made yet (section Status, Toward release 1.0.1). The
+release below is 1.0.
+
 Release 1.0 is commit 4069fe3 as run R17 built it (runs/R17.rst): one
 `make signoff THREADS=8` from a clean checkout of that commit, whose build
 folder started empty, gave the base's and stepping B's GDS, and
