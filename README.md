@@ -71,8 +71,10 @@ run and does not make the release.
 Release 1.0.1 still needs one `make signoff` from a clean checkout of the
 release commit with an empty build folder, both revisions passing in it,
 `signoff run --release` on each revision's files, the release section below
-and the tag `release-1.0.1`. At 12 threads that is about 4 hours and 20
-minutes of runs, which this session's time did not leave.
+and the tag `release-1.0.1`. That run should use `THREADS=8`, since at 12
+the two sign-offs side by side do not fit the machine's memory (R19); it
+then rebuilds the layout at 8 threads rather than R18's and R19's. The runs
+take about 5 hours, which this session's time did not leave.
 
 
 ### Release 1.0
