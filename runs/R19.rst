@@ -107,8 +107,9 @@ entry, parasitics 3 of 3, electrical 19 of 19, slack, clocks, IR drop,
 power and mutants (2,818 s); DRC, LVS, routing and gatesim had not reported.
 Those four were started again alone, ``signoff run signoff/basalt_rx_b.toml
 --only drc,lvs,routing,gatesim -j 4`` (build/signoff/stepb_rest), at 17:55.
-Of these, routing (6 of 6, 708 s) and LVS (10 of 10, 1,296 s) passed; DRC
-and gatesim were still running when this record was written. This partial
+Of these, routing (6 of 6, 708 s), LVS (10 of 10, 1,296 s) and gatesim (24
+of 24, 4,879 s) passed; DRC was still running at 19:24, when this record
+was last written, and its result is not known. This partial
 run cannot give a verdict for the revision, so stepping B has no SIGNOFF
 PASS from R19.
 
