@@ -108,8 +108,8 @@ power and mutants (2,818 s); DRC, LVS, routing and gatesim had not reported.
 Those four were started again alone, ``signoff run signoff/basalt_rx_b.toml
 --only drc,lvs,routing,gatesim -j 4`` (build/signoff/stepb_rest), at 17:55.
 Of these, routing (6 of 6, 708 s), LVS (10 of 10, 1,296 s) and gatesim (24
-of 24, 4,879 s) passed; DRC was still running at 19:24, when this record
-was last written, and its result is not known. This partial
+of 24, 4,879 s) passed, and DRC passed (3 of 3, 862 rules, 5,970 s); the
+run ended ``SIGNOFF PARTIAL basalt_rx-b (not signed off): 4 passed``. This partial
 run cannot give a verdict for the revision, so stepping B has no SIGNOFF
 PASS from R19.
 

@@ -62,7 +62,7 @@ respin took 22 gates and 1 flop and 23 gates and 4 flops (against 30) with
 base layers equal, but its sign-off was stopped by the out-of-memory killer
 at 9.8 GB, beside the base's DRC, after 25 checks had passed (frozen, equiv,
 rtl, parasitics and electrical among them); its DRC, LVS, routing and
-gatesim were run again alone (runs/R19.rst). The own scripts passed but the
+gatesim passed when run again alone (`SIGNOFF PARTIAL`, runs/R19.rst). The own scripts passed but the
 clock report, which on R19 fails at slow only: skew 0.357 ns, insertion
 3.089 ns (over 3 ns for the first time) and u_res0's lead 0.429 ns; typical
 and fast pass (the row in `signoff/pending`). R19 is not a clean-checkout
