@@ -414,4 +414,6 @@ testbench (``+test=NAME``); a study is in the reference model
        ``shift_enable``, and ``near_lower[0]`` is ``incoming_position[0]``.
        The ``[[retimed]]`` entry is gone from both sign-off configurations.
      - run R18 (``rtl`` in both revisions' sign-off, every register with a
-       partner); bench, coverage and mutants on the changed RTL
+       partner); bench, coverage and mutants on the changed RTL; run R20
+       (``rtl`` passing in both revisions' sign-off in one clean-checkout
+       ``make signoff``)

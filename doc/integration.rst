@@ -17,8 +17,11 @@ R14's final database again and stepping B's as R16B built it, each to the
 last bit. Runs R18 and R19 (runs/R18.rst, runs/R19.rst) build the RTL of
 f5fb247, which keeps one register for each of two merged pairs and changes
 nothing at the pins; their pin positions equal R17's (global-route DEF
-compared pin by pin), and the views of release 1.0 stay R17's until release
-1.0.1 is made. Where a section still gives R11's figures (commit
+compared pin by pin). Run R20 (commit 9cf6799, runs/R20.rst), on which
+release 1.0.1 rests, builds the same RTL from a clean checkout; its
+databases up to the detailed route are R18's to the last bit. The views
+listed below were written from R17's build and were not written again
+from R20's. Where a section still gives R11's figures (commit
 d1799dd, runs/R11.rst), it says so; the floorplan, pins and supplies are the
 same in both. The misses are listed in the last section.
 
@@ -332,7 +335,7 @@ clock skew (``clock_report``)      spread of ``clk`` arrivals 0.362 ns at slow, 
                                    window
 =================================  ========================================================  ======================
 
-On the layout of the RTL since f5fb247 (run R19) the same row reads, at
+On the layout of the RTL since f5fb247 (runs R19 and R20) the same row reads, at
 slow: spread 0.357 ns, insertion 3.089 ns against 3 ns, and u_res0's A_CLK
 leading by 0.429 ns; typical and fast pass (0.296 and 0.265 ns).
 

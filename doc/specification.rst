@@ -1623,6 +1623,10 @@ unchanged. In run R18 its respin on R18's base took 22 gates and 1 flop and
 23 gates and 4 flops and routed clean; the sign-off of both revisions
 failed on the base's two layout faults, which the ECO now answers, and run
 R19 repeats the respin on the answered base (runs/R18.rst, runs/R19.rst).
+In run R20, one ``make signoff`` from a clean checkout at 9cf6799, the
+respin on R20's base took the same gates and gave ``SIGNOFF PASS
+basalt_rx-b``, with the base's ``SIGNOFF PASS basalt_rx`` in the same run
+(runs/R20.rst).
 
 The testbench is shared by both revisions. ``eco/stepping_b.json`` adds
 ``+stepping=b`` to every run, which selects the expectations of stepping B.

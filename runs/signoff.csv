@@ -19,17 +19,17 @@ basalt_rx,wire_length_um,7.38637e+06
 basalt_rx-b,bench_cancel_cycles,8580
 basalt_rx-b,bench_pass_cycles,135184
 basalt_rx-b,bench_step_cycles,1.55498e+06
-basalt_rx-b,cell_area_um2,1.60767e+06
+basalt_rx-b,cell_area_um2,1.60171e+06
 basalt_rx-b,core_area_um2,8.18583e+06
 basalt_rx-b,die_area_um2,8.38735e+06
 basalt_rx-b,excepted_endpoints,4134
 basalt_rx-b,exceptions,20
-basalt_rx-b,hold_slack_ns,0.080512
+basalt_rx-b,hold_slack_ns,0.077458
 basalt_rx-b,max_delays_ns,80
 basalt_rx-b,period_ns,10
-basalt_rx-b,power_mw,58.5647
-basalt_rx-b,setup_slack_ns,0.209966
+basalt_rx-b,power_mw,59.3251
+basalt_rx-b,setup_slack_ns,0.26347
 basalt_rx-b,step_work_cycles,952576
-basalt_rx-b,synth_cells,68798
-basalt_rx-b,timed_endpoints,41638
-basalt_rx-b,wire_length_um,7.45713e+06
+basalt_rx-b,synth_cells,68812
+basalt_rx-b,timed_endpoints,41632
+basalt_rx-b,wire_length_um,7.40466e+06

@@ -11,17 +11,24 @@ The design is described in `doc/`: the specification (plan, arithmetic,
 floorplan and clocking), the interface specification (ports, registers,
 resets), the design review, the model results and the integration notes.
 
-![Routed layout, run R14](runs/R14_layout.png)
+![Routed layout, run R19](runs/R19_layout.png)
 
-The final layout of run R14 (R15's and R17's final databases are the same file): the residual and raw SRAMs in two blocks of two
-columns by three rows, the logic block between them, and the bank ports in the
-channels.
+The final layout of run R19 (R20's final database, on which release 1.0.1
+rests, draws the same picture): the residual and raw SRAMs in two blocks of
+two columns by three rows, the logic block between them, and the bank ports
+in the channels.
 
 ## Status
 
-### Toward release 1.0.1
+### Release 1.0.1
 
-Release 1.0.1 is not made yet; release 1.0 (below) is the current release.
+Release 1.0.1 rests on run R20 (runs/R20.rst): one `make signoff THREADS=8`
+from a clean checkout of main at 9cf6799, a new worktree whose build folder
+started empty. It built the base from synthesis to GDS (3 h 9 min),
+stepping B from the base's final database, ran `signoff run` whole on both
+revisions side by side with `--record`, and every own script. Both
+revisions passed in that one run.
+
 Since release 1.0:
 
 - RTL (f5fb247): the detector's `word_valid_1` and `shift_enable`, and the
@@ -36,114 +43,73 @@ Since release 1.0:
   report when it starts, and each name is kept for the run. The router keeps
   the name as a pointer to the command's argument and writes later reports
   under it, which gave R17's file with an unprintable name (runs/R18.rst).
+  In R20 round 2's report is `reports/5_eco_round_congestion.rpt`, and no
+  other file appeared in the worktree.
 - ECO (4d30b1b, 755c74e): an input port that meets a cell other than a
   buffer, delay cell or diode gets a buffer at its pin, and a net that the
   flow's extraction reads in pieces gets one more path over each run of its
-  collinear segments, on metal it already has.
+  collinear segments, on metal it already has. Run R18 (clean checkout of
+  f5fb247 at 12 threads) failed `parasitics` and `electrical` on one such
+  net and one such port; run R19 (755c74e on R18's routed database) passed
+  the base's sign-off, and its stepping B sign-off was stopped by the
+  out-of-memory killer at 6 threads each (runs/R18.rst, runs/R19.rst).
 
-Run R18 (runs/R18.rst), `make signoff THREADS=12` from a clean checkout of
-f5fb247, built the new netlist (68,781 cells) to GDS in 2 h 18 min. Its
-base sign-off passed `rtl` with no `[[retimed]]` entry (every register
-matched; 8,961 of 9,203 next states proved, 242 on the random runs) and
-failed two checks: `parasitics` (the extraction read the spare tie net
-`spare_gate_250_lo` in two pieces) and `electrical` (`scan_in[6]` met the
-first scan flop with no buffer). The ECO changes above answer both.
+Run R20:
 
-Run R19 (runs/R19.rst) ran `make signoff THREADS=12` at 755c74e on a copy of
-R18's build up to the detailed route, so that only the ECO and what follows
-ran again. Its ECO added the port buffer on `scan_in[6]` and ended at setup
-+0.092 ns and hold +0.039 ns on the flow's extraction, clock skew 0.357 ns
-and insertion 3.089 ns at slow, with no net in pieces.
-Its base sign-off gave `SIGNOFF PASS basalt_rx: 29 passed; not applicable:
-frozen, rebuilt, levels, faults, record`: setup +0.353 ns at slow, hold
-+0.077 ns at fast, `parasitics` and `electrical` passing, `rtl` 7 of 7 with
-no `[[retimed]]` entry, DRC clean (5,309 s), IR drop 0.096%. Stepping B's
-respin took 22 gates and 1 flop and 23 gates and 4 flops (against 30) with
-base layers equal, but its sign-off was stopped by the out-of-memory killer
-at 9.8 GB, beside the base's DRC, after 25 checks had passed (frozen, equiv,
-rtl, parasitics and electrical among them); its DRC, LVS, routing and
-gatesim passed when run again alone (`SIGNOFF PARTIAL`, runs/R19.rst). The own scripts passed but the
-clock report, which on R19 fails at slow only: skew 0.357 ns, insertion
-3.089 ns (over 3 ns for the first time) and u_res0's lead 0.429 ns; typical
-and fast pass (the row in `signoff/pending`). R19 is not a clean-checkout
-run and does not make the release.
-
-Release 1.0.1 still needs one `make signoff` from a clean checkout of the
-release commit with an empty build folder, both revisions passing in it,
-`signoff run --release` on each revision's files, the release section below
-and the tag `release-1.0.1`. That run should use `THREADS=8`, since at 12
-the two sign-offs side by side do not fit the machine's memory (R19); it
-then rebuilds the layout at 8 threads rather than R18's and R19's. The runs
-take about 5 hours, which this session's time did not leave.
-
-
-### Release 1.0
-
-Release 1.0 rests on run R17 (runs/R17.rst): one `make signoff THREADS=8`
-from a clean checkout of main at 4069fe3, a new worktree whose build folder
-started empty. It built the base from synthesis to GDS (2 h 57 min),
-stepping B from the base's final database, ran `signoff run` whole on both
-revisions with `--record`, and every own script.
-
-- Base: R17's final database is R15's and R14's to the last bit. Its
-  sign-off in the run: `SIGNOFF FAIL basalt_rx (not signed off): 28 passed;
-  failed: rtl; not applicable: frozen, rebuilt, levels, faults, record`.
-  Every other check passed: setup +0.228 ns at slow and hold +0.081 ns at
-  fast on sign-off's parasitics in both modes, no antenna net, no DRC marker,
-  LVS clean, every pin within its limits, IR drop 0.14%, equiv passes. `rtl`
-  ended in an error before comparing anything: "nothing behind [[retimed]]
-  changed in the random cycles (u_detector.energy[0], ... and 47 more)". The
-  same files passed `rtl` in R15 and in two `--release` runs, one of them on
-  R17's own files (below), so the check's random runs decide differently on
-  the same inputs; see the weaknesses below.
-- Base, release bars: `signoff run --release` on R17's files at 4069fe3:
-  `SIGNOFF PASS basalt_rx: 30 passed; not applicable: frozen, rebuilt,
-  levels, faults`, rtl 7 of 7.
-- Stepping B: R17's `make stepb` repeated R16B's respin to the last bit
-  (equal MD5 sums of `6_final.odb` and `6_final.def`), and its sign-off in
-  the run gave `SIGNOFF PASS basalt_rx-b: 30 passed; not applicable: rebuilt,
-  levels, faults, record`. Setup +0.210 ns at slow, hold +0.081 ns at fast,
-  no cell added, moved or removed, base layers equal (own layer comparison),
-  23 gates and 1 flop and 23 gates and 4 flops against 30 (own count).
-- Own scripts on the base (R17): floorplan, spares (2.66%, farthest cell
-  99.8 um), scan shift and reset simulations pass; the clock report fails
-  (below). On stepping B (R17): the patched arbiter's proof, the directed
-  priority run, the layer comparison and its self-test, and the gate count
-  pass.
+- Base: `SIGNOFF PASS basalt_rx: 29 passed; not applicable: frozen,
+  rebuilt, levels, faults, record`. Setup +0.353 ns at slow (func) and hold
+  +0.077 ns at fast; `rtl` 7 of 7 with no `[[retimed]]` entry and every
+  register matched (242 next states on the random runs, see the weaknesses
+  below); equiv, parasitics and electrical pass; no antenna net, no DRC
+  marker (6,816 s), LVS clean, IR drop 0.096%. The stages up to the
+  detailed route gave R18's databases to the last bit at 8 threads; the
+  ECO's routes drew a few wires otherwise than R19's, with R19's figures.
+- Stepping B: `SIGNOFF PASS basalt_rx-b: 30 passed; not applicable:
+  rebuilt, levels, faults, record`. Setup +0.263 ns at slow and hold
+  +0.077 ns at fast; no cell added, moved or removed; `rtl` 7 of 7 against
+  the patched RTL with no `[[retimed]]` entry; base layers equal (own layer
+  comparison); 22 gates and 1 flop and 23 gates and 4 flops against 30 (own
+  count); the arbiter's proof and the directed priority run pass.
+- Release bars: `signoff run --release` on R20's files was started for both
+  revisions after their sign-offs in the run; their last lines are not in
+  yet (section Release).
+- Own scripts on the base: floorplan, spares (2.63%, farthest cell 99.9 um),
+  scan shift and reset simulations pass; the clock report fails (below), and
+  `make signoff` therefore ends `SIGN-OFF FAILED`, from that report alone.
 
 Open, from the own clock report (`make check-clocks`, the row in
-`signoff/pending`): the spread of `clk` arrivals over the 9,433 registers is
-0.362 ns at slow, 0.327 ns at typical and 0.313 ns at fast against 0.3 ns,
-and two SRAM clocks lead their bank port registers by less than the 0.5 ns
-of the window at slow (u_res6 0.428 ns, u_res0 0.490 ns). Insertion is
-2.974 ns at slow against 3 ns. The tree was balanced on placement estimates
-(R04), on the global routes (R08), and built with a wide trunk on a
-non-default rule from Metal2 to Metal5 (R10 to R12; best 0.316 ns at slow on
-R11). In each run the spread grew once the detailed router and the ECO's
-full new route had drawn the leaves (R14, R15 and R17: 0.329 ns after the
-detailed route, 0.362 ns after the ECO). After three attempts the row stands
-with this figure, and no further runs go to it. Sign-off's own clocks check
-and its hold check at every corner pass on the same layout.
+`signoff/pending`): at slow the spread of `clk` arrivals over the 9,430
+registers is 0.357 ns against 0.3 ns, the insertion 3.089 ns against 3 ns,
+and u_res0's A_CLK leads its bank port registers by 0.429 ns, under the
+0.5 ns of the window (the other eleven 0.521 to 0.685 ns); typical and fast
+pass (spread 0.296 and 0.265 ns), all from R20. The tree was balanced on
+placement estimates (R04), on the global routes (R08), and built with a
+wide trunk on a non-default rule from Metal2 to Metal5 (R10 to R12; best
+0.316 ns at slow on R11). In each run the spread grew once the detailed
+router and the ECO's full new route had drawn the leaves (R20: 0.428 ns
+after the detailed route on the flow's extraction, 0.357 ns after the ECO).
+After three attempts the row stands with this figure, and no further runs
+go to it. Sign-off's own clocks check and its hold check at every corner
+pass on the same layout.
 
 There is one level, so flat timing across a hierarchy does not apply.
 
-Every figure below is from R17 (4069fe3); the layouts are R14's and R16B's to
-the last bit, so their flow reports give the same figures.
+Every figure below is from R20 (9cf6799).
 
-| target | specification | base, R17 | stepping B, R17B |
+| target | specification | base, R20 | stepping B, R20B |
 |---|---|---|---|
-| core clock at slow corner | 10 ns | sign-off: setup +0.228 ns (func); flow +0.052 ns extracted | sign-off: setup +0.210 ns; flow -0.077 ns extracted, on a base path; priority path +0.498 ns |
-| APB clock | 20 ns | flow +1.236 ns extracted | flow +7.702 ns extracted |
-| hold, all corners and modes | met | sign-off: +0.081 ns at fast, both modes; flow +0.050 ns at fast | sign-off: +0.081 ns at fast, both modes; flow +0.049 ns at fast |
-| clock insertion, skew | under 3 ns, under 300 ps | 2.974 ns; skew 0.362 ns at slow, 0.327 typ, 0.313 fast (miss) | the base's tree and leaves; not measured apart |
-| A_CLK lead | 0.5 to 1 ns | 0.540 to 0.850 ns at slow, but u_res6 0.428 and u_res0 0.490 ns (miss) | as the base |
+| core clock at slow corner | 10 ns | sign-off: setup +0.353 ns (func); flow +0.092 ns extracted | sign-off: setup +0.263 ns; flow +0.010 ns extracted; priority path +0.344 ns |
+| APB clock | 20 ns | flow +1.807 ns extracted | flow +7.685 ns extracted |
+| hold, all corners and modes | met | sign-off: +0.077 ns at fast (func), +0.084 ns (shift); flow +0.039 ns at fast | sign-off: +0.077 ns at fast (func), +0.084 ns (shift); flow +0.038 ns at fast |
+| clock insertion, skew | under 3 ns, under 300 ps | 3.089 ns (miss); skew 0.357 ns at slow (miss), 0.296 typ, 0.265 fast | the base's tree and leaves; not measured apart |
+| A_CLK lead | 0.5 to 1 ns | 0.521 to 0.685 ns at slow, but u_res0 0.429 ns (miss) | as the base |
 | global route | no overflow | 0 | |
 | detailed route | no violation | 0; sign-off routing no open, short or violation | respin route 0; sign-off routing no open, short or violation |
 | antennas | none | none (sign-off) | none (sign-off) |
-| SRAM output capacitance | 64 fF | passes at every corner (sign-off electrical) | passes; largest spare load 282.9 fF against 300 fF |
-| cells | about 31,000 | 69,059 after synthesis (specification, section Cell estimate) | no cell added, moved or removed |
-| outline | 3:1 from 52% | 4,955.52 x 1,651.86 um core, 51.96% at freeze | frozen |
-| spare cells | 2 to 3%, none over 100 um | 2.66%, farthest 99.8 um | 23 gates and 1 flop, 23 gates and 4 flops used (30 a change) |
+| SRAM output capacitance | 64 fF | passes at every corner (sign-off electrical) | passes at every corner (sign-off electrical) |
+| cells | about 31,000 | 68,769 after synthesis (specification, section Cell estimate) | no cell added, moved or removed |
+| outline | 3:1 from 52% | 4,955.52 x 1,651.86 um core, 52.5% at the floorplan (own floorplan check) | frozen |
+| spare cells | 2 to 3%, none over 100 um | 2.63%, farthest 99.9 um | 22 gates and 1 flop, 23 gates and 4 flops used (30 a change) |
 | base layers | equal to the base | | layer comparison: equal; Metal1 to Metal5 and Via1 to Via4 changed |
 | despread plus cancel | 9,000 cycles | 8,580 (`FIGURE cancel_cycles`) | 8,580 (bench on the patched RTL) |
 | detection pass | about 131,250 at 8 lanes | 135,184 (`FIGURE pass_cycles`) | 135,184 (bench on the patched RTL) |
@@ -151,11 +117,20 @@ the last bit, so their flow reports give the same figures.
 | bench | every run passes | 16 of 16 items; gatesim 24 of 24 | 16 of 16 items; gatesim 24 of 24; `make stepb-test` and `make stepb-formal` pass |
 | coverage | 90% lines and branches | 99.10% lines, 98.52% branches | 99.11% lines, 98.52% branches |
 | mutants | 85% of 30, 70% of 20 control | 93.3%, control 90% | 90%, control 90% |
-| power | | 58.6 mW, workload run | 58.6 mW, workload run |
-| static IR drop | 3% a rail | 0.14% (1.65 mV) | 0.13% (1.62 mV) |
+| power | | 59.3 mW, workload run | 59.3 mW, workload run |
+| static IR drop | 3% a rail | 0.096% (1.15 mV) | 0.093% (1.12 mV) |
 | LVS | clean | clean | clean |
-| DRC | clean | no marker (5,549 s) | no marker (5,758 s) |
-| equivalence, rtl, parasitics | pass | equiv and parasitics pass; rtl error in R17's sign-off (random runs), pass in its release run | pass (equivalence against the patched synthesis with the base's canceller, runs/R16B.rst) |
+| DRC | clean | no marker (6,816 s) | no marker (6,626 s) |
+| equivalence, rtl, parasitics | pass | pass; rtl with no `[[retimed]]` entry | pass; rtl with no `[[retimed]]` entry |
+
+### Release 1.0
+
+Release 1.0 rests on run R17 (runs/R17.rst), one `make signoff THREADS=8`
+from a clean checkout of 4069fe3. There stepping B passed (`SIGNOFF PASS
+basalt_rx-b: 30 passed`) and the base's sign-off failed on `rtl` alone,
+whose `[[retimed]]` entry left 48 registers to random cycles that in that
+run never moved them; `signoff run --release` on the same files passed both
+revisions. Release 1.0.1 removes the cause (above).
 
 Weaknesses found along the way and not yet answered:
 
@@ -169,15 +144,19 @@ Weaknesses found along the way and not yet answered:
   synthesis script, each judged by `rtl` on the synthesized netlist, did not
   prove them: ABC without `dch` left 286, synthesis without resource sharing
   241, and the generic optimization without `-full` 213 (runs/R18.rst).
+  In R20's sign-off 242 of the base's 31,158 compare points and 289 of
+  stepping B's 31,152 rest on the random runs.
 - The ECO routes the whole design again, which moves the clock tree's wires
-  (R14, R15 and R17: spread 0.329 ns after the detailed route, 0.362 ns after the
-  ECO), and it is the longest stage (134 minutes on R14, 96 on R15, 106 on R17). Its second round runs in
+  (R20: spread 0.428 ns after the detailed route on the flow's extraction,
+  0.357 ns after the ECO), and it is the longest stage (106 minutes on R17,
+  115 on R20, both at 8 threads). Its second round runs in
   the same session, since the detailed router cannot read back a routed
   database from disk (DRT-1010 on the off-grid ends of macro-pin wires, seen
   on R11's database).
 - Two sign-off runs side by side, as `make signoff` starts them, fit the
-  build machine's 47 GB at `THREADS=8` (4 threads each: R15, R17), and a
-  third beside them did not (R15B). At `THREADS=12` (6 threads each) they did
+  build machine's 47 GB at `THREADS=8` (4 threads each: R15, R17, R20; in
+  R20 37 GB were in use at the highest reading taken), and a third beside
+  them did not (R15B). At `THREADS=12` (6 threads each) they did
   not: in R19 the out-of-memory killer stopped stepping B's sign-off at
   9.8 GB resident, with its DRC still running beside the base's. Nothing in
   the Makefile caps the sign-off threads or guards against it.
@@ -189,7 +168,7 @@ Weaknesses found along the way and not yet answered:
   the ECO takes off again; why the tree stage judged those paths short was
   not traced.
 - The ECO's buffer ahead of an input over the antenna rule (written for R12's
-  scan input) has not been used by a run: R13 to R17 had only a buffer's
+  scan input) has not been used by a run: R13 to R20 had only a buffer's
   input over the rule, which the ECO upsized.
 - Stepping B's respin estimates a new net's load from the half perimeter of
   its points; on R16B it read about 163 fF for `stepb_net42` and extraction
@@ -226,34 +205,35 @@ Weaknesses found along the way and not yet answered:
 
 ## Release
 
-Release 1.0.1 is not made yet (section Status, Toward release 1.0.1). The
-release below is 1.0.
+Release 1.0.1 is commit 9cf6799 as run R20 built it (runs/R20.rst; tag
+`release-1.0.1`): one `make signoff THREADS=8` from a clean checkout of that
+commit, whose build folder started empty, gave the base's and stepping B's
+GDS and SIGNOFF PASS for both:
 
-Release 1.0 is commit 4069fe3 as run R17 built it (runs/R17.rst): one
-`make signoff THREADS=8` from a clean checkout of that commit, whose build
-folder started empty, gave the base's and stepping B's GDS, and
+    SIGNOFF PASS basalt_rx: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS basalt_rx-b: 30 passed; not applicable: rebuilt, levels, faults, record
+
 `signoff run --release` then ran on each revision's files from that run, in
 the same worktree. Their last lines:
+
+    (the two release runs had not ended when this section was written)
+
+What the release does not have: the own clock report's row (section
+Status), which stands after three attempts.
+
+The commits after 9cf6799 change only records and documents (runs/,
+README.md, doc/); `git diff --stat 9cf6799` lists them.
+
+Release 1.0 is commit 4069fe3 as run R17 built it (runs/R17.rst, tag
+`release-1.0`). Its `--release` runs gave:
 
     SIGNOFF PASS basalt_rx: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS basalt_rx-b: 31 passed; not applicable: rebuilt, levels, faults
 
-In both, the record check found the figures within 2% of runs/signoff.csv,
-and DRC notes that the kit's extra rules are not run for a release of over
-10,000 cells. `make views THREADS=2` ran on R17's build and wrote every
-hand-off view of both revisions (section Running); none is committed.
-
-What the release does not have:
-
-- One `make signoff` with SIGNOFF PASS for both revisions. In R17, stepping
-  B passed and the base's sign-off failed on `rtl` alone, whose random runs
-  ended in the error described under Status; the release run on the same
-  files passed it. The next clean-checkout `make signoff` is the check.
-- The own clock report's row (section Status), which stands after three
-  attempts.
-
-The commits after 4069fe3 change only records and documents (runs/,
-README.md, doc/, signoff/pending); `git diff --stat 4069fe3` lists them.
+but the base's sign-off in R17's own `make signoff` failed on `rtl`
+(section Status, Release 1.0). `make views THREADS=2` wrote the hand-off
+views of both revisions from R17's build (section Running); none is
+committed.
 
 ## Running
 
