@@ -120,9 +120,25 @@ Release bars on R20's files
 
 From the same worktree at 9cf6799, on R20's build: ``signoff run
 signoff/basalt_rx.toml --release -j 4 --out build/signoff/release_base``
-(from 01:01, beside stepping B's sign-off) and ``signoff run
+(01:01 to 01:52, beside stepping B's sign-off) and ``signoff run
 signoff/basalt_rx_b.toml --release -j 4 --out build/signoff/release_stepb``
-(from 01:42). They had not ended when this record was written.
+(01:42 to 02:31). Their last lines::
+
+    SIGNOFF PASS basalt_rx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS basalt_rx-b: 31 passed; not applicable: rebuilt, levels, faults
+
+In both the record check passed (19 of 19 figures against
+runs/signoff.csv as this run's ``--record`` wrote it), and ``rtl`` passed 7
+of 7 in both. Its note gave 242 of 31,158 compare points on the random
+cycles for the base, as in the run, and 243 of 31,152 for stepping B,
+against 289 in the run's sign-off of the same files: how many points the
+check proves varies between runs on equal inputs. DRC notes that the kit's extra rules are not run for a
+release of over 10,000 cells. ``make views`` was not run on R20's build.
+
+Release 1.0.1 rests on this run: the design files of 9cf6799 (tag
+``release-1.0.1``), both revisions' SIGNOFF PASS from R20's ``make
+signoff``, and both release runs' SIGNOFF PASS on R20's files. The own clock
+report's row stays open.
 
 Against R17
 -----------

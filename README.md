@@ -70,9 +70,9 @@ Run R20:
   the patched RTL with no `[[retimed]]` entry; base layers equal (own layer
   comparison); 22 gates and 1 flop and 23 gates and 4 flops against 30 (own
   count); the arbiter's proof and the directed priority run pass.
-- Release bars: `signoff run --release` on R20's files was started for both
-  revisions after their sign-offs in the run; their last lines are not in
-  yet (section Release).
+- Release bars: `signoff run --release` on R20's files passed for both
+  revisions: `SIGNOFF PASS basalt_rx: 30 passed` and `SIGNOFF PASS
+  basalt_rx-b: 31 passed` (section Release).
 - Own scripts on the base: floorplan, spares (2.63%, farthest cell 99.9 um),
   scan shift and reset simulations pass; the clock report fails (below), and
   `make signoff` therefore ends `SIGN-OFF FAILED`, from that report alone.
@@ -145,7 +145,9 @@ Weaknesses found along the way and not yet answered:
   prove them: ABC without `dch` left 286, synthesis without resource sharing
   241, and the generic optimization without `-full` 213 (runs/R18.rst).
   In R20's sign-off 242 of the base's 31,158 compare points and 289 of
-  stepping B's 31,152 rest on the random runs.
+  stepping B's 31,152 rest on the random runs; stepping B's release run on
+  the same files left 243, so the count varies between runs on equal
+  inputs.
 - The ECO routes the whole design again, which moves the clock tree's wires
   (R20: spread 0.428 ns after the detailed route on the flow's extraction,
   0.357 ns after the ECO), and it is the longest stage (106 minutes on R17,
@@ -216,7 +218,13 @@ GDS and SIGNOFF PASS for both:
 `signoff run --release` then ran on each revision's files from that run, in
 the same worktree. Their last lines:
 
-    (the two release runs had not ended when this section was written)
+    SIGNOFF PASS basalt_rx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS basalt_rx-b: 31 passed; not applicable: rebuilt, levels, faults
+
+In both, the record check passed 19 of 19 figures against runs/signoff.csv
+as R20's `--record` wrote it, and DRC notes that the kit's extra rules are not run for a
+release of over 10,000 cells. The hand-off views (`make views`) were not
+written again from R20's build.
 
 What the release does not have: the own clock report's row (section
 Status), which stands after three attempts.
