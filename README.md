@@ -230,7 +230,7 @@ What the release does not have: the own clock report's row (section
 Status), which stands after three attempts.
 
 The commits after 9cf6799 change only records and documents (runs/,
-README.md, doc/); `git diff --stat 9cf6799` lists them.
+README.md, doc/, signoff/pending); `git diff --stat 9cf6799` lists them.
 
 Release 1.0 is commit 4069fe3 as run R17 built it (runs/R17.rst, tag
 `release-1.0`). Its `--release` runs gave:
