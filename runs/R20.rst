@@ -103,8 +103,8 @@ Setup +0.263 ns at slow (func) and +2.442 ns in shift, hold +0.077 ns at
 fast in func and +0.084 ns in shift; frozen 6 of 6 (no cell added, removed,
 moved or resized; 166 nets rerouted); ``rtl`` 7 of 7 against the patched
 RTL with no ``[[retimed]]`` entry, with its note "not a full proof: 289 of
-31152 compare points rest on 20000 random cycles" (the base's products and
-the patched synthesis's); no antenna net, no DRC marker, routing and LVS
+31152 compare points rest on 20000 random cycles", whose points were not
+listed one by one here; no antenna net, no DRC marker, routing and LVS
 clean; IR drop 0.093% (1.12 mV); power 59.33 mW; bench 16 of 16, gatesim 24
 of 24, coverage 99.11% lines and 98.52% branches, mutants 90% and control
 90%. ``--record`` rewrote stepping B's rows of runs/signoff.csv, which
@@ -120,7 +120,7 @@ Release bars on R20's files
 
 From the same worktree at 9cf6799, on R20's build: ``signoff run
 signoff/basalt_rx.toml --release -j 4 --out build/signoff/release_base``
-(01:01 to 01:52, beside stepping B's sign-off) and ``signoff run
+(01:01 to 01:52, beside stepping B's sign-off and then its release run) and ``signoff run
 signoff/basalt_rx_b.toml --release -j 4 --out build/signoff/release_stepb``
 (01:42 to 02:31). Their last lines::
 
