@@ -41,7 +41,7 @@ COMMON := flow/setup.tcl $(SDC)
 COMMON_SETTINGS := $(ROUTING_LAYERS) $(CLOCK_ROUTING_LAYERS) $(RC_CORNER_SCALE)
 
 .PHONY: synth floorplan pdn place_global spares scan place cts global_route route eco final gds picture views \
-    flow-ci check-floorplan check-clocks check-spares exception-report scan-sim reset-sim power-sources early signoff signoff-base signoff-stepb stepb-rtl stepb-formal stepb-test stepb layer-compare layer-compare-selftest respin-gates clean FORCE
+    flow-ci check-floorplan power-breakdown check-clocks check-spares exception-report scan-sim reset-sim power-sources early signoff signoff-base signoff-stepb stepb-rtl stepb-formal stepb-test stepb layer-compare layer-compare-selftest respin-gates clean FORCE
 
 synth: $(FLOW)/1_synth.odb
 floorplan: $(FLOW)/2_floorplan.odb
@@ -272,6 +272,19 @@ reset-sim: $(SIM_NETLIST) $(SIM)/cells.v
 # The IR feed points follow the TopMetal1 straps of the grid, so they are written into the sign-off configuration from the database.
 power-sources: $(FLOW)/3_pdn.odb scripts/power_sources.tcl
 	CHECK_DB=$(FLOW)/3_pdn.odb SOURCES=signoff/basalt_rx.toml $(OPENROAD) scripts/power_sources.tcl
+
+# Power by group, unit and clock cell role, and cell area by role, at the workload's activity. With a sign-off run's
+# folder the figures are that run's own; POWER_SIGNOFF= POWER_DB=... estimates an earlier stage from the same activity.
+POWER_SIGNOFF ?= $(BUILD)/signoff/full
+POWER_DB ?= $(FINAL_DB)
+POWER_ACTIVITY ?= $(POWER_SIGNOFF)/activity/activity.tcl
+power-breakdown: $(POWER_DB)
+	@mkdir -p $(FLOW)/logs
+	POWER_DB=$(POWER_DB) POWER_SDC=$(SDC) POWER_ACTIVITY=$(POWER_ACTIVITY) \
+	    POWER_SPEF=$(if $(POWER_SIGNOFF),$(POWER_SIGNOFF)/parasitics/typ_1p20V_25C.spef) \
+	    POWER_TABLE=$(if $(POWER_SIGNOFF),$(POWER_SIGNOFF)/power/instances.tsv) \
+	    $(OPENROAD) scripts/power_breakdown.tcl 2>&1 | tee $(FLOW)/logs/power_breakdown.log
+	grep -q '^AREA role' $(FLOW)/logs/power_breakdown.log
 
 # SIGN-OFF
 # The run writes its figures to runs/signoff.csv, which the record check of later runs compares against.

@@ -28,3 +28,4 @@ R19,755c74e,ECO to sign-off at 12 threads on a copy of R18's build up to the det
 R19B,755c74e,stepping B ECO in R19's make signoff,+0.010,0,+0.038,,0,1601714,,"respin clean, 22 gates and 1 flop and 23 gates and 4 flops, base layers equal; sign-off stopped by the out-of-memory killer after 25 checks passed; routing and LVS passed when run again alone; no verdict; see R19.rst"
 R20,9cf6799,one make signoff from a clean checkout at 8 threads: synthesis to GDS and whole sign-off of both revisions (release 1.0.1),+0.092,0,+0.039,0,0,1601714,108451,"SIGNOFF PASS basalt_rx (29 passed) in the run; sign-off setup +0.353 and hold +0.077; rtl 7 of 7 with no [[retimed]]; 5_route.odb equal to R18's; own clock report at slow: skew 0.357, insertion 3.089, u_res0 lead 0.429; see R20.rst"
 R20B,9cf6799,stepping B ECO in R20's make signoff,+0.010,0,+0.038,,0,1601714,,"SIGNOFF PASS basalt_rx-b (30 passed) in the run; sign-off setup +0.263 and hold +0.077; respin clean, 22 gates and 1 flop and 23 gates and 4 flops, base layers equal; see R20.rst"
+R21,9de7fab,power and area breakdown of R20's final layout (no new layout),,,,,,1601714,108451,"sign-off's 59.316 mW by group: clock network 29.454, registers 20.731, logic 7.102, SRAM 2.029 (estimate); 927 leaf buffers of buf_16; buf_4 there computes 8.5 mW less; 10,377 tie cells; see R21.rst"

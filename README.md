@@ -257,6 +257,7 @@ The flow, driven by make (outputs under `build/`):
     make flow-ci                     # through global placement, with the CI checks
     make early                       # signoff run --early on the placed database
     make check-floorplan             # floorplan and scan targets
+    make power-breakdown             # power by group, unit and clock cell, and cell area by role (sign-off's figures)
     make stepb-rtl                   # stepping B: the patched copy under build/stepb/
     make stepb-formal                # stepping B: the arbiter's proof on that copy
     make stepb-test                  # stepping B: directed run of the write-back priority
