@@ -14,6 +14,10 @@ MACRO_HALO := 10
 
 # GLOBAL PLACEMENT
 PLACE_DENSITY := 0.60
+# Loads that share a tie cell, the library's fanout limit, and the side of the square they come from, in um (R20 had
+# about two tied loads in a 20 um square)
+TIE_FANOUT := 8
+TIE_REACH := 40
 # Timing-driven global placement: 1 or 0
 GPL_TIMING_DRIVEN := 0
 
@@ -56,6 +60,9 @@ CTS_ROOT_BUF := sg13g2_buf_16
 # Strong tree buffers 800 um apart: on R07's placement the latest register came 0.2 ns earlier than with buf_4 and
 # buf_8 at 400 um (2.90 against 3.10 ns at slow, before balance)
 CTS_BUF_LIST := sg13g2_buf_8 sg13g2_buf_16
+# Leaf buffers drive eight sinks within the cluster diameter. The builder gave them buf_16 from the list (R20: 927
+# leaves, 16.6 mW of the workload's 59.3 mW); buf_4 at the same leaves took 8.5 mW off on R20's final layout.
+CTS_SINK_BUF := sg13g2_buf_4
 # Leaves of eight sinks at most, for the kit's fanout limit
 CTS_CLUSTER_SIZE := 8
 CTS_CLUSTER_DIAMETER := 60
@@ -73,7 +80,9 @@ CTS_BALANCE_WINDOW := 0.2
 CTS_BALANCE_STEP := 0.1
 CTS_BALANCE_BUF := sg13g2_buf_2
 CTS_BALANCE_GUARD := 1.5
-CTS_BALANCE_ROUNDS := gate gate leaf leaf leaf leaf leaf
+# A pad in front of a clock gate moves its whole branch, where leaf rounds need a pad for each leaf: with buf_4 leaves,
+# eight gate rounds left 890 pads on R22's tree and two left 1,969
+CTS_BALANCE_ROUNDS := gate gate gate gate gate gate gate gate leaf leaf leaf leaf leaf
 # Leaf rounds once the macro taps load the tree
 CTS_BALANCE_ROUNDS_AFTER := leaf leaf leaf
 HOLD_MARGIN := 0.05

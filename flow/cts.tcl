@@ -24,6 +24,7 @@ clock_tree_synthesis \
     -sink_clustering_enable \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+    -sink_clustering_buffer $::env(CTS_SINK_BUF) \
     -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
     -no_obstruction_aware \
     -repair_clock_nets \
