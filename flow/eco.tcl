@@ -14,7 +14,13 @@ proc read_extraction {name} {
     puts "ECO nets renamed [rename_instance_named_nets]"
     extract_and_read $::env(OUT_DIR)/$name.spef
 }
-read_extraction 5_eco_before
+
+# The routed database comes extracted from a session of its own (extract.tcl). Extraction rewrites each net's stored
+# wire as one ordered path, and the detailed router reads a turn into an extended pin end of that form as one
+# diagonal segment and stops (DRT-1010 at bank macro pins and ports). Its first read of the wires must therefore come
+# before any extraction in the session.
+puts "ECO nets renamed [rename_instance_named_nets]"
+read_corner_spef $::env(OUT_DIR)/5_eco_before.spef
 
 # MEASURES ON THE EXTRACTED LAYOUT
 # Capacitance over the limits (at the A_DOUT pins of the banks on run R07), the clock's spread over the registers and
@@ -296,10 +302,10 @@ connect_supplies
 
 puts "ECO cells added or resized [llength [place_changed $masters]]"
 
-# The whole design is routed again, globally and in detail. An incremental route that keeps the clock tree's wires
-# was tried on R09's route: the detailed router cannot read back the stored wires of macro-pin and port nets, which
-# end off the grid at the pin's centre (DRT-1010), and with those nets cleared as well it reported 1,044,877
-# violations after its first pass, nearly all shorts and minimum areas against the kept wires.
+# The whole design is routed again, globally and in detail. An incremental route that clears only the nets on the
+# changed cells read the kept wires once extraction had left this session, but on R20's database it stopped within
+# the first fifth of its first pass on pins of unchanged cells on those nets (DRT-1231, eight pins). Each crosses the
+# edge of a router tile of 7 x 7 gcells and has its one access point on the far side.
 global_route -end_incremental -congestion_report_file [congestion_report 5_eco_incremental_congestion.rpt]
 set cleared 0
 foreach net [$block getNets] {
@@ -349,8 +355,8 @@ if {[check_antennas] > 0} {
 # SECOND ROUND
 # The full route above moves extracted slack by up to half a nanosecond (R11: the estimator's read into u_res0 went
 # from +0.050 to -0.522 ns), so what it leaves is repaired once more, changing only a few cells and routing only the
-# nets on their pins. It runs in this session: the detailed router cannot read back the routed database from disk
-# (DRT-1010 on the off-grid ends of macro-pin wires, seen on R11's database).
+# nets on their pins. It runs in this session, where the detailed router keeps its own copy of the wires and the
+# extraction here does not reach it.
 read_extraction 5_eco_round
 set report $::env(REPORT_DIR)/5_eco_round_antenna.rpt
 set antennas_round [check_antennas -report_file $report]

@@ -128,7 +128,7 @@ What can be recovered without a change of function
   architecture change.
 
 The tie cells are the largest recoverable share of area. The hold cells
-(1,817) are traced separately (runs/R22.rst).
+(1,817) are traced separately (runs/R23.rst).
 
 At the tree stage the same script, computing power with placement
 parasitics and the same activity file (``POWER_SIGNOFF=`` with

@@ -1,0 +1,9 @@
+source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/clock_leads.tcl
+load_stage $::env(EXTRACT_DB)
+
+# The nets are renamed as the stage that reads the parasitics renames them, so that the names agree.
+puts "EXTRACT nets renamed [rename_instance_named_nets]"
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(EXTRACT_SPEF)

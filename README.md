@@ -151,10 +151,16 @@ Weaknesses found along the way and not yet answered:
 - The ECO routes the whole design again, which moves the clock tree's wires
   (R20: spread 0.428 ns after the detailed route on the flow's extraction,
   0.357 ns after the ECO), and it is the longest stage (106 minutes on R17,
-  115 on R20, both at 8 threads). Its second round runs in
-  the same session, since the detailed router cannot read back a routed
-  database from disk (DRT-1010 on the off-grid ends of macro-pin wires, seen
-  on R11's database).
+  115 on R20, both at 8 threads). DRT-1010, which stopped the
+  incremental trials on R09 and R11, came from extraction in the same
+  session: it rewrites each stored wire as one ordered path, and the router
+  misreads the turn into an extended macro-pin or port end as a diagonal
+  (2,450 such nets on R20's routed database once extracted, none as stored).
+  The ECO now reads parasitics extracted in a session of its own. An
+  incremental route on R20's database then read every kept wire but stopped
+  early in its first pass on DRT-1231 at eight pins of unchanged cells, each
+  across the edge of a router tile with its one access point on the far
+  side, so the ECO still routes the whole design again (runs/R24.rst).
 - Two sign-off runs side by side, as `make signoff` starts them, fit the
   build machine's 47 GB at `THREADS=8` (4 threads each: R15, R17, R20; in
   R20 37 GB were in use at the highest reading taken), and a third beside
