@@ -14,7 +14,7 @@ export PIN_BUFFER PIN_BUFFER_REACH CLOCK_TRUNK_LAYERS CLOCK_TRUNK_WIDTH CLOCK_TR
 export THREADS SDC TOP UNITS CELL_AREA UTILIZATION PORT_BAND MACRO_HALO PLACE_DENSITY TIE_FANOUT TIE_REACH CTS_SINK_BUF GPL_TIMING_DRIVEN REPAIR_SLEW SPARE_NEAR PATH_CHANNEL PATH_LANES ROUTING_LAYERS
 export CLOCK_ROUTING_LAYERS RC_CORNER_SCALE CHANNEL_BUF SCAN_CHAINS SCAN_COLUMN SCAN_SYNC_FIRST REPAIR_CORNERS REPAIR_TNS REPAIR_PASSES REPAIR_MAX_UTIL HOLD_MARGIN HOLD_MAX_BUFFER_PCT
 export CTS_SPLIT_BUF CTS_ROOT_BUF CTS_MACRO_BUF CTS_BUF_LIST CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_MACRO_LEAD_MIN CTS_MACRO_LEAD_MAX CTS_BALANCE_WINDOW CTS_BALANCE_STEP CTS_BALANCE_BUF CTS_BALANCE_GUARD CTS_BALANCE_ROUNDS CTS_BALANCE_ROUNDS_AFTER
-export TAP_REPEAT_SPAN GRT_BALANCE_WINDOW GRT_BALANCE_ROUNDS ECO_SETUP_MARGIN ECO_LEAD_GUARD ECO_ANTENNA_ROUNDS ECO_HOLD_MARGIN ECO_HOLD_CELL_SLACK GRT_ADJUSTMENT GRT_ITERATIONS GRT_CRITICAL_NETS_PCT ANTENNA_ITERATIONS ANTENNA_MARGIN DRT_END_ITER RCX_RULES CLOCK_INSERTION_MAX CLOCK_SKEW_MAX SPARE_SHARE_MIN SPARE_SHARE_MAX SPARE_REACH RESPIN_GRT_ADJUSTMENT RESPIN_RELEASE_ROUNDS RESPIN_DRT_END_ITER RESPIN_CRITICAL_SLACK RESPIN_CRITICAL_WEIGHT RESPIN_MAX_FANOUT RESPIN_WIRE_FF_PER_UM RESPIN_LOAD_SHARE
+export TAP_REPEAT_SPAN GRT_BALANCE_WINDOW GRT_BALANCE_ROUNDS ECO_SETUP_MARGIN ECO_LEAD_GUARD ECO_ANTENNA_ROUNDS ECO_HOLD_MARGIN ECO_HOLD_CELL_SLACK GRT_ADJUSTMENT GRT_ITERATIONS GRT_CRITICAL_NETS_PCT ANTENNA_ITERATIONS ANTENNA_MARGIN DRT_END_ITER RCX_RULES CLOCK_INSERTION_MAX CLOCK_SKEW_MAX HOLD_CELLS_SETUP_SLACK SPARE_SHARE_MIN SPARE_SHARE_MAX SPARE_REACH RESPIN_GRT_ADJUSTMENT RESPIN_RELEASE_ROUNDS RESPIN_DRT_END_ITER RESPIN_CRITICAL_SLACK RESPIN_CRITICAL_WEIGHT RESPIN_MAX_FANOUT RESPIN_WIRE_FF_PER_UM RESPIN_LOAD_SHARE
 export FLOW_DIR := flow
 export OUT_DIR := $(FLOW)
 export REPORT_DIR := $(FLOW)/reports
@@ -41,7 +41,7 @@ COMMON := flow/setup.tcl $(SDC)
 COMMON_SETTINGS := $(ROUTING_LAYERS) $(CLOCK_ROUTING_LAYERS) $(RC_CORNER_SCALE)
 
 .PHONY: synth floorplan pdn place_global spares scan place cts global_route route eco final gds picture views \
-    flow-ci check-floorplan power-breakdown check-clocks check-spares exception-report scan-sim reset-sim power-sources early signoff signoff-base signoff-stepb stepb-rtl stepb-formal stepb-test stepb layer-compare layer-compare-selftest respin-gates clean FORCE
+    flow-ci check-floorplan power-breakdown check-clocks check-spares hold-cells exception-report scan-sim reset-sim power-sources early signoff signoff-base signoff-stepb stepb-rtl stepb-formal stepb-test stepb layer-compare layer-compare-selftest respin-gates clean FORCE
 
 synth: $(FLOW)/1_synth.odb
 floorplan: $(FLOW)/2_floorplan.odb
@@ -110,7 +110,7 @@ $(FLOW)/4_place.odb: $(FLOW)/place.stamp $(FLOW)/4_scan.odb
 
 # CLOCK TREE
 $(FLOW)/cts.stamp: FORCE
-	$(call stamp,flow/cts.tcl flow/clock_tree.tcl flow/channels.tcl flow/report_timing.tcl $(COMMON),$(CHANNEL_BUF) $(CTS_ROOT_BUF) $(CTS_BUF_LIST) $(CTS_SINK_BUF) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE) $(CTS_SPLIT_BUF) $(CTS_MACRO_BUF) $(CTS_MACRO_LEAD_MIN) $(CTS_MACRO_LEAD_MAX) $(CTS_BALANCE_WINDOW) $(CTS_BALANCE_STEP) $(CTS_BALANCE_BUF) $(CTS_BALANCE_GUARD) $(CTS_BALANCE_ROUNDS) $(CTS_BALANCE_ROUNDS_AFTER) $(HOLD_MARGIN) $(HOLD_MAX_BUFFER_PCT))
+	$(call stamp,flow/cts.tcl flow/clock_tree.tcl flow/channels.tcl flow/report_timing.tcl $(COMMON),$(TAP_REPEAT_SPAN) $(CHANNEL_BUF) $(CTS_ROOT_BUF) $(CTS_BUF_LIST) $(CTS_SINK_BUF) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE) $(CTS_SPLIT_BUF) $(CTS_MACRO_BUF) $(CTS_MACRO_LEAD_MIN) $(CTS_MACRO_LEAD_MAX) $(CTS_BALANCE_WINDOW) $(CTS_BALANCE_STEP) $(CTS_BALANCE_BUF) $(CTS_BALANCE_GUARD) $(CTS_BALANCE_ROUNDS) $(CTS_BALANCE_ROUNDS_AFTER) $(HOLD_MARGIN) $(HOLD_MAX_BUFFER_PCT))
 
 $(FLOW)/5_cts.odb: $(FLOW)/cts.stamp $(FLOW)/4_place.odb
 	$(call run_openroad,5_cts,cts.tcl)
@@ -243,6 +243,18 @@ check-clocks: $(FINAL_DB)
 check-spares: $(FINAL_DB)
 	CHECK_DB=$(FINAL_DB) $(OPENROAD) scripts/check_spares.tcl 2>&1 | tee $(FLOW)/logs/check_spares.log
 
+# Delay cells and hold buffers with hold slack to spare on paths near their setup limit, on a routed layout and its
+# extraction: by default the final layout, or another given as HOLD_CELLS_DB and HOLD_CELLS_SPEF.
+HOLD_CELLS_DB ?= $(FINAL_DB)
+HOLD_CELLS_SPEF ?= $(FLOW)/6_final.spef
+HOLD_CELLS_LOG ?= $(FLOW)/logs/hold_cells.log
+
+hold-cells:
+	@mkdir -p $(dir $(HOLD_CELLS_LOG))
+	HOLD_CELLS_DB=$(HOLD_CELLS_DB) HOLD_CELLS_SPEF=$(HOLD_CELLS_SPEF) HOLD_CELLS_WORK=$(dir $(HOLD_CELLS_LOG)) \
+	    $(OPENROAD) scripts/hold_cells.tcl 2>&1 | tee $(HOLD_CELLS_LOG)
+	grep -q '^HOLD_CELLS PASS' $(HOLD_CELLS_LOG)
+
 # Endpoints that each exception and case analysis covers, by mode, for the specification's table.
 exception-report: $(FINAL_DB)
 	@status=0; for mode in func shift; do \
@@ -305,6 +317,7 @@ signoff-base: $(FLOW)/6_final.gds power-sources
 	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(FINAL_DB) || touch $(FLOW)/signoff.failed
 	$(MAKE) --no-print-directory check-clocks || touch $(FLOW)/signoff.failed
 	$(MAKE) --no-print-directory check-spares || touch $(FLOW)/signoff.failed
+	$(MAKE) --no-print-directory hold-cells || touch $(FLOW)/signoff.failed
 	$(MAKE) --no-print-directory scan-sim || touch $(FLOW)/signoff.failed
 	$(MAKE) --no-print-directory reset-sim || touch $(FLOW)/signoff.failed
 

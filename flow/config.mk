@@ -147,6 +147,8 @@ RC_CORNER_SCALE := slow 1.12 typ 1.0 fast 0.88
 # OWN CHECKS
 CLOCK_INSERTION_MAX := 3.0
 CLOCK_SKEW_MAX := 0.3
+# Setup slack in ns under which a delay cell with over ECO_HOLD_CELL_SLACK of hold slack is listed by make hold-cells
+HOLD_CELLS_SETUP_SLACK := 0.5
 SPARE_SHARE_MIN := 2.0
 SPARE_SHARE_MAX := 3.0
 SPARE_REACH := 100

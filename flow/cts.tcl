@@ -146,6 +146,51 @@ estimate_parasitics -placement
 set balance_step $::env(CTS_BALANCE_STEP)
 balance_rounds $::env(CTS_BALANCE_ROUNDS_AFTER)
 
+# MACRO CLOCK REPEATERS
+# A macro's tap sits near the top of the tree, up to 2.6 mm from its A_CLK. A tap net that spans more than
+# TAP_REPEAT_SPAN gets a buffer halfway, which splits its RC in two (R11: 1,341 ohm and 0.38 pF on u_res0's tap net, and
+# an A_CLK slew of 0.799 ns at slow against 0.595 ns). They go in before timing repair: added only at global route,
+# they left u_res0 and u_res2 an estimated A_CLK slew of 2.1 ns here on R20, far past the macro's tables, and the
+# extrapolated hold constraints of their inputs drew 347 of the stage's 1,164 hold cells (R23). insert_buffer needs
+# parasitics estimated after the tap buffers, which were made through the database.
+estimate_parasitics -placement
+set repeaters 0
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+        continue
+    }
+    set net [[$macro findITerm A_CLK] getNet]
+    set loads {}
+    set driver NULL
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } else {
+            lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+    if {$driver eq "NULL"} {
+        error "the clock of [$macro getName] has no driver"
+    }
+    lassign [[$driver getInst] getLocation] x0 y0
+    set box [[$macro findITerm A_CLK] getBBox]
+    set x1 [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y1 [expr {([$box yMin] + [$box yMax]) / 2}]
+    set span [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+    if {$span <= $::env(TAP_REPEAT_SPAN)} {
+        continue
+    }
+    set location [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]]
+    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $::env(CTS_MACRO_BUF) -load_pins $loads -location $location \
+        -buffer_name clock_repeat -net_name clock_repeat]]
+    [[$buffer findITerm X] getNet] setSigType CLOCK
+    puts [format "MACRO_REPEAT %s span_um %.0f at (%.0f, %.0f)" [$macro getName] $span {*}$location]
+    incr repeaters
+}
+puts "MACRO_REPEAT repeaters $repeaters"
+connect_supplies
+detailed_placement
+
 # TIMING REPAIR WITH THE TREE
 # The tap buffers were made through the database, so parasitics are estimated afresh before repair. Hold repair may use the delay cells.
 estimate_parasitics -placement

@@ -148,50 +148,6 @@ if {[pad_macro_leads $::env(CTS_MACRO_LEAD_MAX) $::env(ECO_LEAD_GUARD) $::env(CT
     connect_supplies
     detailed_placement
 }
-# MACRO CLOCK REPEATERS
-# A macro's tap sits near the top of the tree, up to 2.5 mm from its A_CLK. On R11 u_res0's tap net carried 1,341 ohm
-# and 0.38 pF, and the A_CLK slew was 0.799 ns at slow (limit 0.595 ns). The trunk rule on these nets pushed them onto
-# Metal2 and Metal3 instead, which made the macros' clocks later (leads down to 0.216 ns, fast hold -0.741 ns at global
-# route). A tap net that spans more than TAP_REPEAT_SPAN gets a buffer halfway, which splits its RC in two. The
-# repeaters go in after the balance: with them in place first, the incremental route of the balance stopped on a pad
-# net (R12: GRT-0183 heap underflow on clock_pad30708).
-set repeaters 0
-foreach macro [$block getInsts] {
-    if {![[$macro getMaster] isBlock]} {
-        continue
-    }
-    set net [[$macro findITerm A_CLK] getNet]
-    set loads {}
-    set driver NULL
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver $iterm
-        } else {
-            lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        }
-    }
-    if {$driver eq "NULL"} {
-        error "the clock of [$macro getName] has no driver"
-    }
-    lassign [[$driver getInst] getLocation] x0 y0
-    set box [[$macro findITerm A_CLK] getBBox]
-    set x1 [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y1 [expr {([$box yMin] + [$box yMax]) / 2}]
-    set span [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
-    if {$span <= $::env(TAP_REPEAT_SPAN)} {
-        continue
-    }
-    set location [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]]
-    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $::env(CTS_MACRO_BUF) -load_pins $loads -location $location \
-        -buffer_name clock_repeat -net_name clock_repeat]]
-    [[$buffer findITerm X] getNet] setSigType CLOCK
-    puts [format "MACRO_REPEAT %s span_um %.0f at (%.0f, %.0f)" [$macro getName] $span {*}$location]
-    incr repeaters
-}
-puts "MACRO_REPEAT repeaters $repeaters"
-connect_supplies
-detailed_placement
-
 global_route -end_incremental -congestion_report_file [congestion_report 5_grt_balance_congestion.rpt]
 estimate_parasitics -global_routing
 lassign [clock_spread [register_arrivals]] earliest latest
