@@ -29,3 +29,7 @@ R19B,755c74e,stepping B ECO in R19's make signoff,+0.010,0,+0.038,,0,1601714,,"r
 R20,9cf6799,one make signoff from a clean checkout at 8 threads: synthesis to GDS and whole sign-off of both revisions (release 1.0.1),+0.092,0,+0.039,0,0,1601714,108451,"SIGNOFF PASS basalt_rx (29 passed) in the run; sign-off setup +0.353 and hold +0.077; rtl 7 of 7 with no [[retimed]]; 5_route.odb equal to R18's; own clock report at slow: skew 0.357, insertion 3.089, u_res0 lead 0.429; see R20.rst"
 R20B,9cf6799,stepping B ECO in R20's make signoff,+0.010,0,+0.038,,0,1601714,,"SIGNOFF PASS basalt_rx-b (30 passed) in the run; sign-off setup +0.263 and hold +0.077; respin clean, 22 gates and 1 flop and 23 gates and 4 flops, base layers equal; see R20.rst"
 R21,9de7fab,power and area breakdown of R20's final layout (no new layout),,,,,,1601714,108451,"sign-off's 59.316 mW by group: clock network 29.454, registers 20.731, logic 7.102, SRAM 2.029 (estimate); 927 leaf buffers of buf_16; buf_4 there computes 8.5 mW less; 10,377 tie cells; see R21.rst"
+R22,f23fe22,trial trees from R20's placement inputs to the tree stage (e1 buf_4 leaves and shared ties; e2 also eight gate rounds; e3 -no_insertion_delay stopped),-0.153,-0.651,-0.010,,,1486220,97001,"e2 at the tree stage: 41.156 mW against R20's 50.553 (workload activity, placement parasitics), 960 balance pads, 3,017 ties, 1,249 hold cells, latest register 3.542 ns; see R22.rst"
+R23,ee91f76,trace of the tree stage's hold repair on R20's placement (scratch copy of the stage),-0.21,,+0.05,,,,,"u_res0 and u_res2 A_CLK slew 2.1 ns without their tap repeaters; 347 of 1,164 hold cells on their pins; repeaters before repair: 912 cells; hold-cells lists 47 on R20 before the ECO and 13 on its final layout; see R23.rst"
+R24,aeb8dd6,incremental ECO route trials on R20's routed database,,,,,0,,"DRT-1010 from in-session extraction (2,450 nets); DRT-1231 from wires left by the antenna check on cleared nets; incremental route of 3,511 nets in 16.5 min at 8 threads with 0 violations, but 438 clock trunk nets drawn again; see R24.rst"
+R25,f23fe22,e1 through detailed route; e2 through global route; e4 repair on the global routes (stopped),-0.50,,-0.19,0,0,,,"e1 extracted after the detailed route: setup -0.50 on u_res0/A_ADDR[2], hold -0.19 on SCE pins, spread 0.338 ns; e4 setup repair -1.034 to -0.542 ns, hold repair stalled in incremental mode; see R25.rst"

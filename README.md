@@ -20,6 +20,54 @@ in the channels.
 
 ## Status
 
+### Toward release 1.1
+
+Release 1.1 is a power and area recovery on a new base revision, with
+stepping B respun on it. Its targets are sign-off's `power` figure at most
+53.4 mW on the workload run and a cell area of at most 1,570,000 um2 (10%
+and 2% under R20), both as goals in `signoff/basalt_rx.toml` and open in
+`signoff/pending` with R20's figures until a run meets them. No full run of
+the new base has been made yet, so the release figures below are still
+R20's.
+
+R20's 59.32 mW is half clock network (29.45 mW), of which 12.4 mW are the
+tree's 605 buf_16 leaf buffers; registers take 20.73 mW, logic 7.10 mW and
+the SRAMs 2.03 mW (an estimate from the kit's typical Liberty). Tie cells,
+one for every tied input, take 5% of the cell area (runs/R21.rst,
+`make power-breakdown`).
+
+Changes in the flow since release 1.0.1, each judged at the tree stage
+with the workload's activity (runs/R22.rst to R26.rst):
+
+- Tie cells are shared by up to eight loads within 40 um (10,377 to 2,198).
+- The tree's leaves are buf_4, and eight balance rounds pad clock gates
+  before the leaf rounds pad leaves (960 pads, against 1,516 on R20's tree).
+- The macros' clock repeaters go in at the tree stage, before timing
+  repair. Without them the tree stage saw two macros' A_CLK slew at 2.1 ns
+  and repaired hold that the routed layout does not have (runs/R23.rst).
+- The ECO reads an extraction made in a session of its own, which removes
+  the cause of DRT-1010 (runs/R24.rst).
+- `make hold-cells`, one of `make signoff`'s own scripts, lists delay
+  cells with over 0.5 ns of hold slack on paths with under 0.5 ns of setup
+  slack (47 on R20 before the ECO, 13 on R20's final layout).
+
+| tree stage, placement estimates | R20 | R26 |
+|---|---|---|
+| power, workload activity | 50.55 mW | 41.30 mW |
+| clock network | 24.40 mW | 15.07 mW |
+| cell area | 1,576,995 um2 | 1,484,622 um2 |
+| tie cells | 11,153 | 3,017 |
+| balance pads | 1,516 | 960 |
+| hold cells | 1,164 | 1,127 |
+| latest register at slow | 3.13 ns | 3.54 ns |
+
+The stage's power estimate read R20 15% under its sign-off figure. Still
+open for the release: repair before the detailed route so that the flow
+converges before the ECO (runs/R25.rst), an ECO that routes only the nets
+it changes and keeps the clock tree's wires (runs/R24.rst), the builder's
+delay chains that set the insertion (runs/R22.rst), and the release run
+itself.
+
 ### Release 1.0.1
 
 Release 1.0.1 rests on run R20 (runs/R20.rst): one `make signoff THREADS=8`
@@ -235,8 +283,10 @@ written again from R20's build.
 What the release does not have: the own clock report's row (section
 Status), which stands after three attempts.
 
-The commits after 9cf6799 change only records and documents (runs/,
-README.md, doc/, signoff/pending); `git diff --stat 9cf6799` lists them.
+Release 1.0.1 is rebuilt from its tag in a worktree of its own, whose
+build folder starts empty: `git worktree add ../rx-1.0.1 release-1.0.1`,
+then `make signoff THREADS=8` there. The commits after it change the flow
+toward release 1.1 (section Toward release 1.1).
 
 Release 1.0 is commit 4069fe3 as run R17 built it (runs/R17.rst, tag
 `release-1.0`). Its `--release` runs gave:
