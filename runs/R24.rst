@@ -68,16 +68,39 @@ kept nets with new wires                  746: 438 clock trunk nets (rule
 antenna nets after the route              12
 ========================================  ========================================
 
+Trunk wires and the whole stage
+-------------------------------
+
+The router reads a stored wire at its layer's default width and ignores
+the net's non-default rule, which was still set on all 479 trunk nets after
+``read_db``; setting it again changes nothing. Compared by shape rather
+than by encoding, 107 of the 438 trunk nets above really moved (the rest
+were written back in another order), with 19 other clock nets and 287
+signal nets. A trial held each kept trunk net as a special net with a
+full-width copy of its shapes, so that the router only avoids it: 385 trunk
+nets held, and the kept nets that changed fell to 201 signal and 9 other
+clock nets. It showed two faults of the trial, both mended in it: a held
+trunk beside a new delay cell blocked its pins (12 shorts), so trunks
+within 1.0 um of a changed cell on Metal1 to Metal3 are routed again (52
+nets on R20), and a lead move left a net without a wire that was not on the
+list to route (5 shorts). The held nets came back from the router with
+empty wires, so each held wire has to be rebuilt after every route (a
+rebuild without routing matched all 438 exactly). A whole ECO stage with
+these changes (3,564 nets, 8 threads beside other runs) reached 3
+violations after four passes in 11.5 minutes, then stayed at 2 Metal2
+shorts between a held trunk (``clknet_4_3__leaf_u_detector/peak_clk``)
+and a new delay cell's net for 56 passes, and was stopped.
+
 Still open
 ----------
 
-- The router reads the clock trunk's wires back without their non-default
-  rule, and 438 of the 479 trunk nets were drawn again, so the clock tree's
-  wires are not kept yet.
+- The ECO keeps its full route: none of the incremental variants ran to
+  the end of the stage, so there is no stage time, no ``ECO after:`` line
+  and no timing after an incremental route. They stay out of the flow.
 - ``detailed_route`` in this build has no incremental start: its first two
   passes cover the die (3.6 min each) however few nets are dirty, and pin
-  access takes 4.9 min. The ECO calls it for the route, each antenna round
-  and a second repair round, so under 30 minutes needs fewer calls.
-- The whole ECO stage with the incremental route was not run in R24, so it
-  has no stage time, no ``ECO after:`` line and no timing after the
-  incremental route. The flow keeps the full route until it has.
+  access takes 4.9 min. With an antenna round or a second repair round, the
+  stage comes to about 20 minutes and 11 more for each round (estimates,
+  not measured).
+- The stuck shorts beside held trunks, and an iteration limit for the
+  ECO's route lower than the flow's 64, are the next trials.
