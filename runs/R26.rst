@@ -54,6 +54,21 @@ gives about 49.9 mW, under the 53.4 mW goal, and the area about
 1,509,000 um2 if the ECO adds what it added on R20; neither is a sign-off
 figure yet.
 
+Sign-off's own ``power`` check was also run on the routed database, from
+a scratch configuration that differs from ``signoff/basalt_rx.toml`` only
+in naming the routed database (``signoff run ... --only power -j 4``).
+The database first had its instance-named nets renamed as the ECO renames
+them, since the check's netlist reader stopped on a net and a cell of one
+name (``channel_mouth10959``)::
+
+    PASS  power        4 of 4 items passed, 298 s
+    figures: power_mw=50.034
+
+It annotated 100% of 309,237 pins from the workload run. By sign-off's
+groups: clock 20.314, sequential 20.617, combinational 7.076 and macro
+2.027 mW (R20's final layout: 29.454, 20.731, 7.102 and 2.029 mW). This is
+the layout before the ECO, so it is not the release figure.
+
 Worst paths on the routed database::
 
     setup  u_banks/u_res0.u_sram.u_macro/A_ADDR[2]   -0.69 (VIOLATED)

@@ -33,4 +33,4 @@ R22,f23fe22,trial trees from R20's placement inputs to the tree stage (e1 buf_4 
 R23,ee91f76,trace of the tree stage's hold repair on R20's placement (scratch copy of the stage),-0.21,,+0.05,,,,,"u_res0 and u_res2 A_CLK slew 2.1 ns without their tap repeaters; 347 of 1,164 hold cells on their pins; repeaters before repair: 912 cells; hold-cells lists 47 on R20 before the ECO and 13 on its final layout; see R23.rst"
 R24,aeb8dd6,incremental ECO route trials on R20's routed database,,,,,0,,"DRT-1010 from in-session extraction (2,450 nets); DRT-1231 from wires left by the antenna check on cleared nets; incremental route of 3,511 nets in 16.5 min at 8 threads with 0 violations, but 438 clock trunk nets drawn again; see R24.rst"
 R25,f23fe22,e1 through detailed route; e2 through global route; e4 repair on the global routes (stopped),-0.50,,-0.19,0,0,,,"e1 extracted after the detailed route: setup -0.50 on u_res0/A_ADDR[2], hold -0.19 on SCE pins, spread 0.338 ns; e4 setup repair -1.034 to -0.542 ns, hold repair stalled in incremental mode; see R25.rst"
-R26,ee91f76,release 1.1 flow to the detailed route (tree at 4 threads; routes at 6),-0.695,,-0.217,0,0,1497479,99047,"flow extraction before the ECO: 48.791 mW against R20's 58.251 mW at the same point (workload activity); hold-cells PASS; u_res4 lead 0.341 ns; spread 0.329 ns, latest 3.515 ns; see R26.rst"
+R26,ee91f76,release 1.1 flow to the detailed route (tree at 4 threads; routes at 6),-0.695,,-0.217,0,0,1497479,99047,"sign-off power check on the routed database before the ECO: 50.034 mW; flow extraction: 48.791 mW against R20's 58.251 mW at the same point (workload activity); hold-cells PASS; u_res4 lead 0.341 ns; spread 0.329 ns, latest 3.515 ns; see R26.rst"

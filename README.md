@@ -61,7 +61,10 @@ with the workload's activity (runs/R22.rst to R26.rst):
 | hold cells | 1,164 | 1,127 |
 | latest register at slow | 3.13 ns | 3.54 ns |
 
-The stage's power estimate read R20 15% under its sign-off figure. Still
+On R26's routed database, before the ECO, sign-off's `power` check read
+50.03 mW (clock network 20.31 mW), against R20's 59.32 mW on its final
+layout, and the cell area was 1,497,479 um2 (runs/R26.rst). The stage's
+power estimate read R20 15% under its sign-off figure. Still
 open for the release: repair before the detailed route so that the flow
 converges before the ECO (runs/R25.rst), an ECO that routes only the nets
 it changes and keeps the clock tree's wires (runs/R24.rst), the builder's
