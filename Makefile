@@ -310,7 +310,9 @@ signoff:
 	@if [ -f $(FLOW)/signoff.failed ] || [ -f $(STEPB)/signoff.failed ]; then echo "SIGN-OFF FAILED: see the checks above"; exit 1; fi
 
 # The two revisions are signed off side by side, each on half the threads, since drc alone takes over an hour a revision.
-SIGNOFF_THREADS := $(shell echo $$(( $(THREADS) > 1 ? $(THREADS) / 2 : 1 )))
+# Each takes at most 4: at 6 each, with both DRC runs side by side, the machine's 47 GB ran out (R19, at THREADS=12),
+# and at 4 each they fit (R20 at THREADS=8).
+SIGNOFF_THREADS := $(shell t=$$(( $(THREADS) > 1 ? $(THREADS) / 2 : 1 )); echo $$(( t > 4 ? 4 : t )))
 
 signoff-base: $(FLOW)/6_final.gds power-sources
 	signoff run signoff/basalt_rx.toml -j $(SIGNOFF_THREADS) --record --out $(BUILD)/signoff/full || touch $(FLOW)/signoff.failed
