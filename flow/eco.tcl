@@ -10,9 +10,21 @@ set slow [lindex [sta::scenes] 0]
 
 # EXTRACTED PARASITICS
 # Pad cells of this stage can bring new nets named like instances (R08), so the names are checked before each.
+# Extraction in this session would rewrite each stored wire as one ordered path without the router's patches (R27: a
+# database saved after it kept 226 of R20's 164,107 patches, and stepping B's routing check found 14,823 Metal2
+# min-area faults), so every extraction of the stage runs in a session of its own (extract.tcl) on a saved database,
+# and this session only reads the result.
+proc extract_saved {odb name} {
+    set ::env(EXTRACT_DB) $odb
+    set ::env(EXTRACT_SPEF) $::env(OUT_DIR)/$name.spef
+    exec openroad -no_init -threads $::env(THREADS) -exit $::env(FLOW_DIR)/extract.tcl >@ stdout 2>@ stderr
+    read_corner_spef $::env(OUT_DIR)/$name.spef
+}
 proc read_extraction {name} {
     puts "ECO nets renamed [rename_instance_named_nets]"
-    extract_and_read $::env(OUT_DIR)/$name.spef
+    write_db $::env(OUT_DIR)/$name.odb
+    extract_saved $::env(OUT_DIR)/$name.odb $name
+    file delete $::env(OUT_DIR)/$name.odb
 }
 
 # The routed database comes extracted from a session of its own (extract.tcl). Extraction rewrites each net's stored
@@ -505,9 +517,9 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 connect_supplies
 check_placement -verbose
 check_antennas -report_file $::env(REPORT_DIR)/5_eco_antenna.rpt
+puts "ECO nets renamed [rename_instance_named_nets]"
 save_stage 5_eco
-
-read_extraction 5_eco_after
+extract_saved $::env(OUT_DIR)/5_eco.odb 5_eco_after
 
 # NETS THAT EXTRACTION READS IN PIECES (split_nets.tcl)
 # A net still in pieces after the paths over its collinear runs stops the stage.
@@ -516,7 +528,7 @@ set split [join_split_nets $block $::env(OUT_DIR)/5_eco_after.spef]
 puts "ECO nets in pieces on extraction: [llength $split] $split"
 if {[llength $split] > 0} {
     save_stage 5_eco
-    read_extraction 5_eco_after
+    extract_saved $::env(OUT_DIR)/5_eco.odb 5_eco_after
     set split [split_nets $::env(OUT_DIR)/5_eco_after.spef]
     puts "ECO nets in pieces after the paths over runs: [llength $split] $split"
     if {[llength $split] > 0} {

@@ -1019,8 +1019,9 @@ proc route_apart {nets label} {
 # A held wire that crosses a rewired pin leaves the new net's landing no room, and the router may not move it
 # (R11B-H: 24 Metal2 shorts and spacings, each between a touched net and a held signal net). The signal nets that
 # the scratch route's violations name are released, and only they, and routed again with the touched nets. Clock
-# nets stay held.
-proc drc_neighbours {report routed} {
+# nets stay held unless a violation names no signal net to release: on R27's base a patch net kept a short with
+# the leaf net clknet_4_6__leaf_pclk through the rounds, which sign-off's lvs found.
+proc drc_neighbours {report routed {allow_clock 0}} {
     global block
     set neighbours {}
     if {![file exists $report]} {
@@ -1037,7 +1038,10 @@ proc drc_neighbours {report routed} {
             }
             # The report gives names without the database's escapes.
             set net [find_object Net [string map {\\ {}} $name]]
-            if {[dict exists $routed [$net getName]] || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+            if {[dict exists $routed [$net getName]] || [$net isSpecial]} {
+                continue
+            }
+            if {[$net getSigType] ne "SIGNAL" && !($allow_clock && [$net getSigType] eq "CLOCK")} {
                 continue
             }
             dict set neighbours [$net getName] $net
@@ -1061,6 +1065,9 @@ proc route_with_release {nets label} {
         # Nets that an earlier route placed are held in this one, and are released like any other (R12's trial: the
         # antenna round's net against a patch net).
         set neighbours [drc_neighbours $::env(REPORT_DIR)/6_respin_drc.rpt $current]
+        if {![dict size $neighbours]} {
+            set neighbours [drc_neighbours $::env(REPORT_DIR)/6_respin_drc.rpt $current 1]
+        }
         if {![dict size $neighbours]} {
             break
         }
@@ -1161,6 +1168,11 @@ puts "RESPIN rerouted [llength $rerouted]: $rerouted"
 puts "RESPIN released nets [dict size $released]: [lsort [dict keys $released]]"
 puts "RESPIN other nets with changed wires [llength $moved]: [lrange $moved 0 50]"
 puts "RESPIN drc $drc antenna nets [llength $antennas]: $antennas"
+# A violation that the rounds leave is a fault in the layout (R27: a short that sign-off's lvs found), so the respin
+# stops on it.
+if {$drc > 0} {
+    error "the respin's routes left $drc violations"
+}
 
 # VIEWS
 save_stage 6_final

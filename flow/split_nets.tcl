@@ -7,7 +7,7 @@
 # metal the net already has, so the layout does not change, and the ordering then joins the run. Segments count on
 # any path, branches and via ends included: on R27 a pin's own path (Metal1, a via, one Metal2 segment) ended on a
 # Metal2 segment of a branch that came down to a via there, and the plain two-point paths that R18's form counted
-# gave no run (spare_gate_146_lo, 0 paths); such a net needs its pin path mirrored (below). Sourced by the ECO;
+# gave no run (spare_gate_146_lo, 0 paths); such a net needs its pin path turned round (below). Sourced by the ECO;
 # join_split_nets is the whole step.
 proc spef_root {parent_var node} {
     upvar $parent_var parent
@@ -141,129 +141,191 @@ proc spef_net {block name} {
 # PIN PATHS ENDING ON A BRANCH
 # A path that starts at a pin and ends on a point of another path, on that point's layer, is read as a tree of its
 # own (R27: spare_gate_146_lo, whose pin path to spare_gate_146_2/B, Metal1 up to Metal2, ended on a Metal2 point of
-# a branch; the paths over runs did not join it). Such a path gets its mirror as a branch from that point: the same
-# points, vias and extensions in reverse order, ending on the pin, so the layout does not change.
-proc decode_paths {wire} {
+# a branch; the paths over runs did not join it). The wire is encoded again with each such path turned round: a
+# branch from that point, with the same points, extensions and vias in reverse order, ending on the pin. Every other
+# path, patch and rule is encoded as it was, so the layout does not change. A second copy of the path beside the old
+# one (the first form of this step) left two equal Via1 cuts, which sign-off's routing check read as a cut short.
+
+# The wire as a list of paths {kind type layer junction rule elements}; kind is path or branch, and each element is
+# {point x y ext layer id}, {via object id}, {techvia object id}, {rect dx1 dy1 dx2 dy2}, {iterm object} or
+# {bterm object}. Returns "" for a wire with a short or virtual path, which this step leaves alone.
+proc decode_wire {wire} {
     set decoder [odb::dbWireDecoder]
     $decoder begin $wire
     set paths {}
     set path ""
-    set points {}
     while {1} {
         set op [$decoder next]
         if {$op == $odb::dbWireDecoder_END_DECODE} {
             break
         }
-        if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION || $op == $odb::dbWireDecoder_SHORT \
-            || $op == $odb::dbWireDecoder_VWIRE} {
+        if {$op == $odb::dbWireDecoder_SHORT || $op == $odb::dbWireDecoder_VWIRE} {
+            return ""
+        }
+        if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION} {
             if {$path ne ""} {
                 lappend paths $path
             }
-            set path [list [expr {$op == $odb::dbWireDecoder_PATH ? "path" : "branch"}] [$decoder getWireType] {}]
-        } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
-            set layer [$decoder getLayer]
-            if {$op == $odb::dbWireDecoder_POINT_EXT} {
-                lassign [$decoder getPoint_ext] x y ext
-            } else {
-                lassign [$decoder getPoint] x y
-                set ext ""
+            set kind [expr {$op == $odb::dbWireDecoder_PATH ? "path" : "branch"}]
+            set junction [expr {$kind eq "branch" ? [$decoder getJunctionValue] : ""}]
+            set rule ""
+            set path [list $kind [$decoder getWireType] [$decoder getLayer] $junction $rule {}]
+            if {[$decoder peek] == $odb::dbWireDecoder_RULE} {
+                $decoder next
+                lset path 4 [$decoder getRule]
             }
-            set id [$decoder getJunctionId]
-            lset path 2 [concat [lindex $path 2] [list [list point $x $y $ext $layer $id]]]
-            dict lappend points [list $x $y [$layer getName]] [list [llength $paths] $id]
-        } elseif {$op == $odb::dbWireDecoder_VIA} {
-            lset path 2 [concat [lindex $path 2] [list [list via [$decoder getVia]]]]
-        } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
-            lset path 2 [concat [lindex $path 2] [list [list techvia [$decoder getTechVia]]]]
-        } elseif {$op == $odb::dbWireDecoder_ITERM} {
-            lset path 2 [concat [lindex $path 2] [list [list iterm [$decoder getITerm]]]]
-        } elseif {$op == $odb::dbWireDecoder_BTERM} {
-            lset path 2 [concat [lindex $path 2] [list [list bterm [$decoder getBTerm]]]]
-        } else {
-            lset path 2 [concat [lindex $path 2] [list [list other $op]]]
+            continue
         }
+        switch $op {
+            4 {
+                lassign [$decoder getPoint] x y
+                set element [list point $x $y "" [$decoder getLayer] [$decoder getJunctionId]]
+            }
+            5 {
+                lassign [$decoder getPoint_ext] x y ext
+                set element [list point $x $y $ext [$decoder getLayer] [$decoder getJunctionId]]
+            }
+            6 { set element [list via [$decoder getVia] [$decoder getJunctionId]] }
+            7 { set element [list techvia [$decoder getTechVia] [$decoder getJunctionId]] }
+            8 {
+                set index [$decoder getJunctionId]
+                set element rect
+                for {set offset 0} {$offset < 4} {incr offset} {
+                    lappend element [$wire getData [expr {$index + $offset}]]
+                }
+            }
+            9 { set element [list iterm [$decoder getITerm]] }
+            10 { set element [list bterm [$decoder getBTerm]] }
+            default { return "" }
+        }
+        lset path 5 [concat [lindex $path 5] [list $element]]
     }
     if {$path ne ""} {
         lappend paths $path
     }
-    return [list $paths $points]
+    return $paths
 }
 
-# Mirrors each such pin path of the wire; returns how many.
-proc mirror_pin_paths {wire} {
-    lassign [decode_paths $wire] paths points
-    set mirrors {}
-    for {set index 1} {$index < [llength $paths]} {incr index} {
-        lassign [lindex $paths $index] kind type elements
-        # A pin path: a new path whose first point carries a pin, with only points and vias after it.
-        if {$kind ne "path" || [llength $elements] < 3 || [lindex $elements 0 0] ne "point" || [lindex $elements 1 0] ni {iterm bterm}} {
+# The turned path of a pin path that ends on another path's point, or "".
+proc turned_path {paths index} {
+    lassign [lindex $paths $index] kind type layer junction rule elements
+    if {$kind ne "path" || [llength $elements] < 3 || [lindex $elements 0 0] ne "point" || [lindex $elements 1 0] ni {iterm bterm}} {
+        return ""
+    }
+    foreach element [lrange $elements 2 end] {
+        if {[lindex $element 0] ni {point via techvia}} {
+            return ""
+        }
+    }
+    lassign [lindex $elements end] last x y ext end_layer
+    if {$last ne "point"} {
+        return ""
+    }
+    set start ""
+    for {set other 0} {$other < [llength $paths] && $start eq ""} {incr other} {
+        if {$other == $index} {
             continue
         }
-        if {[llength [lsearch -all -exact -index 0 $elements other]] || [llength [lsearch -all -index 0 -regexp $elements {iterm|bterm}]] != 1} {
-            continue
-        }
-        set last [lindex $elements end]
-        if {[lindex $last 0] ne "point"} {
-            continue
-        }
-        lassign $last - x y ext layer id
-        set junction ""
-        foreach entry [expr {[dict exists $points [list $x $y [$layer getName]]] ? [dict get $points [list $x $y [$layer getName]]] : {}}] {
-            lassign $entry other_path other_id
-            if {$other_path != $index} {
-                set junction $other_id
+        foreach element [lindex $paths $other 5] {
+            if {[lindex $element 0] eq "point" && [lindex $element 1] == $x && [lindex $element 2] == $y && [lindex $element 4] eq $end_layer} {
+                set start [lindex $element 5]
                 break
             }
         }
-        if {$junction eq ""} {
-            continue
-        }
-        # Each point with the vias after it, in reverse order; the pin last.
-        set groups {}
-        set pin ""
-        foreach element [lrange $elements 0 end-1] {
-            switch [lindex $element 0] {
-                point { lappend groups [list $element] }
-                iterm - bterm { set pin $element }
-                default { lset groups end [concat [lindex $groups end] [list $element]] }
-            }
-        }
-        lappend mirrors [list $junction $type [lreverse $groups] $pin]
     }
-    if {![llength $mirrors]} {
+    if {$start eq ""} {
+        return ""
+    }
+    # Each point with the vias after it, in reverse order; the pin last.
+    set groups {}
+    foreach element [lrange $elements 0 end-1] {
+        switch [lindex $element 0] {
+            point { lappend groups [list $element] }
+            iterm - bterm { set pin $element }
+            default { lset groups end [concat [lindex $groups end] [list $element]] }
+        }
+    }
+    # A branch's first point is the point that it starts from, as the decoder gives it.
+    set turned [list [lindex $elements end]]
+    foreach group [lreverse $groups] {
+        lappend turned [lindex $group 0]
+        foreach via [lreverse [lrange $group 1 end]] {
+            lappend turned $via
+        }
+    }
+    lappend turned $pin
+    return [list branch $type $end_layer $start $rule $turned]
+}
+
+# Encodes the net's wire again with its pin paths turned round; returns how many were turned.
+proc turn_pin_paths {net} {
+    set paths [decode_wire [$net getWire]]
+    if {$paths eq ""} {
         return 0
     }
+    set kept {}
+    set turned {}
+    for {set index 0} {$index < [llength $paths]} {incr index} {
+        set path [turned_path $paths $index]
+        if {$path eq ""} {
+            lappend kept [lindex $paths $index]
+        } else {
+            lappend turned $path
+        }
+    }
+    if {![llength $turned]} {
+        return 0
+    }
+    odb::dbWire_destroy [$net getWire]
     set encoder [odb::dbWireEncoder]
-    $encoder append $wire
-    foreach mirror $mirrors {
-        lassign $mirror junction type groups pin
-        $encoder newPath $junction $type
-        foreach group $groups {
-            lassign [lindex $group 0] - x y ext
-            if {$ext eq ""} {
-                $encoder addPoint $x $y
-            } else {
-                $encoder addPoint $x $y $ext
-            }
-            foreach via [lreverse [lrange $group 1 end]] {
-                if {[lindex $via 0] eq "techvia"} {
-                    $encoder addTechVia [lindex $via 1]
-                } else {
-                    $encoder addVia [lindex $via 1]
+    $encoder begin [odb::dbWire_create $net]
+    # Where each old point and via lies; a branch starts at its junction, and the decoder gives that place again as
+    # the branch's first point, which encoded again would add a square of metal there.
+    set places {}
+    foreach path $paths {
+        foreach element [lindex $path 5] {
+            switch [lindex $element 0] {
+                point {
+                    set place [lrange $element 1 2]
+                    dict set places [lindex $element 5] $place
+                }
+                via - techvia {
+                    dict set places [lindex $element 2] $place
                 }
             }
         }
-        if {[lindex $pin 0] eq "iterm"} {
-            $encoder addITerm [lindex $pin 1]
-        } else {
-            $encoder addBTerm [lindex $pin 1]
+    }
+    set ids {}
+    foreach path [concat $kept $turned] {
+        lassign $path kind type layer junction rule elements
+        if {$kind eq "branch" && [lindex $elements 0 0] eq "point" && [lrange [lindex $elements 0] 1 2] eq [dict get $places $junction]} {
+            set elements [lrange $elements 1 end]
+        }
+        set arguments [expr {$kind eq "path" ? [list $layer $type] : [list [dict get $ids $junction] $type]}]
+        if {$rule ne ""} {
+            lappend arguments $rule
+        }
+        $encoder newPath {*}$arguments
+        foreach element $elements {
+            switch [lindex $element 0] {
+                point {
+                    lassign $element - x y ext - id
+                    set new [expr {$ext eq "" ? [$encoder addPoint $x $y] : [$encoder addPoint $x $y $ext]}]
+                    dict set ids $id $new
+                }
+                via { dict set ids [lindex $element 2] [$encoder addVia [lindex $element 1]] }
+                techvia { dict set ids [lindex $element 2] [$encoder addTechVia [lindex $element 1]] }
+                rect { $encoder addRect {*}[lrange $element 1 4] }
+                iterm { $encoder addITerm [lindex $element 1] }
+                bterm { $encoder addBTerm [lindex $element 1] }
+            }
         }
     }
     $encoder end
-    return [llength $mirrors]
+    return [llength $turned]
 }
 
-# Gives each net that the extraction reads in pieces its mirrored pin paths, or where it has none its paths over runs,
+# Gives each net that the extraction reads in pieces its pin paths turned, or where it has none its paths over runs,
 # and returns those nets' names.
 proc join_split_nets {block spef} {
     set split [split_nets $spef]
@@ -272,7 +334,7 @@ proc join_split_nets {block spef} {
         if {$net eq "NULL" || [$net getWire] eq "NULL"} {
             error "net $name of the extraction has no routed wire in the database"
         }
-        set mirrors [mirror_pin_paths [$net getWire]]
+        set mirrors [turn_pin_paths $net]
         set runs {}
         if {$mirrors == 0} {
             set runs [collinear_runs [$net getWire]]
@@ -286,7 +348,7 @@ proc join_split_nets {block spef} {
             }
             $encoder end
         }
-        puts "SPLIT net [$net getName]: $mirrors pin paths mirrored, [llength $runs] paths over runs of collinear segments"
+        puts "SPLIT net [$net getName]: $mirrors pin paths turned, [llength $runs] paths over runs of collinear segments"
     }
     return $split
 }

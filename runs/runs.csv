@@ -34,3 +34,7 @@ R23,ee91f76,trace of the tree stage's hold repair on R20's placement (scratch co
 R24,aeb8dd6,incremental ECO route trials on R20's routed database,,,,,0,,"DRT-1010 from in-session extraction (2,450 nets); DRT-1231 from wires left by the antenna check on cleared nets; incremental route of 3,511 nets in 16.5 min at 8 threads with 0 violations, but 438 clock trunk nets drawn again; see R24.rst"
 R25,f23fe22,e1 through detailed route; e2 through global route; e4 repair on the global routes (stopped),-0.50,,-0.19,0,0,,,"e1 extracted after the detailed route: setup -0.50 on u_res0/A_ADDR[2], hold -0.19 on SCE pins, spread 0.338 ns; e4 setup repair -1.034 to -0.542 ns, hold repair stalled in incremental mode; see R25.rst"
 R26,ee91f76,release 1.1 flow to the detailed route (tree at 4 threads; routes at 6),-0.695,,-0.217,0,0,1497479,99047,"sign-off power check on the routed database before the ECO: 50.034 mW; flow extraction: 48.791 mW against R20's 58.251 mW at the same point (workload activity); hold-cells PASS; u_res4 lead 0.341 ns; spread 0.329 ns, latest 3.515 ns; see R26.rst"
+R28,7639d1c,ECO trial on R26's routed database routing its nets apart with every other wire held (stopped),-0.695,,-0.217,,323,,,"2,698 nets with 92,826 held: 23.5 min at 6 threads and 323 violations left; a release round of 396 nets stayed at 52; stopped at 74 min; the ECO's three lead moves leave 3 setup endpoints; see R28.rst"
+R29,7639d1c,global route with setup and hold repair and a second global route (e6) through the detailed route; e7 with the lead moves at the global route (stopped),-1.243,,-0.027,0,0,,,"flow extraction before the ECO: hold -0.027 ns for 950 delay cells, but the second global route redrew the tree: spread 0.504 ns, setup -1.243 ns; lead moves at the global route: hold -0.168 to -0.257 ns; see R29.rst"
+R30,7639d1c,ECO trial on R26's routed database routing its nets incrementally in its own session (stopped by a net in pieces),-0.827,,-0.167,,0,,,"after its first round setup -0.827 and hold -0.167 ns (those columns); 6,731 nets routed with no violation in 85 min at 6 threads (two rounds, three antenna rounds); 787 kept nets rewritten; 86 nets in pieces on extraction; see R30.rst"
+R27,7639d1c,release 1.1 flow from a clean checkout at 8 threads; ECO stopped at its last check (a net in pieces); database mended in a scratch session and signed off,+0.207,0,+0.036,0,19513,1510704,99950,"sign-off setup +0.207 ns at slow and hold +0.036 ns at fast; power 50.12 mW; routing check: 19,512 min-area faults from wires saved after an in-session extraction and 1 doubled via; stepping B's lvs: a short with a held clock leaf; own clock report: spread 0.446 and insertion 3.623 ns; not released; see R27.rst"

@@ -26,9 +26,9 @@ Release 1.1 is a power and area recovery on a new base revision, with
 stepping B respun on it. Its targets are sign-off's `power` figure at most
 53.4 mW on the workload run and a cell area of at most 1,570,000 um2 (10%
 and 2% under R20), both as goals in `signoff/basalt_rx.toml`. R26's routed
-database met both before the ECO (below), so their rows left
-`signoff/pending`. No full run of the new base has been made yet, so the
-release figures below are still R20's.
+database met both before the ECO, so their rows left
+`signoff/pending`. R27 ran the new base in full (below), but no run of it
+is released yet, so the release figures further down are still R20's.
 
 R20's 59.32 mW is half clock network (29.45 mW), of which 12.4 mW are the
 tree's 605 buf_16 leaf buffers; registers take 20.73 mW, logic 7.10 mW and
@@ -61,15 +61,60 @@ with the workload's activity (runs/R22.rst to R26.rst):
 | hold cells | 1,164 | 1,127 |
 | latest register at slow | 3.13 ns | 3.54 ns |
 
-On R26's routed database, before the ECO, sign-off's `power` check read
-50.03 mW (clock network 20.31 mW), against R20's 59.32 mW on its final
-layout, and the cell area was 1,497,479 um2 (runs/R26.rst). The stage's
-power estimate read R20 15% under its sign-off figure. Still
-open for the release: repair before the detailed route so that the flow
-converges before the ECO (runs/R25.rst), an ECO that routes only the nets
-it changes and keeps the clock tree's wires (runs/R24.rst), the builder's
-delay chains that set the insertion (runs/R22.rst), and the release run
-itself.
+Run R27 (runs/R27.rst) was meant as release 1.1's run: `make signoff
+THREADS=8` from a clean checkout of 7639d1c. Its ECO stopped at its last
+check on a net that extraction read in pieces (spare_gate_146_lo). The
+database was mended in a scratch session and signed off from there, which
+showed two faults of the ECO's mending path: the stage saved wires that an
+extraction in its own session had rewritten without the router's patches
+(226 patches left, 14,823 Metal2 min-area faults in stepping B's routing
+check), and the first form of the mend doubled a via. Both are fixed in
+the ECO (every extraction in a session of its own; the pin path turned
+round, its shapes unchanged), but R27's layout keeps the fault and is not
+released. Its other figures are those of the new base:
+
+| figure | R20 (release 1.0.1) | R27 |
+|---|---|---|
+| power, workload run (sign-off's table) | 59.32 mW | 50.12 mW |
+| clock network, with its buffers and gates | 29.45 mW | 20.37 mW |
+| registers | 20.73 mW | 20.61 mW |
+| combinational logic | 7.10 mW | 7.11 mW |
+| SRAM macros (estimate, typical Liberty) | 2.03 mW | 2.03 mW |
+| cell area, cells | 1,601,714 um2, 108,451 | 1,510,704 um2, 99,950 |
+| tie cells | 11,162 | 3,027 |
+| hold cells (tree stage, final) | 1,164, 1,817 | 1,117, 1,887 |
+| balance pads | 1,769 | 1,193 |
+| setup, hold before the ECO (flow's extraction) | -0.653, -0.090 ns | -0.627, -0.205 ns |
+| setup, hold at sign-off (slow, fast) | +0.353, +0.077 ns | +0.207, +0.036 ns |
+| clock spread, insertion at slow (own report) | 0.357, 3.089 ns | 0.446, 3.623 ns |
+| ECO time, nets routed (8 threads) | 115 min, all | 114 min, all (94,498), then 1,109 |
+| stepping B gates | 22 + 1 flop, 23 + 4 flops | 23 + 1 flop, 23 + 4 flops |
+
+Power (`make power-breakdown POWER_SIGNOFF=build/signoff/full` on R27's
+build, from sign-off's own table) and cell area meet the targets, 53.4 mW
+and 1,570,000 um2. On R27's base sign-off passed timing in both modes at
+every corner, power, LVS, electrical, equivalence and rtl; its routing and
+DRC checks carry the lost patches. Stepping B respun with two changes
+inside 30 gates, and its lvs found a short between a patch net and the
+clock leaf `clknet_4_6__leaf_pclk`, which the respin's rounds had kept
+held; the respin now releases held clock nets where no signal net is left
+to release, and stops on any violation that it leaves.
+
+Still open for the release, each in `signoff/pending` with its figures:
+the release run itself from a clean checkout of the fixed flow; the ECO's
+full route (`eco_route`: routed apart and routed in its own session, R28
+and R30, were slower and not clean); the flow's convergence before the ECO
+(`flow_convergence`: R25, R26, R29); the own clock report (`clock_report`),
+whose spread and insertion grew with the new tree.
+
+A weakness that R27 showed and that is not answered: the flow frees
+scan_en and test_mode (2.0 ns of input delay at most, 0.0 ns at least) so
+that both modes' register paths are timed, and hold repair then puts delay
+cells on their trees for paths that no mode of sign-off times. Before R27's
+ECO the worst hold miss was test_mode to u_res4's A_MEN (-0.205 ns); of
+the paths that sign-off times, hold missed by 0.141 ns and setup by
+0.627 ns (runs/R27.rst). After the ECO the flow's final report reads
+-1.406 ns of setup on scan_en's tree, which sign-off does not time.
 
 ### Release 1.0.1
 
