@@ -90,7 +90,7 @@ Two faults of the stage showed in the sign-off of that database (below):
 - The mirror left two equal Via1 cuts on the pin, which the routing check
   read as ``Cut_Short/Via1`` on spare_gate_146_lo at 2604.000 1491.000 um.
 
-Fix, second form (this record's commit): every extraction of the ECO runs in
+Fix, second form (991f0bb): every extraction of the ECO runs in
 a session of its own on a saved database (the second round's and the last
 one too), so the stage never saves wires that extraction has rewritten; and
 a pin path that ends on another path's point is turned round rather than
