@@ -153,3 +153,66 @@ hold misses by 0.141 ns at the data inputs of u_res4, the macro whose lead
 (0.347 ns) is under the window, and setup by 0.627 and 0.435 ns on two
 paths. A first session without the flag that marks the tree as built read
 the clocks as ideal (setup -2.231 ns on scan_en) and was discarded.
+
+Sign-off of the mended database
+-------------------------------
+
+Base (``signoff run signoff/basalt_rx.toml -j 4 --record``, build/signoff/full):
+timing passed in both modes at every corner (setup +0.207 ns at slow and
+hold +0.036 ns at fast in func; hold +0.038 ns in shift), and so did power,
+equivalence, rtl (7 of 7), LVS, electrical, parasitics, IR drop and
+gatesim. ``make power-breakdown POWER_SIGNOFF=build/signoff/full`` read
+sign-off's table: 50.120 mW (clock network 20.368, registers 20.614, logic
+7.113, SRAM macros 2.027 as an estimate), cell area 1,510,704 um2 in 99,950
+cells (hold cells 1,887, balance pads 1,193, ties 3,027). The layout checks
+carry the lost patches::
+
+    FAIL  routing      5 of 9 items passed, 5279 s
+            fail rules/Cut_Short/Via1: 1 ... spare_gate_146_lo at 2604.000 1491.000 um
+            fail rules/Min_Area/Metal2: 14812 ... _0003_ at 2572.800 1593.900 um, ...
+            fail rules/Min_Area/Metal3: 3242 ...
+            fail rules/Min_Area/Metal4: 1458 ...
+    FAIL  drc          3 of 8 items passed, 5649 s
+            fail rule/M2.a: 12 of '5.17. M2.a: Min. Metal2 width: 0.2 μm.' at (4006.89, 1330.56) ...
+            fail rule/M2.b: 11 of '5.17. M2.b: Min. Metal2 space or notch: 0.21 μm.' at (52.64, 351.34) ...
+            fail rule/M2.d: 80601 of 'Min. Metal2 area (µm²) = 0.144' ...
+            fail rule/M3.d: 14186 of 'Min. Metal3 area (µm²) = 0.144' ...
+            fail rule/M4.d: 6676 of 'Min. Metal4 area (µm²) = 0.144' ...
+
+The M2.a and M2.b markers lie on the rows of the macros' pins (y 351.34
+and 1330.56 um), where R24 saw extraction's rewrite turn into the pins'
+extended ends; they were not looked at one by one.
+
+Stepping B (``make stepb`` at 4 threads, then its sign-off): the respin
+made two changes, 23 gates and 1 flop (u_arbiter.turn) and 23 gates and 4
+flops (saturation_flag), and left ``RESPIN drc 3``: after one release round
+the three violations named no held signal net. Its sign-off passed timing,
+equivalence, frozen, IR drop and the rest up to::
+
+    FAIL  lvs          9 of 10 items passed, 1833 s
+            fail shorts: 1 shorts: clknet_4_6__leaf_pclk [u_regs/apb_prdata[12]$_DFFE_PN0P_/CLK (2468.88, 69.93)] with stepb_u_regs__0422 [spare_gate_273_1/X (2472.48, 515.97)]
+    FAIL  routing      4 of 10 items passed, 2535 s
+            fail rules/Short/Metal2: 1 ... clknet_4_6__leaf_pclk and stepb_u_regs__0422 at 2474.400 516.600 um
+
+besides the base's min-area faults. Fix (991f0bb): a release round whose
+violations name no held signal net releases the held clock nets that they
+name, and the respin stops on any violation that it leaves. The respin of
+991f0bb on R27's base, in a scratch folder at 4 threads::
+
+    RESPIN patch release round 2: 2 held nets at the violations: clknet_4_6__leaf_pclk u_banks/clock_pad28155_net
+    RESPIN patch route: 0 violations left
+    RESPIN antenna1 route: 0 violations left
+    RESPIN drc 0 antenna nets 0:
+
+Not run: stepping B's sign-off on that scratch respin, and ``make views``.
+
+Memory (sum of resident sizes over the run's process tree, sampled every
+15 s, which counts shared pages more than once): R27's first part, from
+synthesis to the ECO, peaked at 8.2 GB. From the final stage on, with both
+sign-offs side by side at 4 threads each (the cap of 7639d1c), it peaked at
+40.8 GB at 13:12, while the machine as a whole used 45.0 of its 47 GB, R31's
+ECO and a scratch respin (about 8 GB) running beside it. At that time each
+sign-off's own process held 7 to 9 GB and stepping B's DRC ran three
+KLayout processes of 3 to 4 GB. The cap keeps make signoff at this figure
+at any THREADS from 8 up; a machine with other runs on it has under 2 GB
+to spare.
