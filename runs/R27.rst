@@ -211,7 +211,7 @@ Memory (sum of resident sizes over the run's process tree, sampled every
 synthesis to the ECO, peaked at 8.2 GB. From the final stage on, with both
 sign-offs side by side at 4 threads each (the cap of 7639d1c), it peaked at
 40.8 GB at 13:12, while the machine as a whole used 45.0 of its 47 GB, R31's
-ECO and a scratch respin (about 8 GB) running beside it. At that time each
+ECO and a scratch respin (about 8 GB) running beside it. At 13:22 each
 sign-off's own process held 7 to 9 GB and stepping B's DRC ran three
 KLayout processes of 3 to 4 GB. The cap keeps make signoff at this figure
 at any THREADS from 8 up; a machine with other runs on it has under 2 GB
