@@ -179,6 +179,20 @@ carry the lost patches::
             fail rule/M3.d: 14186 of 'Min. Metal3 area (µm²) = 0.144' ...
             fail rule/M4.d: 6676 of 'Min. Metal4 area (µm²) = 0.144' ...
 
+Its last line, and the own scripts after it::
+
+    SIGNOFF FAIL basalt_rx (not signed off): 27 passed; failed: routing, drc; not applicable: frozen, rebuilt, levels, faults, record
+    FLOORPLAN CHECK PASSED
+    SPARES clusters 288 spare_cells 3417 spare_flops 273 spare_area_um2 44311 cell_area_um2 1510704 share_pct 2.93 cells_beyond_100um 0 farthest_um 99.5
+    HOLD_CELLS cells 1887 listed 0 without_setup_path 15 hold_over_ns 0.5 setup_under_ns 0.5
+    SCAN PASS
+    RESET PASS 212 samples of the control outputs, none unknown
+
+and ``make check-clocks`` failed at slow (spread 0.446 ns, insertion
+3.623 ns, u_res0's lead 0.459 ns) and on the spread at typical (0.371 ns)
+and fast (0.338 ns). Mutants passed (2 of 2 items). The spares' share,
+2.93% of the smaller cell area, lies near the top of the 2 to 3% band.
+
 The M2.a and M2.b markers lie on the rows of the macros' pins (y 351.34
 and 1330.56 um), where R24 saw extraction's rewrite turn into the pins'
 extended ends; they were not looked at one by one.
