@@ -208,7 +208,14 @@ equivalence, frozen, IR drop and the rest up to::
     FAIL  routing      4 of 10 items passed, 2535 s
             fail rules/Short/Metal2: 1 ... clknet_4_6__leaf_pclk and stepb_u_regs__0422 at 2474.400 516.600 um
 
-besides the base's min-area faults. Fix (991f0bb): a release round whose
+besides the base's min-area faults. Its last line and own scripts::
+
+    SIGNOFF FAIL basalt_rx-b (not signed off): 27 passed; failed: routing, drc, lvs; not applicable: rebuilt, levels, faults, record
+    LAYERS PASS no layer outside the metal and via layers differs
+    GATES PASS
+
+with ``make stepb-formal`` (the arbiter's proofs) and ``make stepb-test``
+(``BENCH PASS``) passing. Fix (991f0bb): a release round whose
 violations name no held signal net releases the held clock nets that they
 name, and the respin stops on any violation that it leaves. The respin of
 991f0bb on R27's base, in a scratch folder at 4 threads::
@@ -224,7 +231,7 @@ Memory (sum of resident sizes over the run's process tree, sampled every
 15 s, which counts shared pages more than once): R27's first part, from
 synthesis to the ECO, peaked at 8.2 GB. From the final stage on, with both
 sign-offs side by side at 4 threads each (the cap of 7639d1c), it peaked at
-40.8 GB at 13:12, while the machine as a whole used 45.0 of its 47 GB, R31's
+40.8 GB at 13:12 (``END peak_kB 40829968``, run ended 14:01), while the machine as a whole used 45.0 of its 47 GB, R31's
 ECO and a scratch respin (about 8 GB) running beside it. At 13:22 each
 sign-off's own process held 7 to 9 GB and stepping B's DRC ran three
 KLayout processes of 3 to 4 GB. The cap keeps make signoff at this figure
