@@ -71,7 +71,9 @@ extraction in its own session had rewritten without the router's patches
 check), and the first form of the mend doubled a via. Both are fixed in
 the ECO (every extraction in a session of its own; the pin path turned
 round, its shapes unchanged), but R27's layout keeps the fault and is not
-released. Its other figures are those of the new base:
+released. R31 ran the fixed ECO on R27's routed database through the GDS:
+the net joined, and the final DEF keeps the router's 166,628 patches
+(runs/R31.rst). R27's other figures are those of the new base:
 
 | figure | R20 (release 1.0.1) | R27 |
 |---|---|---|
