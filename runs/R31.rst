@@ -31,5 +31,12 @@ R27's (setup -1.406 ns on scan_en's tree, hold -0.014 ns at fast, both on
 the flow's view with scan_en and test_mode free).
 
 ``signoff run signoff/basalt_rx.toml --only routing -j 8`` on R31's files
-(build/signoff/r31_routing) is in the section below if it ended before the
-session did. No other sign-off check was run on R31, and no stepping B.
+(build/signoff/r31_routing, 15:10 to 15:29)::
+
+    PASS  routing      6 of 6 items passed, 261 s
+    figures: wire_length_um=7.5988e+06
+    SIGNOFF PARTIAL basalt_rx (not signed off): 1 passed; not run: lock, design, ...
+
+where R27's mended database failed it with 19,512 min-area faults and a
+doubled via. No other sign-off check was run on R31 (DRC, whose M2.a and
+M2.b markers on R27 were not traced, among them), and no stepping B.
