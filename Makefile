@@ -219,8 +219,10 @@ flow-ci: $(FLOW)/4_scan.odb
 	$(call run_openroad,ci_checks,ci_checks.tcl)
 
 CHECK_DB ?= $(FLOW)/4_scan.odb
+CHECK_LOG ?= $(FLOW)/logs/check_floorplan.log
 check-floorplan: $(CHECK_DB)
-	CHECK_DB=$(CHECK_DB) FLOORPLAN_DB=$(FLOW)/2_floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW)/logs/check_floorplan.log
+	@mkdir -p $(dir $(CHECK_LOG))
+	CHECK_DB=$(CHECK_DB) FLOORPLAN_DB=$(FLOW)/2_floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(CHECK_LOG)
 
 EARLY_DB ?= $(FLOW)/4_scan.odb
 early: $(EARLY_DB)
@@ -230,6 +232,7 @@ early: $(EARLY_DB)
 # Each runs on the final layout after the last buffer; a script that cannot run fails like a miss.
 FINAL_DB := $(FLOW)/6_final.odb
 SIM := $(FLOW)/sim
+SIM_LOGS ?= $(FLOW)/logs
 SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v \
     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
@@ -271,18 +274,20 @@ SIM_NETLIST ?= $(FLOW)/6_final.v
 SCAN_LOG ?= $(FLOW)/logs/4_scan.log
 scan-sim: $(SIM_NETLIST) $(SIM)/cells.v
 	rm -rf $(SIM)/scan
+	@mkdir -p $(SIM_LOGS)
 	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --top-module scan_shift_tb \
-	    -Mdir $(SIM)/scan scripts/scan_shift_tb.sv scripts/sim_cells.sv $(SIM)/cells.v $(SRAM_MODELS) $(SIM_NETLIST) > $(FLOW)/logs/scan_build.log 2>&1
+	    -Mdir $(SIM)/scan scripts/scan_shift_tb.sv scripts/sim_cells.sv $(SIM)/cells.v $(SRAM_MODELS) $(SIM_NETLIST) > $(SIM_LOGS)/scan_build.log 2>&1
 	lengths=$$(sed -n 's/^SCAN chains [0-9]* lengths \([0-9 ]*\) removed.*/\1/p' $(SCAN_LOG)); \
 	    test -n "$$lengths" || { echo "SCAN FAIL no chain lengths in $(SCAN_LOG)"; exit 1; }; \
 	    args=$$(echo $$lengths | awk '{for (i = 1; i <= NF; i++) printf "+length%d=%d ", i - 1, $$i}'); \
-	    $(SIM)/scan/Vscan_shift_tb $$args | tee $(FLOW)/logs/scan_sim.log
-	grep -q '^SCAN PASS' $(FLOW)/logs/scan_sim.log
+	    $(SIM)/scan/Vscan_shift_tb $$args | tee $(SIM_LOGS)/scan_sim.log
+	grep -q '^SCAN PASS' $(SIM_LOGS)/scan_sim.log
 
 reset-sim: $(SIM_NETLIST) $(SIM)/cells.v
+	@mkdir -p $(SIM_LOGS)
 	iverilog -g2012 -DFUNCTIONAL -s reset_tb -o $(SIM)/reset.vvp scripts/reset_tb.sv scripts/sim_cells.sv $(SIM)/cells.v $(SRAM_MODELS) $(SIM_NETLIST)
-	vvp -n $(SIM)/reset.vvp | tee $(FLOW)/logs/reset_sim.log
-	grep -q '^RESET PASS' $(FLOW)/logs/reset_sim.log
+	vvp -n $(SIM)/reset.vvp | tee $(SIM_LOGS)/reset_sim.log
+	grep -q '^RESET PASS' $(SIM_LOGS)/reset_sim.log
 
 # The IR feed points follow the TopMetal1 straps of the grid, so they are written into the sign-off configuration from the database.
 power-sources: $(FLOW)/3_pdn.odb scripts/power_sources.tcl
@@ -330,6 +335,14 @@ signoff-stepb: $(FLOW)/6_final.gds
 	signoff run signoff/basalt_rx_b.toml -j $(SIGNOFF_THREADS) --record --out $(BUILD)/signoff/stepb || touch $(STEPB)/signoff.failed
 	$(MAKE) --no-print-directory layer-compare-selftest layer-compare || touch $(STEPB)/signoff.failed
 	$(MAKE) --no-print-directory respin-gates || touch $(STEPB)/signoff.failed
+	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(STEPB_FLOW)/6_final.odb CHECK_LOG=$(STEPB)/logs/check_floorplan.log \
+	    || touch $(STEPB)/signoff.failed
+	$(MAKE) --no-print-directory scan-sim $(STEPB_SIM) || touch $(STEPB)/signoff.failed
+	$(MAKE) --no-print-directory reset-sim $(STEPB_SIM) || touch $(STEPB)/signoff.failed
+
+# The respin rewires spare flops in the chains and reconnects base pins, so stepping B's final files get the base's
+# chain checks, scan shift and reset simulations, against the base's chain lengths.
+STEPB_SIM = SIM_NETLIST=$(STEPB_FLOW)/6_final.v SIM=$(STEPB)/sim SIM_LOGS=$(STEPB)/logs
 
 # STEPPING B
 # The frozen RTL stays as it is. Stepping B is a patch applied to a copy of rtl/ and formal/, which

@@ -354,10 +354,10 @@ index 98666e2..885368e 100644
 +
  endmodule
 diff --git a/rtl/basalt_rx.sv b/rtl/basalt_rx.sv
-index c74bade..b4e19dd 100644
+index f6f8624..57b0a40 100644
 --- a/rtl/basalt_rx.sv
 +++ b/rtl/basalt_rx.sv
-@@ -167,6 +167,8 @@ module basalt_rx (
+@@ -168,6 +168,8 @@ module basalt_rx (
      logic [1:0]  cnl_slot;
      logic        cnl_cancelled;
      logic [3:0]  replica_count;
@@ -366,7 +366,7 @@ index c74bade..b4e19dd 100644
  
      // REPORTS TO THE EAST SKID BUFFER
      logic        rpt_out_valid;
-@@ -220,6 +222,8 @@ module basalt_rx (
+@@ -221,6 +223,8 @@ module basalt_rx (
          .cnl_rdata_valid (cnl_rdata_valid),
          .cnl_rdata       (cnl_rdata),
          .cnl_rmw_busy    (cnl_rmw_busy),
@@ -375,7 +375,7 @@ index c74bade..b4e19dd 100644
          .dbg_valid       (dbg_valid),
          .dbg_write       (dbg_write),
          .dbg_bank        (dbg_bank),
-@@ -338,6 +342,7 @@ module basalt_rx (
+@@ -340,6 +344,7 @@ module basalt_rx (
          .cnl_slot        (cnl_slot),
          .cnl_cancelled   (cnl_cancelled),
          .replica_count   (replica_count),
@@ -383,7 +383,7 @@ index c74bade..b4e19dd 100644
          .cnl_rmw_valid   (cnl_rmw_valid),
          .cnl_rmw_word    (cnl_rmw_word),
          .cnl_rmw_replica (cnl_rmw_replica),
-@@ -463,6 +468,7 @@ module basalt_rx (
+@@ -466,6 +471,7 @@ module basalt_rx (
          .ev_report           (ev_report),
          .ev_protocol_error   (ev_protocol_error),
          .ev_queue_overflow   (ev_queue_overflow),

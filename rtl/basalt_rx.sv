@@ -128,6 +128,7 @@ module basalt_rx (
     logic [11:0] est_corr_q;
     logic        est_stop;
     logic        est_busy;
+    logic        est_reads_done;
     logic        est_done;
     logic [13:0] est_res_position;
     logic [23:0] est_res_freq;
@@ -267,6 +268,7 @@ module basalt_rx (
         .est_corr_q        (est_corr_q),
         .est_stop          (est_stop),
         .est_busy          (est_busy),
+        .est_reads_done    (est_reads_done),
         .est_done          (est_done),
         .est_res_position  (est_res_position),
         .est_res_freq      (est_res_freq),
@@ -378,6 +380,7 @@ module basalt_rx (
         .est_corr_q          (est_corr_q),
         .est_stop            (est_stop),
         .est_busy            (est_busy),
+        .est_reads_done      (est_reads_done),
         .est_done            (est_done),
         .est_res_position    (est_res_position),
         .est_res_freq        (est_res_freq),

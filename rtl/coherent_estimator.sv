@@ -13,6 +13,7 @@ module coherent_estimator (
     input  logic [11:0] est_corr_q,
     input  logic        est_stop,
     output logic        est_busy,
+    output logic        est_reads_done,
     output logic        est_done,
     output logic [13:0] est_res_position,
     output logic [23:0] est_res_freq,
@@ -306,6 +307,16 @@ module coherent_estimator (
                     read_left <= 12'd0;
                 end
             end
+        end
+    end
+
+    // A step may seed once no read of this packet is left, which the soft stream cannot hold up.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            est_reads_done <= 1'b0;
+        end else begin
+            est_reads_done <= (state == DATA || state == TRUNCATE) && read_left == 12'd0 && !est_rd_valid
+                              && read_inflight == 3'd0;
         end
     end
 

@@ -37,6 +37,7 @@ module packet_scheduler (
     output logic [11:0] est_corr_q,
     output logic        est_stop,
     input  logic        est_busy,
+    input  logic        est_reads_done,
     input  logic        est_done,
     input  logic [13:0] est_res_position,
     input  logic [23:0] est_res_freq,
@@ -131,10 +132,11 @@ module packet_scheduler (
     endfunction
 
     // CONTROL STATE
-    // half_ready and est_busy come from far units and only gate slow decisions, so they are
-    // registered here before they fan out.
+    // half_ready, est_busy and est_reads_done come from far units and only gate slow decisions,
+    // so they are registered here before they fan out.
     logic [1:0]  half_waiting;
     logic        est_running;
+    logic        est_reads_over;
     control_t    state;
     control_t    state_next;
     logic        running;
@@ -149,6 +151,7 @@ module packet_scheduler (
     logic        seed_ready;
     logic        drained;
     logic        seed_finish;
+    logic        seed_end;
     logic        first_pass;
     logic        next_pass;
 
@@ -372,14 +375,12 @@ module packet_scheduler (
     // RETURN LOOKUP
     // The header is registered first, so the long route from the canceller ends in a flop. The
     // check reads the slot and registers its answer, which is applied in the next cycle unless
-    // a candidate has arrived meanwhile; the check is then repeated. A return that meets its
-    // slot still in ESTIMATE waits for est_done instead of failing.
+    // a candidate has arrived meanwhile; the check is then repeated.
     logic       lookup_pending;
     logic [1:0] lookup_slot;
     logic [3:0] lookup_tag;
     logic       lookup_pass;
     logic       lookup_check;
-    logic       lookup_wait;
     logic       lookup_found;
     logic       lookup_stage;           // answer registered, applied this cycle
     logic       lookup_hit;
@@ -392,7 +393,6 @@ module packet_scheduler (
     logic [RETRY_DEPTH-1:0] retry_free_select;
 
     assign lookup_check = lookup_pending && !lookup_stage && !incoming_valid && !compared_valid && !est_start;
-    assign lookup_wait = slot_state[lookup_slot] == SLOT_ESTIMATE && slot_tag[lookup_slot] == lookup_tag;
     assign lookup_found = slot_state[lookup_slot] == SLOT_DECODE && slot_tag[lookup_slot] == lookup_tag;
     assign lookup_apply = lookup_stage && !incoming_valid && !compared_valid;
 
@@ -435,7 +435,7 @@ module packet_scheduler (
             end else if (lookup_apply) begin
                 lookup_pending <= 1'b0;
             end
-            lookup_stage <= lookup_check && !lookup_wait;
+            lookup_stage <= lookup_check;
             if (lookup_check) begin
                 lookup_hit <= lookup_found;
                 lookup_retry <= lookup_found && !lookup_pass && slot_attempt[lookup_slot] != MAX_ATTEMPTS
@@ -566,9 +566,12 @@ module packet_scheduler (
     assign running = state == RUN;
     assign flush = state == STEP_FLUSH || state == STOP_FLUSH;
     assign step_begin = running && ctrl_enable && half_waiting[expected_half];
-    assign seed_ready = estimator_idle && cnl_idle && !pass_busy;
+    // The seeding waits for the estimator's reads, not for its soft symbols: a decoder may hold
+    // soft_ready until the canceller takes its returns, and the canceller starts none in a step.
+    assign seed_ready = (estimator_idle || est_reads_over) && cnl_idle && !pass_busy;
     assign drained = slot_is_free == '1 && !est_running && !pass_busy && !seed_busy && cnl_idle;
-    assign seed_finish = state == SEED_RUN && !seed_busy && rx_enable && ctrl_enable;
+    assign seed_end = state == SEED_RUN && !seed_busy;
+    assign seed_finish = seed_end && rx_enable && ctrl_enable;
 
     // The older half after a clearing seeding holds only zeros, so that step runs no pass.
     assign first_pass = seed_finish && !seed_clear;
@@ -642,6 +645,7 @@ module packet_scheduler (
         if (!rst_n) begin
             half_waiting <= 2'b00;
             est_running <= 1'b0;
+            est_reads_over <= 1'b0;
             state <= IDLE;
             idle <= 1'b1;
             cnl_hold <= 1'b1;
@@ -663,6 +667,7 @@ module packet_scheduler (
         end else begin
             half_waiting <= half_ready;
             est_running <= est_busy;
+            est_reads_over <= est_reads_done;
             state <= state_next;
             idle <= state_next == IDLE;
             cnl_hold <= state_next == IDLE || state_next == STEP_FLUSH || state_next == STEP_SETTLE
@@ -691,10 +696,14 @@ module packet_scheduler (
             // A clearing step counts no skipped passes, because it runs none.
             pass_start <= first_pass || next_pass;
             pass_abort <= state_next == STEP_FLUSH || state_next == STOP_FLUSH;
+            // A seeding that ends after a disable still counts its step, because the half
+            // it wrote has moved the window and clipping must see that.
+            if (seed_end) begin
+                step_epoch <= step_epoch + 3'd1;
+            end
             if (seed_finish) begin
                 pass_older <= !expected_half;
                 expected_half <= !expected_half;
-                step_epoch <= step_epoch + 3'd1;
                 passes_started <= seed_clear ? PASSES : 3'd1;
             end else if (next_pass) begin
                 passes_started <= passes_started + 3'd1;
@@ -1199,7 +1208,7 @@ module packet_scheduler (
             ev_protocol_error <= 1'b0;
             ev_queue_overflow <= 1'b0;
         end else begin
-            ev_step <= step_begin;
+            ev_step <= seed_end;
             ev_skipped <= step_begin ? PASSES - passes_started : 3'd0;
             ev_candidate <= entered;
             ev_queue_overflow <= enter && queue_full;

@@ -1687,9 +1687,10 @@ module basalt_rx_tb;
                                words_at_deadline));
         end
 
-        // Samples keep flowing through the next half without an overrun.
+        // Samples keep flowing through the next half without an overrun. STEPS counts a step once its seeding
+        // has ended, so the fourth is counted after its copy.
         wait_samples(4 * HALF + 256, 100000);
-        repeat (100) @(posedge clk);
+        repeat (20000) @(posedge clk);
         check_sticky_clear();
         check_counter(OVERRUNS, "OVERRUNS", 0, 0);
         check_counter(STEPS, "STEPS", 4, 4);
@@ -1999,6 +2000,9 @@ module basalt_rx_tb;
             fail("a report was sent for a return with a stale tag");
 
         // ESTIMATOR STALLED ACROSS A STEP
+        // The seeding waits for the estimator's reads alone, so only a deadline longer than a half holds it
+        // until the raw writer overruns.
+        set_deadline(65535);
         soft_hold_from = 100;
         returns_allowed = 1;
         limit = cycle + 100000;
@@ -2036,9 +2040,10 @@ module basalt_rx_tb;
         reg_check(STATUS, 32'h01, "STATUS after clearing PROTOCOL_ERROR");
 
         // COUNTERS
+        // The third step still waited for the estimator's reads when the disable abandoned it.
         reg_read(STEPS, steps);
-        if (steps < 3)
-            fail($sformatf("STEPS is %0d, expected at least 3", steps));
+        if (steps != 2)
+            fail($sformatf("STEPS is %0d, expected 2", steps));
         check_counter(MISSED, "MISSED", 16, 65535);
         check_counter(SKIPPED, "SKIPPED", 3, 65535);
         check_counter(REPORTS, "REPORTS", report_count, report_count);
