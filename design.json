@@ -66,11 +66,11 @@
       "+test=single +case=strong_single +contention=preamble_overlap +throttle=17",
       "+test=decode +case=doppler_pos +case2=doppler_neg +case3=ring_wrap +case4=late_candidate",
       "+test=decode +case=step_drain +step_at_word=32 +case2=peak_lanes +case3=preamble_overlap +case4=fractional_timing",
-      "+test=step +case=collision",
-      "+test=disable +case=collision",
+      "+test=step +case=collision +step_returns",
+      "+test=disable +case=collision +step_counter=strong_single",
       "+test=core_reset +case=strong_single",
       "+test=apb_reset +case=strong_single",
-      "+test=queue +case=noise_low_threshold",
+      "+test=queue +case=noise_low_threshold +early_return=strong_single",
       "+test=registers +saturation=saturation"
     ]
   },

@@ -66,11 +66,11 @@
       "+test=single +case=strong_single +contention=preamble_overlap +throttle=17 +stepping=b",
       "+test=decode +case=doppler_pos +case2=doppler_neg +case3=ring_wrap +stepping=b",
       "+test=decode +case=step_drain +step_at_word=32 +case2=peak_lanes +case3=preamble_overlap +stepping=b",
-      "+test=step +case=collision +stepping=b",
-      "+test=disable +case=collision +stepping=b",
+      "+test=step +case=collision +step_returns +stepping=b",
+      "+test=disable +case=collision +step_counter=strong_single +stepping=b",
       "+test=core_reset +case=strong_single +stepping=b",
       "+test=apb_reset +case=strong_single +stepping=b",
-      "+test=queue +case=noise_low_threshold +stepping=b",
+      "+test=queue +case=noise_low_threshold +early_return=strong_single +stepping=b",
       "+test=registers +saturation=saturation +stepping=b"
     ]
   },

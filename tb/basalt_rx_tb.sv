@@ -1082,6 +1082,29 @@ module basalt_rx_tb;
         est_deadline = cycles;
     endtask
 
+    // A directed run that follows the main test starts from the decoder model's and the checks' first settings,
+    // with its own frame and report counts.
+    task automatic bench_defaults();
+        frame_count = 0;
+        report_count = 0;
+        soft_policy = READY_ALWAYS;
+        soft_ready_percent = 100;
+        soft_withhold_from = 124;
+        soft_hold_from = -1;
+        soft_throttle = 24;
+        decoder_latency = 200;
+        hold_packet = -1;
+        renc_gap_percent = 0;
+        returns_allowed = -1;
+        rpt_ready_percent = 100;
+        est_deadline = 4096;
+        exact = 1'b0;
+        step_checks = 1'b1;
+        saturation_allowed = 1'b0;
+        inject_armed = 1'b0;
+        feed_limit = 0;
+    endtask
+
     // Asserts rst_n alone for length_ns, at any phase of both clocks.
     task automatic core_reset(input real length_ns);
         feed_on = 1'b0;
@@ -2467,6 +2490,366 @@ module basalt_rx_tb;
         check_residual();
     endtask
 
+    // GENERATED STIMULUS
+    localparam real SAMPLE_RATE = 512000.0;
+    localparam real TURN        = 6.283185307179586;
+
+    real stream_i [0:MAX_SAMPLES-1];
+    real stream_q [0:MAX_SAMPLES-1];
+
+    function automatic real gaussian();
+        real first;
+        real second;
+        first = (real'($urandom % 1048576) + 0.5) / 1048576.0;
+        second = real'($urandom % 1048576) / 1048576.0;
+        return $sqrt(-2.0 * $ln(first)) * $cos(TURN * second);
+    endfunction
+
+    function automatic logic [7:0] sample_byte(input real value);
+        real rounded;
+        rounded = $floor(value + 0.5);
+        if (rounded > 127.0)
+            return 8'h7F;
+        if (rounded < -128.0)
+            return 8'h80;
+        return 8'(int'(rounded));
+    endfunction
+
+    // A case of noise alone, which add_packet fills and finish_stream quantizes.
+    function automatic void start_stream(input int count, input real sigma);
+        case_name = "generated";
+        n_samples = count;
+        n_packets = 0;
+        n_residual = 0;
+        case_threshold = 0;
+        case_flags = 0;
+        exact = 1'b0;
+        first_only = 1'b0;
+        forced_pass = 1'b0;
+        retry_known = 1'b0;
+        retry_packet = -1;
+        first_clamp = 0;
+        for (int i = 0; i < count; i++) begin
+            stream_i[i] = sigma * gaussian();
+            stream_q[i] = sigma * gaussian();
+        end
+    endfunction
+
+    // Random bits and phase, rectangular chips of two samples, turned at the Doppler rate.
+    function automatic void add_packet(input int start, input int doppler, input int amplitude);
+        logic [247:0] bits;
+        real          phase;
+        real          angle;
+        real          value;
+        int           block;
+        for (int i = 0; i < SYMBOLS; i++)
+            bits[i] = 1'($urandom % 2);
+        phase = TURN * real'($urandom % 65536) / 65536.0;
+        for (int n = 0; n < 8192 && start + n < n_samples; n++) begin
+            block = n / 32;
+            value = chip_negative[n / 2] ^ (block >= 8 ? bits[block - 8] : 1'b0) ? -amplitude : amplitude;
+            angle = phase + TURN * real'(doppler) * real'(n) / SAMPLE_RATE;
+            stream_i[start + n] += value * $cos(angle);
+            stream_q[start + n] += value * $sin(angle);
+        end
+        packets[n_packets] = {32'(start), 32'(doppler), 8'(amplitude), bits};
+        n_packets++;
+    endfunction
+
+    function automatic void finish_stream();
+        for (int i = 0; i < n_samples; i++)
+            samples[i] = {sample_byte(stream_i[i]), sample_byte(stream_q[i])};
+        $display("generated: %0d samples, %0d packets", n_samples, n_packets);
+        for (int p = 0; p < n_packets; p++)
+            $display("generated packet %0d: start %0d, %0d Hz, amplitude %0d", p, packet_start(p), packet_doppler(p),
+                     packet_amplitude(p));
+    endfunction
+
+    // Noise after the case's own samples, up to count.
+    function automatic void extend_with_noise(input int count, input real sigma);
+        for (int i = n_samples; i < count; i++)
+            samples[i] = {sample_byte(sigma * gaussian()), sample_byte(sigma * gaussian())};
+        n_samples = count;
+    endfunction
+
+    // RETURNS HELD ACROSS A STEP
+    // Three finished frames wait for their returns while the decoder holds the fourth frame at its second word.
+    // The step then begins and the decoder sends the three returns before it takes another soft word. Both
+    // return buffers fill with kept returns, so the third is taken only after a cancellation, which the step
+    // must allow once the estimator's deadline has passed and the seeding has run.
+    task automatic test_step_returns();
+        logic [31:0] steps;
+        logic [31:0] status;
+        longint      limit;
+        longint      step_begin;
+        longint      bound;
+
+        start_stream(4 * HALF + 256, 3.0);
+        for (int p = 0; p < 6; p++)
+            add_packet(400 + 1250 * p, int'($urandom % 100001) - 50000, 45 + int'($urandom % 31));
+        finish_stream();
+        bench_defaults();
+        power_on();
+        reg_write(THRESHOLD, 32'h0300);
+        decoder_latency = 1_000_000;
+        rpt_ready_percent = 100;
+        enable_receiver();
+        feed_limit = 3 * HALF - 1;
+
+        // THREE FRAMES HELD, THE FOURTH STOPPED AT ITS SECOND WORD
+        limit = cycle + 300000;
+        while (!(frame_count == 3 && frames[2].complete) && cycle < limit)
+            @(posedge clk);
+        soft_hold_from = 2;
+        while (!(frame_count == 4 && soft_words == 2 && feed_next == 3 * HALF - 1) && cycle < limit)
+            @(posedge clk);
+        if (frame_count != 4 || soft_words != 2 || return_count != 3) begin
+            fail($sformatf("no fourth frame at word 2 behind three held returns (%0d frames, word %0d, %0d returns)",
+                           frame_count, soft_words, return_count));
+            show_registers();
+            return;
+        end
+
+        // The decoder passes all three, false candidates too, so that both return buffers keep theirs.
+        for (int i = 0; i < 3; i++) begin
+            return_bytes[(return_head + i) % MAX_RETURNS][1] = 1'b1;
+            frames[return_frame[(return_head + i) % MAX_RETURNS]].pass = 1'b1;
+        end
+        repeat (20 + $urandom % 201) @(posedge clk);
+
+        // STEP WITH THE RETURNS OFFERED
+        feed_limit = 3 * HALF;
+        wait_samples(3 * HALF, 1000);
+        step_begin = cycle;
+        exact = 1'b0;
+        decoder_latency = 300;
+        release_returns();
+        bound = est_deadline + 2048 + CANCEL_LIMIT + 1000;
+        while (return_count > 0 && cycle < step_begin + bound)
+            @(posedge clk);
+        if (return_count > 0) begin
+            fail($sformatf("deadlock: %0d of 3 held returns not taken %0d cycles after the step began (byte %0d of return %0d, renc_ready %0d)",
+                           return_count, bound, return_byte, 3 - return_count, renc_ready));
+            show_registers();
+            return;
+        end
+        $display("the third return was taken %0d cycles after the step began", cycle - step_begin);
+        soft_hold_from = -1;
+
+        // STEP COMPLETES, NEXT HALF WITHOUT AN OVERRUN
+        limit = cycle + 20000;
+        steps = 0;
+        while (steps != 3 && cycle < limit) begin
+            reg_read(STEPS, steps);
+            repeat (200) @(posedge clk);
+        end
+        if (steps != 3)
+            fail($sformatf("STEPS reads %0d 20,000 cycles after the held returns were taken, expected 3", steps));
+        feed_limit = 4 * HALF + 256;
+        wait_samples(4 * HALF + 256, 100000);
+        repeat (100) @(posedge clk);
+        read_status(status);
+        if (status[OVERRUN])
+            fail($sformatf("STATUS %08h: OVERRUN after the step with held returns", status));
+        check_counter(OVERRUNS, "OVERRUNS", 0, 0);
+        for (int f = 0; f < 3; f++)
+            if (!frames[f].returned)
+                fail($sformatf("frame %0d's return was never taken", f));
+        // Step 4 counts only if its seeding started before the disable.
+        drain_and_stop(200000);
+        check_counter(STEPS, "STEPS", 3, 4);
+        check_counter(REPORTS, "REPORTS", report_count, report_count);
+        check_sticky_clear();
+    endtask
+
+    // ONE STEP COUNTER
+    // STEPS reads 0 through the first, clearing seeding. A disable during a copy lets the copy end and still
+    // counts its step, so the step field of a later report equals STEPS at its dispatch, and a packet that the
+    // copy of step 3 made one step old is clipped to the half that does not hold its start.
+    task automatic test_step_counter(input string name);
+        logic [31:0] steps;
+        logic [31:0] dispatch_steps;
+        logic [63:0] word;
+        longint      limit;
+        int          first;
+        int          start;
+        int          last_word;
+        int          w;
+        int          untouched;
+
+        load_case(name);
+        if (n_packets != 1 || n_samples != 2 * HALF || packet_start(0) >= HALF) begin
+            fail("the step counter test needs a case of two halves with one packet in the first");
+            return;
+        end
+        extend_with_noise(3 * HALF, 4.0);
+        start = packet_start(0);
+        last_word = (start + 8191) / 2;
+        bench_defaults();
+        power_on();
+        program_case();
+        rpt_ready_percent = 100;
+        decoder_latency = 300;
+
+        // CLEARING SEEDING
+        enable_receiver();
+        feed_limit = HALF;
+        wait_samples(HALF, 50000);
+        reg_read(STEPS, steps);
+        if (steps != 0)
+            fail($sformatf("STEPS reads %0d %0d cycles after step 1 began, during its clearing seeding", steps,
+                           cycle - step_cycle[1]));
+        limit = cycle + 12000;
+        while (steps == 0 && cycle < limit) begin
+            repeat (200) @(posedge clk);
+            reg_read(STEPS, steps);
+        end
+        if (steps != 1)
+            fail($sformatf("STEPS reads %0d after the clearing seeding, expected 1", steps));
+
+        // DISABLE DURING THE COPY OF STEP 2
+        feed_limit = 2 * HALF;
+        wait_samples(2 * HALF, 50000);
+        repeat (400) @(posedge clk);
+        disable_receiver();
+        wait_idle(20000);
+        check_counter(STEPS, "STEPS after a disable during the copy of step 2", 2, 2);
+        for (int i = 0; i < 8; i++) begin
+            w = HALF / 2 + i * 509;
+            residual_read(w, word);
+            if (word !== seeded_word(2 * w))
+                fail($sformatf("residual word %0d reads %016h after the disabled copy, seeded %016h", w, word,
+                               seeded_word(2 * w)));
+        end
+
+        // REPORT STEP FIELD AFTER THAT DISABLE
+        enable_receiver();
+        feed_limit = 2 * HALF + 64;
+        first = frame_count;
+        limit = cycle + 200000;
+        while (frame_count == first && cycle < limit)
+            @(posedge clk);
+        if (frame_count == first) begin
+            fail("the packet was not dispatched after the enable");
+            return;
+        end
+        reg_read(STEPS, dispatch_steps);
+        if (dispatch_steps != 4)
+            fail($sformatf("STEPS reads %0d at the dispatch, expected 4", dispatch_steps));
+        wait_decoded(1, 100000);
+        drain_and_stop(50000);
+        if (!frames[first].reported || frames[first].report[38:36] != dispatch_steps[2:0])
+            fail($sformatf("report %016h has step %0d, but STEPS read %0d at its dispatch", frames[first].report,
+                           frames[first].report[38:36], dispatch_steps));
+
+        // DISABLE DURING THE COPY OF STEP 3, RETURN HELD
+        decoder_latency = 1_000_000;
+        enable_receiver();
+        feed_limit = 2 * HALF;
+        first = frame_count;
+        limit = cycle + 200000;
+        while (!(frame_count > first && frames[first].complete) && cycle < limit)
+            @(posedge clk);
+        if (frame_count == first || !frames[first].complete) begin
+            fail("the packet was not sent after the second enable");
+            return;
+        end
+        reg_read(STEPS, dispatch_steps);
+        feed_limit = 3 * HALF;
+        wait_samples(3 * HALF, 20000);
+        repeat (500) @(posedge clk);
+        disable_receiver();
+        decoder_latency = 300;
+        release_returns();
+        wait_idle(50000);
+        wait_reported(5000);
+        if (!frames[first].reported || !frames[first].report[39] ||
+            frames[first].report[38:36] != dispatch_steps[2:0])
+            fail($sformatf("report %016h after the disabled copy of step 3: cancelled %0d and step %0d, expected 1 and %0d",
+                           frames[first].report, frames[first].report[39], frames[first].report[38:36],
+                           dispatch_steps[2:0]));
+
+        // Half 0 holds the third half's samples, in and before the packet's span.
+        for (int i = 0; i < 40; i++) begin
+            w = i < 8 ? i * (start / 2) / 8 : start / 2 + (i - 8) * (HALF / 2 - start / 2) / 32;
+            residual_read(w, word);
+            if (word !== seeded_word(2 * HALF + 2 * w))
+                fail($sformatf("residual word %0d of half 0 reads %016h, the new samples give %016h (%s the packet's span)",
+                               w, word, seeded_word(2 * HALF + 2 * w), i < 8 ? "before" : "inside"));
+        end
+
+        // Half 1 is cancelled inside the span and keeps its samples after it.
+        untouched = 0;
+        for (int i = 0; i < 8; i++) begin
+            w = HALF / 2 + i * (last_word - HALF / 2) / 8;
+            residual_read(w, word);
+            if (word === seeded_word(2 * w))
+                untouched++;
+        end
+        if (untouched > 1)
+            fail($sformatf("%0d of 8 words of half 1 inside the packet's span were not cancelled", untouched));
+        for (int i = 0; i < 8; i++) begin
+            w = last_word + 1 + i * (HALF - 1 - last_word) / 8;
+            residual_read(w, word);
+            if (word !== seeded_word(2 * w))
+                fail($sformatf("residual word %0d after the packet's span reads %016h, seeded %016h", w, word,
+                               seeded_word(2 * w)));
+        end
+        check_counter(OVERRUNS, "OVERRUNS", 0, 0);
+    endtask
+
+    // EARLY RETURN
+    // The decoder answers a frame's header before it takes the frame. The slot is still in ESTIMATE, so the
+    // return is read whole at once and discarded. Its bits are inverted, so a cancellation from it would show
+    // in the residual.
+    task automatic test_early_return(input string name);
+        logic [31:0] status;
+        longint      limit;
+
+        load_case(name);
+        if (n_packets != 1) begin
+            fail("the early return test needs a case with one packet");
+            return;
+        end
+        bench_defaults();
+        power_on();
+        program_case();
+        decoder_latency = 300;
+        rpt_ready_percent = 100;
+        soft_hold_from = 0;
+        enable_receiver();
+        feed_limit = n_samples;
+
+        limit = cycle + 200000;
+        while (header_seen < 0 && cycle < limit)
+            @(posedge clk);
+        if (header_seen < 0) begin
+            fail("no frame header was offered");
+            return;
+        end
+        inject_bytes = {~packets[0][247:0], soft_data[5:0], 1'b1, 1'b0};
+        inject_armed = 1'b1;
+        limit = cycle + 1000;
+        while (inject_armed && cycle < limit)
+            @(posedge clk);
+        if (inject_armed)
+            fail($sformatf("a return for slot %0d tag %0d in ESTIMATE was not read whole in 1,000 cycles (%0d of 32 bytes)",
+                           soft_data[5:4], soft_data[3:0], return_byte));
+        read_status(status);
+        if (!status[PROTOCOL_ERROR])
+            fail($sformatf("STATUS %08h: the early return did not set PROTOCOL_ERROR", status));
+
+        // FRAME AND ITS REAL RETURN
+        soft_hold_from = -1;
+        wait_decoded(1, 100000);
+        drain_and_stop(50000);
+        if (frame_count != 1 || !frames[0].reported || !frames[0].report[39])
+            fail($sformatf("%0d frames, report %016h: the real return was not cancelled", frame_count,
+                           frames[0].report));
+        check_counter(REPORTS, "REPORTS", 1, 1);
+        check_residual();
+    endtask
+
     // WATCHDOG
     initial begin
         longint limit;
@@ -2510,6 +2893,12 @@ module basalt_rx_tb;
             test_saturation(extra_case);
         if ($value$plusargs("contention=%s", extra_case))
             test_contention(extra_case);
+        if ($test$plusargs("step_returns"))
+            test_step_returns();
+        if ($value$plusargs("step_counter=%s", extra_case))
+            test_step_counter(extra_case);
+        if ($value$plusargs("early_return=%s", extra_case))
+            test_early_return(extra_case);
         finish_run();
     end
 
