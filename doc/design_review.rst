@@ -51,9 +51,14 @@ testbench (``+test=NAME``); a study is in the reference model
      - serious
      - The canceller keeps taking returns during the drain, the estimator
        pads its packet with zeros after EST_DEADLINE, and seeding waits only
-       for the canceller's write-backs.
+       for the estimator's bank reads and the canceller's write-backs, never
+       for soft symbols. A kept return holds its buffer until its
+       cancellation ends, so with three returns held and both buffers full the
+       third is taken after the seeding and one cancellation.
      - bench ``step`` (soft_ready withheld until the return is taken, across
-       a step) and ``decode`` with ``step_drain``
+       a step), its directed run ``step_returns`` (three returns held, the
+       fourth frame stopped at its second word) and ``decode`` with
+       ``step_drain``
    * - 5
      - A core reset alone mid-packet leaves the decoder holding half a frame,
        and a stale return can be subtracted at a new packet's position.

@@ -124,6 +124,8 @@ reset         clock       minimum assertion     released by
 
 * ``clk`` and ``pclk`` must both run during each reset.
 * ``rst_n`` clears the core and makes the bridge refuse accesses with PSLVERR.
+  SRAM contents stay, except that a word being written as ``rst_n`` asserts
+  may be lost or corrupted.
   ``presetn`` alone returns only the bridge to idle, and the receiver keeps
   running.
 * The decoder's stream logic must be reset with ``rst_n``, so that neither
@@ -316,7 +318,7 @@ are R17's.
 Known misses
 ------------
 
-This is the only row of ``signoff/pending`` after R15, R16B and R17. It is
+This was the only row of the pending list after R15, R16B and R17. It is
 inside the block and changes no pin. Sign-off passes whole on the base (R15,
 and the release run on R17's files) and on stepping B (R16B and R17), setup
 and hold at every corner among its checks. In R17's own ``make signoff`` the

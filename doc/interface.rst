@@ -79,7 +79,8 @@ Registers
 Registers are 32 bits, on ``clk``, reached through the APB bridge. Unlisted
 bits read 0 and ignore writes. An access to an unlisted address completes with
 PSLVERR, reads 0 and has no effect. A write to a read-only register is
-ignored and completes without error.
+ignored and completes without error. COUNT_CLEAR and DBG_CTRL read 0 without
+error.
 
 ======  ==============  ====  ===========  ====================================================
 offset  name            type  reset        fields
@@ -93,14 +94,18 @@ offset  name            type  reset        fields
 0x010   EST_DEADLINE    RW    0x00001000   [15:0] cycles the estimator may run after a step
                                            begins
 0x020   PASS_CYCLES     RO    0            [19:0] longest completed detection pass
-0x024   CANCEL_CYCLES   RO    0            [15:0] longest estimate plus cancel of one packet
-0x028   STEPS           RO    0            [15:0] window steps
+0x024   CANCEL_CYCLES   RO    0            [15:0] largest of one packet's cycles from dispatch
+                                           to the last soft symbol, plus the cycles of its
+                                           cancellation
+0x028   STEPS           RO    0            [15:0] window steps, each counted as its seeding
+                                           ends
 0x02C   CANDIDATES      RO    0            [15:0] candidates that entered the queue
 0x030   DROPPED         RO    0            [15:0] candidates and packets dropped
 0x034   MISSED          RO    0            [15:0] queue and retry entries emptied at a step
                                            or a disable
 0x038   SKIPPED         RO    0            [15:0] passes skipped at a step
-0x03C   REPORTS         RO    0            [15:0] reports sent
+0x03C   REPORTS         RO    0            [15:0] reports that have entered the east skid
+                                           buffer
 0x040   OVERRUNS        RO    0            [15:0] samples dropped by the raw writer
 0x044   COUNT_CLEAR     WO    0            [0] write 1: clear 0x020 to 0x040
 0x050   DBG_ADDR        RW    0            [9:0] word address, [19:16] bank (0 to 7 residual,
@@ -127,7 +132,8 @@ offset  name            type  reset        fields
   own cycle g + 4, so the set wins when both fall in cycle w. ``rst_n`` clears
   the flag, ``presetn`` alone leaves it, and a read does not change it.
 * A write to DBG_CTRL while STATUS.IDLE is 0 completes with PSLVERR and starts
-  nothing. Otherwise the access runs on the bank ports and DEBUG_BUSY is high
+  nothing, and so does a write that starts an access while DBG_ADDR names bank
+  12 to 15. Otherwise the access runs on the bank ports and DEBUG_BUSY is high
   until it ends, within 16 cycles. A write to DBG_CTRL while DEBUG_BUSY is high
   completes with PSLVERR.
 * A write to THRESHOLD or EST_DEADLINE takes effect at the next pass or step.
@@ -142,10 +148,12 @@ reset             minimum length   what it does alone
 ================  ===============  =============================================================
 ``rst_n``         10 ``pclk``      Clears every register on ``clk``: registers to their reset
                   cycles (200 ns)  values, slots, queue, retry table, FIFOs, raw writer, pass.
-                                   SRAM contents stay, and the first seeding after the reset
-                                   clears the other residual half. ``soft_valid``,
-                                   ``renc_ready`` and ``rpt_valid`` are low from the assertion
-                                   until the third ``clk`` edge after the release at least. The APB bridge
+                                   SRAM contents stay, except that a word being written as
+                                   ``rst_n`` asserts may be lost or corrupted. The first
+                                   seeding after the reset clears the other residual half.
+                                   ``soft_valid``, ``renc_ready`` and ``rpt_valid`` are low
+                                   from the assertion until the third ``clk`` edge after the
+                                   release at least. The APB bridge
                                    completes every access that starts, or is waiting, while
                                    the core is in reset with PSLVERR and no effect.
 ``presetn``       4 ``pclk``       Returns the APB bridge to idle: ``apb_pready`` and
@@ -189,9 +197,9 @@ detector or estimator read of a word whose  order free: the old or the new value
 read-modify-write is in flight
 canceller at a packet boundary              the next packet starts only after the last
                                             write-back of the previous one
-seeding against the estimator and           seeding starts only when the estimator is idle
-canceller at a step                         and the canceller is between packets with no
-                                            write-back in flight
+seeding against the estimator and           seeding starts only when the estimator has no
+canceller at a step                         bank read left and the canceller is between
+                                            packets with no write-back in flight
 detector and packet side on one bank        sides alternate strictly, each bank on its own:
                                             the side that lost the bank's last contention
                                             wins it
@@ -210,7 +218,14 @@ return for a slot not in DECODE, or with    read whole and discarded, PROTOCOL_E
 a stale tag
 candidate within 2 samples of a slot, a     not entered; a retry entry takes the new position
 queue entry or a retry entry                and keeps its attempt count
+a return that passed, against a second      order free, so the packet is cancelled before
+step waiting behind the one just seeded     that step or clipped by it
+(two halves waiting after an overrun)
 two writes to one register in one access    not possible (APB carries one access at a time)
+COUNT_CLEAR and a counted event or cycle    the clear wins, and the event is not counted
+figure in one ``clk`` cycle
+a sticky STATUS bit 1 to 3 set in the       the set wins
+cycle of a write of 1 to it
 saturation and a write of 1 to STATUS       SATURATED stays 1: the set wins, so no
 bit 4 in one ``clk`` cycle (stepping B:     saturation is lost
 read granted in w - 3, clear in w)

@@ -285,10 +285,13 @@ Candidates
 ~~~~~~~~~~
 
 * A new candidate is converted to its ring position and compared with every
-  slot in flight (at its ``ts`` once estimated, at its ``t`` before), every queue entry and every retry entry. If it lies within
-  two samples (ring distance at most 2) of any of them, it is not entered. A
-  match with a retry entry (and no slot or queue entry) updates that entry's
-  position and correlation and keeps its attempt count.
+  slot in flight, every queue entry and every retry entry. A slot is in flight
+  from dispatch until its report enters the report FIFO, and is compared at
+  its ``ts`` once ESTIMATE has ended and at its ``t`` before. If the candidate
+  lies within two samples (ring distance at most 2) of any of them, it is not
+  entered and not counted. A match with a retry entry (and no slot or queue
+  entry) updates that entry's position and correlation and keeps its attempt
+  count.
 * Otherwise it enters the 16-entry queue, ordered by key, and among equal
   keys by arrival. When the queue is full, the new candidate replaces the
   newest of the entries with the smallest key if its own key is strictly
@@ -303,21 +306,22 @@ Four slots follow a packet through ESTIMATE, DECODE, CANCEL and REPORT.
 * Dispatch takes the eligible retry entry of lowest table index first, then
   the queue head, into the lowest free slot, whenever
   a slot is free, the estimator is idle, the report path has room, and no step
-  is draining. Each dispatch gets the next value of a 4-bit sequence tag.
+  is draining. Each dispatch gets the next value of a 4-bit sequence tag. The
+  tag is 0 at the first dispatch after ``rst_n`` and runs on across enables.
 * ESTIMATE ends when the estimator has sent the packet's last soft symbol. The
   slot then waits in DECODE.
 * A decoder return whose header names a slot in DECODE with the same tag is
   taken. Any other return is discarded whole and sets the sticky
   protocol-error bit.
 * A return that passed moves the slot to CANCEL. A return that failed moves it
-  to REPORT and, if the packet has had fewer than three attempts, into the
-  eight-entry retry table. A full retry table drops the packet, which counts as
-  dropped.
+  to REPORT. If the packet has had fewer than three attempts, it enters the
+  eight-entry retry table, at its lowest free index, when the return's header
+  is looked up. A full retry table drops the packet, which counts as dropped.
 * A retry entry keeps the candidate position ``t`` and its correlation, and
-  is eligible once a packet has been cancelled since its last attempt was
-  dispatched. A failed packet enters the table only if it was dispatched in
-  the current step and no step or disable is draining, because otherwise its
-  start lies in a half that is seeded again.
+  is eligible once a cancellation that wrote at least one word has ended since
+  its last attempt was dispatched. A failed packet enters the table only if it
+  was dispatched in the current step and no step or disable is draining,
+  because otherwise its start lies in a half that is seeded again.
 * Every attempt gives one report, in REPORT, after which the slot is free.
 
 Window step
@@ -334,16 +338,25 @@ When a raw half is waiting to be seeded, a step begins:
    and the report marks it truncated.
 #. The canceller keeps taking decoder returns. It finishes the packet that it
    is cancelling and starts no new one.
-#. When the estimator is idle and the canceller is between packets with no
-   write-back in flight, the seeder runs.
-#. The step counter advances, and pass 0 starts as soon as seeding ends. After
-   a clearing seeding no pass runs in that step, because its older half holds
-   only zeros.
+#. When the estimator has no bank read left and the canceller is between
+   packets with no write-back in flight, the seeder runs. The estimator has no
+   read left when it is idle, when it has read its packet's last word, or once
+   it has stopped at the deadline. The seeding never waits for soft symbols,
+   because a decoder may hold ``soft_ready`` until the canceller has taken its
+   returns, and the canceller cancels none of them before the step ends.
+#. The step counter advances when the seeding ends, also when ENABLE has been
+   written to 0 meanwhile, and pass 0 then starts if the receiver is enabled.
+   After a clearing seeding no pass runs in that step, because its older half
+   holds only zeros.
+
+STEPS counts the step counter, each report carries it as it was at dispatch,
+and clipping reads it. A step that is abandoned before its seeding starts
+advances nothing.
 
 Passes run while the step has time. Pass ``i + 1`` starts once pass ``i`` has
 finished, the queue is empty and no slot is in ESTIMATE or CANCEL. At most four
 passes run in a step. Passes that have not started when the next step begins
-are counted as skipped.
+are counted as skipped. A clearing step counts no skipped passes.
 
 A packet in flight across a step is clipped: its cancellation writes only
 words that are still in the window. With ``age`` the number of steps since its
@@ -356,8 +369,11 @@ Enable and disable
 * Writing ENABLE to 0 stops the raw writer, stops the pass, drops the queue and
   the retry table (counted), and lets the slots in flight drain: the estimator
   finishes its packet, decoder returns are taken and cancelled, and reports are
-  sent. When every slot is free and no bank access is pending, the receiver is
-  idle (STATUS.IDLE) and the debug window opens.
+  sent. A seeding under way completes. A step whose seeding has not started is
+  abandoned, and its half is not seeded. When every slot is free and no bank
+  access is pending, the receiver is idle (STATUS.IDLE) and the debug window
+  opens. A slot whose return never comes stays in DECODE until ``rst_n``, and
+  a disable then does not reach IDLE.
 * Writing ENABLE to 1 starts the receiver from the idle state as after reset:
   the raw writer restarts at position 0, no half is waiting, and the first
   seeding clears the other residual half. If ENABLE is written to 1 before the
@@ -384,6 +400,8 @@ bits     field
 31:16    frequency estimate, ``fe[23:8]`` (7.8125 Hz a count, signed)
 15:0     amplitude estimate ``A``
 =======  ==================================================================
+
+For a packet truncated before sweep 3 ends, ``ts``, ``fe`` and ``A`` are free.
 
 Coherent estimator
 ------------------
@@ -577,8 +595,14 @@ Returns
   bytes of re-encoded bits. Bit ``i`` of byte ``j`` is the bit of symbol
   ``8j + i``.
 * The canceller has two return buffers. It takes a return whenever a buffer is
-  free, including during a step, so a decoder that waits on ``renc_ready``
-  never blocks ``soft_ready`` for long.
+  free, including during a step. A kept return holds its buffer until its
+  cancellation ends, and any other return frees its buffer with its last byte.
+* With both buffers holding kept returns, the next return waits for the end
+  of a cancellation. In a step that cancellation starts after the seeding,
+  which does not wait for soft symbols (section Window step). A decoder that
+  holds ``soft_ready`` while it waits on ``renc_ready`` therefore never stops
+  the receiver. In a step its return is taken after the estimator's deadline,
+  the seeding and one cancellation.
 * It asks the scheduler about each header. A matching return that passed is
   kept with its slot's parameters for cancellation. Any other return is read
   and discarded.
@@ -756,6 +780,7 @@ est_corr_i                12     in
 est_corr_q                12     in
 est_stop                  1      in   pulse: the step deadline has passed
 est_busy                  1      out  high from est_start to the last soft word sent
+est_reads_done            1      out  no bank read of the packet is left (registered)
 est_done                  1      out  pulse, with the results below
 est_res_position          14     out  ``ts``
 est_res_freq              24     out  ``fe``
@@ -806,18 +831,19 @@ figures:
 ====================  =====  ======================================================
 signal                width  meaning
 ====================  =====  ======================================================
-ev_step               1      a step began
+ev_step               1      a seeding ended, enabled or not
 ev_candidate          1      a candidate entered the queue
 ev_dropped            1      a candidate or packet was dropped (one a pulse)
 ev_missed             5      entries emptied at a step or a disable (count this cycle)
 ev_skipped            3      passes skipped at a step (count this cycle)
-ev_report             1      a report was sent
+ev_report             1      a report entered the east skid buffer
 ev_protocol_error     1      a return was discarded
 ev_queue_overflow     1      the queue was full
 pass_cycles_valid     1      a pass completed
 pass_cycles           20     its length in cycles
 cancel_cycles_valid   1      a packet's cancellation completed
-cancel_cycles         16     its estimate plus cancel cycles
+cancel_cycles         16     its cycles from dispatch to the last soft symbol, plus
+                             the cycles of its cancellation
 idle                  1      disabled and drained
 ====================  =====  ======================================================
 
