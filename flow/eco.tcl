@@ -497,7 +497,10 @@ if {[worst_slack -max] < 0.0 || [worst_slack -min] < 0.0 || $antennas_round > 0 
         }
     }
     puts "ECO round 2 cells added or resized [llength $changed], buffers upsized or added for antennas $upsized, nets cleared [dict size $touched]"
-    global_route -end_incremental -congestion_report_file [congestion_report 5_eco_round_congestion.rpt]
+
+    # Like the first round's full route, the incremental route may leave a few tracks of overflow, which the
+    # detailed router clears; without the option any overflow stops the stage.
+    global_route -end_incremental -allow_congestion -congestion_report_file [congestion_report 5_eco_round_congestion.rpt]
     detailed_route \
         -output_drc $::env(REPORT_DIR)/5_eco_drc.rpt \
         -droute_end_iter $::env(DRT_END_ITER) \
