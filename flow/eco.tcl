@@ -505,8 +505,10 @@ if {[worst_slack -max] < 0.0 || [worst_slack -min] < 0.0 || $antennas_round > 0 
         -output_drc $::env(REPORT_DIR)/5_eco_drc.rpt \
         -droute_end_iter $::env(DRT_END_ITER) \
         -verbose 1
+    # The antenna repair routes its nets again on the global router's grid, which keeps the overflow above, so it
+    # allows congestion too; otherwise its guides are marked congested and the detailed router refuses them.
     if {[check_antennas] > 0} {
-        repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN)
+        repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN) -allow_congestion
         connect_supplies
         detailed_route \
             -output_drc $::env(REPORT_DIR)/5_eco_drc.rpt \
