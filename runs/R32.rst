@@ -1,0 +1,99 @@
+R32: the receiver repairs laid out, from a clean checkout
+=========================================================
+
+Run R32 is ``make signoff THREADS=12`` in a new worktree of main at 483174c,
+whose build folder started empty (28 December, 02:34). 483174c carries the
+three receiver repairs (README, section Receiver repairs since release
+1.0.1), the regenerated stepping B patch (the same changes on the new line
+numbers of ``basalt_rx.sv``) and stepping B's own chain checks, scan shift
+and reset simulations in ``signoff-stepb``. The flow is R27's. During the
+detailed route the worktree moved to 2871188 (the testbench's new directed
+runs, the pending list in ``tb/pending``, the documents), none of whose
+files is an input of a flow stage, and later to the two ECO fixes below
+(d3008f5).
+
+Bench before the layout
+-----------------------
+
+``signoff run --only lock,design,bench`` on 2871188 passed 16 of 16 items on
+the base and on stepping B's patched copy (``make stepb-rtl``). The same
+testbench on the RTL of 595982c (release 1.0.1's receiver) failed the three
+runs that carry the new directed runs (13 of 16)::
+
+    deadlock: 1 of 3 held returns not taken 16144 cycles after the step began (byte 2 of return 2, renc_ready 0)
+    STEPS reads 1 15 cycles after step 1 began, during its clearing seeding
+    report 28b806b00400060b has step 3, but STEPS read 4 at its dispatch
+    report 28b846d00400060b after the disabled copy of step 3: cancelled 1 and step 5, expected 1 and 6
+    residual word 1303 of half 0 reads fb8b0367fbec04e0, the new samples give 0080000000800100 (inside the packet's span)
+    a return for slot 0 tag 0 in ESTIMATE was not read whole in 1,000 cycles (3 of 32 bytes)
+    STATUS 00000000: the early return did not set PROTOCOL_ERROR
+
+Coverage and mutants (``--only coverage,mutants``, default draw) passed on
+2871188 with the survivors that the README lists. Before the test changes,
+the mended RTL failed two existing checks that encode the old rules
+(``step``: "STEPS is 3, expected 4 to 4"; ``queue``: "OVERRUN not set with
+both halves waiting"), and both checks now follow the documents.
+
+Flow
+----
+
+Stage times from the log files' times (12 threads):
+
+==========================  ========  =========================================================
+stage                       time      result
+==========================  ========  =========================================================
+synthesis to scan           3 min     68,874 cells (sign-off's ``size``)
+placement and repair        8 min     setup -0.543 ns at slow (ideal clocks)
+clock tree and repair       25 min    setup -0.400 ns at slow, hold -0.018 ns at fast
+global route                9 min     no overflow (28.23%); setup -1.244, hold -0.172 ns
+detailed route              25 min    no violation
+ECO, first attempt          60 min    stopped in round 2 on GRT-0116
+ECO, second attempt         74 min    stopped in round 2 on DRT-0352
+==========================  ========  =========================================================
+
+``signoff run --early`` on ``4_scan.odb`` passed (sdc 21 of 21, exceptions
+3 of 3).
+
+The ECO's lines, equal in both attempts up to the stop::
+
+    ECO before: setup -0.210 ns, hold -0.123 ns, antenna nets 62, capacitance pins 0, clock skew 0.366 ns (latest 3.483), leads over 0
+    ECO hold cells removed from setup paths 0: setup -0.200 ns, hold -0.090 ns
+    ECO port buffer on scan_in[7]
+    ECO cells added or resized 455
+    ECO nets cleared for routing 95141
+    ECO round 2 before: setup -0.031 ns, hold -0.062 ns, antenna nets 1
+    ECO round 2 cells beyond 100 um of a spare cluster: 1
+    ECO round 2 spare clusters added 1
+    ECO round 2 cells added or resized 308, buffers upsized or added for antennas 1, nets cleared 1564
+
+Before the ECO the flow's figures are much nearer the bar than R27's
+(-0.627 and -0.205 ns), but still outside it (-0.1 and -0.02 ns), so the
+``flow_convergence`` row stands.
+
+First stop: the incremental global route of round 2 ended with overflow::
+
+    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+Its report (``5_eco_round_congestion.rpt``) lists 38 gcells over by 1 to 3
+horizontal tracks (31 by 1, 5 by 2, 2 by 3), all in the logic block between
+x = 2,360 and 3,400 um and y = 380 and 860 um, among the scheduler's slot
+and report registers and the bank ports' nets. The first round's full route
+allows congestion and had none; round 2's incremental route did not allow
+it, so any overflow stopped the stage. R20 and R27 had none there. The fix
+(88e3f53) allows it, and the detailed router clears it.
+
+Second stop: with the overflow allowed, round 2's detailed route ended clean
+(238, 2 and 0 violations), and its antenna check found 3 nets. The antenna
+repair routed them again on the global grid without the option, which
+marked the guides congested, and the detailed route after it refused
+them::
+
+    [ERROR DRT-0352] Input route guides are congested.
+
+The fix (d3008f5) gives the repair ``-allow_congestion`` as well. Each time
+the worktree moved to the fix and ``make signoff`` resumed from the ECO,
+whose stamp had changed; the stages before it kept their databases. Round
+1 gave the same lines each time, at the same thread count.
+
+Not known at this writing: the third attempt's ECO, the final stage,
+stepping B's respin and the sign-off of both revisions.
