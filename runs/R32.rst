@@ -49,6 +49,8 @@ global route                9 min     no overflow (28.23%); setup -1.244, hold -
 detailed route              25 min    no violation
 ECO, first attempt          60 min    stopped in round 2 on GRT-0116
 ECO, second attempt         74 min    stopped in round 2 on DRT-0352
+ECO, third attempt          76 min    round 2 routed clean; stopped by its own check on a net
+                                      in pieces (spare_gate_208_lo)
 ==========================  ========  =========================================================
 
 ``signoff run --early`` on ``4_scan.odb`` passed (sdc 21 of 21, exceptions
@@ -95,5 +97,28 @@ the worktree moved to the fix and ``make signoff`` resumed from the ECO,
 whose stamp had changed; the stages before it kept their databases. Round
 1 gave the same lines each time, at the same thread count.
 
-Not known at this writing: the third attempt's ECO, the final stage,
-stepping B's respin and the sign-off of both revisions.
+Third stop: round 2's detailed route and its antenna round ended clean (2,
+then 0 violations). The extraction of the saved stage read two nets in
+pieces, and the paths over their collinear runs joined one of them::
+
+    SPLIT net spare_gate_208_lo: 0 pin paths turned, 4 paths over runs of collinear segments
+    SPLIT net spare_gate_39_lo: 0 pin paths turned, 4 paths over runs of collinear segments
+    ECO nets in pieces on extraction: 2 spare_gate_208_lo spare_gate_39_lo
+    ECO nets in pieces after the paths over runs: 1 spare_gate_208_lo
+    Error: eco.tcl, 542 nets still in pieces on extraction: spare_gate_208_lo
+
+In the extraction of the saved stage (``5_eco_after.spef``) the tie net's
+resistor network holds every pin but the S input of the spare mux
+``spare_gate_208_1``, whose one resistor ends on a node that nothing else
+reaches. Its wire (41 paths, every one a plain path, no branch and no pin
+element) reaches S by a Via1 at (3306.24, 1201.20) um and one vertical
+Metal2 segment up to (3306.24, 1203.72) um. There that segment ends where
+two horizontal Metal2 segments meet, where another pin's Via1 lands, and
+inside the path over their run. The segment is collinear with nothing, so
+no path over a run covers it, and it has no pin element, so no pin path is
+turned. This is a third form of the fault (R18: plain segments meeting at a
+point; R27: a pin path ending on a branch's point).
+
+Not run on R32: the final stage, the GDS, stepping B's respin and the
+sign-off of both revisions. The run's processes held 11.8 GB of resident
+memory at their highest, summed every 15 s, in the ECO's third attempt.

@@ -39,4 +39,4 @@ R29,7639d1c,global route with setup and hold repair and a second global route (e
 R30,7639d1c,ECO trial on R26's routed database routing its nets incrementally in its own session (stopped by a net in pieces),-0.827,,-0.167,,0,,,"after its first round setup -0.827 and hold -0.167 ns (those columns); 6,731 nets routed with no violation in 85 min at 6 threads (two rounds, three antenna rounds); 787 kept nets rewritten; 86 nets in pieces on extraction; see R30.rst"
 R27,7639d1c,release 1.1 flow from a clean checkout at 8 threads; ECO stopped at its last check (a net in pieces); database mended in a scratch session and signed off,+0.207,0,+0.036,0,19513,1510704,99950,"sign-off setup +0.207 ns at slow and hold +0.036 ns at fast; power 50.12 mW; routing check: 19,512 min-area faults from wires saved after an in-session extraction and 1 doubled via; stepping B's lvs: a short with a held clock leaf; own clock report: spread 0.446 and insertion 3.623 ns; not released; see R27.rst"
 R31,991f0bb,ECO of 991f0bb on R27's routed database through the final stage and the GDS (copied build up to 5_route.odb),-1.406,-136.748,-0.014,,,,,"flow's view (scan_en and test_mode free); the net in pieces joined by paths over runs; 6_final.def keeps 166,628 patches (R27: 226); sign-off routing check PASS 6 of 6; 1 h 50 min for ECO, final and GDS at 8 threads; see R31.rst"
-R32,483174c,receiver repairs from a clean checkout at 12 threads; the ECO stopped twice in round 2 (GRT-0116 and DRT-0352) and resumed on its fixes (d3008f5),-0.210,,-0.123,0,0,,,"before the ECO on the flow's extraction (those columns); global route no overflow; detailed route no violation; clock spread 0.366 ns and latest 3.483 ns before the ECO; see R32.rst"
+R32,483174c,receiver repairs from a clean checkout at 12 threads; the ECO stopped twice in round 2 (GRT-0116 and DRT-0352) and resumed on its fixes (d3008f5); the third attempt stopped at its last check on a net in pieces (spare_gate_208_lo),-0.210,,-0.123,0,0,,,"before the ECO on the flow's extraction (those columns); global route no overflow; detailed route no violation; clock spread 0.366 ns and latest 3.483 ns before the ECO; see R32.rst"

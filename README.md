@@ -60,20 +60,24 @@ the disable.
 Stepping B's sign-off now also runs the base's chain checks
 (`check-floorplan` on its final database), the scan shift simulation and
 the reset simulation on its final netlist, each failing `make signoff` as
-in the base's.
+in the base's. No run has reached them yet, since R32 stopped before
+stepping B; the base's chain check passes on R32's placed database.
 
 ### Run R32
 
-Run R32 lays the base out with these repairs and respins stepping B on it:
-`make signoff THREADS=12` in a new worktree whose build folder started
-empty, at 483174c (28 December, 02:37). Its ECO stopped twice in round 2,
-first on the incremental global route's overflow (GRT-0116: 38 gcells in
-the logic block over by 1 to 3 tracks) and then on the antenna repair's
-congested guides (DRT-0352). Both steps now allow the overflow, which the
-detailed router clears (88e3f53, d3008f5). Each time the worktree moved to
-the fix and make resumed from the ECO, the stages before it having
-unchanged inputs; the flow's other files and the sign-off configuration
-are those of d3008f5. runs/R32.rst gives the figures so far.
+Run R32 lays the base out with these repairs: `make signoff THREADS=12` in a
+new worktree whose build folder started empty, at 483174c (28 December,
+02:34). Its ECO stopped three times. In round 2 the incremental global
+route ended with overflow (GRT-0116: 38 gcells in the logic block over by 1
+to 3 tracks), and then the antenna repair's guides were marked congested
+(DRT-0352); both steps now allow the overflow, which the detailed router
+clears (88e3f53, d3008f5), and make resumed from the ECO each time, the
+stages before it having unchanged inputs. The third attempt routed round 2
+clean and stopped at its own last check: the extraction read the tie net
+`spare_gate_208_lo` in pieces, a third form of that fault which neither the
+paths over collinear runs nor the turned pin paths join (runs/R32.rst). So
+R32 has no final layout, stepping B was not respun on it, and neither
+revision has been signed off on the current RTL. The flow's figures so far:
 
 | flow's figure | R27 (release 1.1 flow, earlier RTL) | R32 |
 |---|---|---|
@@ -138,10 +142,15 @@ is kept outside them.
   `s2_x*`, the canceller's `product_*` and `cnl_rmw_replica`) rest on its
   random runs, as its note says (R20: 242 on the base, 289 on stepping B).
   Three changes to the synthesis script did not prove them (runs/R18.rst).
-- The ECO routes the whole design again, 85 to 115 minutes, and moves the
+- The ECO routes the whole design again, 76 to 115 minutes, and moves the
   clock tree's wires (`eco_route`). An incremental route stopped on pins of
   unchanged cells (DRT-1231, runs/R24.rst), and routing apart or in the
   stage's own session was slower and not clean (R28, R30).
+- A net that extraction reads in pieces stops the ECO at its last check.
+  Paths over collinear runs (R18) and turned pin paths (R27) join two forms
+  of the fault; R32's `spare_gate_208_lo`, a lone segment from a pin's via
+  ending where a run and another pin's via meet, is a third that neither
+  joins.
 - The flow frees scan_en and test_mode (2.0 ns of input delay at most,
   0.0 ns at least) so that both modes' register paths are timed, and hold
   repair then puts delay cells on their trees for paths that no mode of
