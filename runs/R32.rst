@@ -119,6 +119,21 @@ no path over a run covers it, and it has no pin element, so no pin path is
 turned. This is a third form of the fault (R18: plain segments meeting at a
 point; R27: a pin path ending on a branch's point).
 
-Not run on R32: the final stage, the GDS, stepping B's respin and the
-sign-off of both revisions. The run's processes held 11.8 GB of resident
+Two trials on a copy of the saved stage (``5_eco.odb``, scratch sessions
+at 8 and 12 threads, not kept) did not join the net:
+
+* The wire encoded again as one tree, each path a branch from the point or
+  via where it meets the tree so far (turned round where it meets it at its
+  end). The net's shapes were equal before and after (37 of
+  ``spare_gate_208_lo``, 41 of ``spare_gate_39_lo``), but the flow's
+  extraction (``flow/extract.tcl``) then read two of the net's pins
+  (``171809:A``, ``173151:S``) on nodes of their own, so the extractor's own
+  ordering of the wire, not its encoding, leaves them out.
+* The net's wire destroyed and routed again (incremental global route, then
+  a detailed route of the design). The new route was read in pieces too, and
+  so were 101 clock nets, whose wires that session's route drew again
+  without the flow's clock settings.
+
+Neither change went into the flow. Not run on R32: the final stage, the
+GDS, stepping B's respin and the sign-off of both revisions. The run's processes held 11.8 GB of resident
 memory at their highest, summed every 15 s, in the ECO's third attempt.
