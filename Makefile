@@ -40,8 +40,8 @@ endef
 COMMON := flow/setup.tcl $(SDC)
 COMMON_SETTINGS := $(ROUTING_LAYERS) $(CLOCK_ROUTING_LAYERS) $(RC_CORNER_SCALE)
 
-.PHONY: synth floorplan pdn place_global spares scan place cts global_route route eco final gds picture views \
-    flow-ci check-floorplan power-breakdown check-clocks check-spares hold-cells exception-report scan-sim reset-sim power-sources early signoff signoff-base signoff-stepb stepb-rtl stepb-formal stepb-test stepb layer-compare layer-compare-selftest respin-gates clean FORCE
+.PHONY: synth floorplan pdn place_global spares scan place cts global_route route eco join final gds picture views \
+    flow-ci check-floorplan power-breakdown check-clocks check-spares hold-cells exception-report scan-sim reset-sim power-sources early signoff signoff-base signoff-stepb stepb-rtl stepb-formal stepb-test stepb layer-compare layer-compare-selftest join-selftest respin-gates clean FORCE
 
 synth: $(FLOW)/1_synth.odb
 floorplan: $(FLOW)/2_floorplan.odb
@@ -54,6 +54,7 @@ cts: $(FLOW)/5_cts.odb
 global_route: $(FLOW)/5_grt.odb
 route: $(FLOW)/5_route.odb
 eco: $(FLOW)/5_eco.odb
+join: $(FLOW)/5_join.odb
 final: $(FLOW)/6_final.odb
 gds: $(FLOW)/6_final.gds
 
@@ -143,11 +144,26 @@ $(FLOW)/5_eco.odb: $(FLOW)/eco.stamp $(FLOW)/5_route.odb
 	$(call run_openroad,5_eco_extract,extract.tcl)
 	$(call run_openroad,5_eco,eco.tcl)
 
+# NETS IN PIECES
+# Joins the nets that the ECO's extraction reads in pieces, in the extraction's own ordering of their wires.
+$(FLOW)/join.stamp: FORCE
+	$(call stamp,flow/join.tcl flow/split_nets.tcl flow/extract.tcl $(COMMON),$(RCX_RULES))
+
+$(FLOW)/5_join.odb: $(FLOW)/join.stamp $(FLOW)/5_eco.odb
+	$(MAKE) --no-print-directory join-selftest
+	$(call run_openroad,5_join,join.tcl)
+
+# The join stage's own checks and joining on small hand-written wires, each check seen to fail on a bad input.
+join-selftest:
+	@mkdir -p $(FLOW)/logs
+	openroad -no_init -no_splash -exit scripts/join_selftest.tcl 2>&1 | tee $(FLOW)/logs/join_selftest.log
+	grep -q '^SELFTEST PASS' $(FLOW)/logs/join_selftest.log
+
 # FINAL VIEWS
 $(FLOW)/final.stamp: FORCE
 	$(call stamp,flow/final.tcl flow/report_timing.tcl $(COMMON),$(RCX_RULES))
 
-$(FLOW)/6_final.odb: $(FLOW)/final.stamp $(FLOW)/5_eco.odb
+$(FLOW)/6_final.odb: $(FLOW)/final.stamp $(FLOW)/5_join.odb
 	$(call run_openroad,6_final,final.tcl)
 
 $(FLOW)/6_final.v $(FLOW)/6_final.def $(FLOW)/6_final.spef: $(FLOW)/6_final.odb

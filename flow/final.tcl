@@ -1,6 +1,6 @@
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/setup.tcl
-load_stage $::env(OUT_DIR)/5_eco.odb $::env(REPAIR_CORNERS)
+load_stage $::env(OUT_DIR)/5_join.odb $::env(REPAIR_CORNERS)
 set out $::env(OUT_DIR)
 
 # VIEWS

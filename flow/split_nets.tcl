@@ -1,14 +1,15 @@
 # NETS THAT EXTRACTION READS IN PIECES
-# The detailed router writes each wire segment as a path of its own. Where several of a net's segments and a via meet
-# at one point, OpenDB's ordering of those paths, which extraction uses, can end one tree there and start another, so
-# that part of the net is left out of its resistor network although the wires touch (R18: spare_gate_250_lo, from the
-# first route on, which sign-off's parasitics check fails; routed again alone it came out the same). On such a net each
-# run of collinear segments on one layer that touch end to end gets one more path over the whole run. That path lies on
-# metal the net already has, so the layout does not change, and the ordering then joins the run. Segments count on
-# any path, branches and via ends included: on R27 a pin's own path (Metal1, a via, one Metal2 segment) ended on a
-# Metal2 segment of a branch that came down to a via there, and the plain two-point paths that R18's form counted
-# gave no run (spare_gate_146_lo, 0 paths); such a net needs its pin path turned round (below). Sourced by the ECO;
-# join_split_nets is the whole step.
+# Extraction first orders each net's wire again (OpenDB's orderWires): from the shapes that the detailed router wrote,
+# it builds one path from the driver and branches from it. Where several segments and vias meet at one point, that
+# ordering can miss a joint and start a second tree from another pin, although the metal touches, so that the
+# parasitics leave part of the net out (R18: spare_gate_250_lo; R27: spare_gate_146_lo; R32: spare_gate_208_lo, whose
+# pin path to spare_gate_208_1/S ended on a Via1 where three Metal2 segments met; in R32's routed database also
+# spare_gate_104_lo and spare_gate_208_lo, each with a pin path ending on a Metal2 point of the main tree).
+# Edits to the router's shapes do not steer that ordering: re-encoded paths, paths over collinear runs and lone vias
+# moved onto their segments each still left a piece on R32's nets. This step therefore takes the ordering's own result
+# for such a net, joins each piece at the point where it meets the tree, and marks the wire as ordered, so that every
+# later extraction, sign-off's too, reads the wire as it is given. The shapes stay the same; the step checks that, and
+# the stage's extraction afterwards checks that no net is left in pieces. Sourced by the join stage (join.tcl).
 proc spef_root {parent_var node} {
     upvar $parent_var parent
     while {[dict exists $parent $node]} {
@@ -60,73 +61,6 @@ proc split_nets {spef} {
     return $split
 }
 
-# Runs of two or more collinear segments that touch end to end, as {layer type x1 y1 x2 y2}. A segment runs from one
-# point of a path to the next on the layer that the decoder gives at the second; a via between them starts the segment
-# at its own place on its upper or lower layer.
-proc collinear_runs {wire} {
-    set decoder [odb::dbWireDecoder]
-    $decoder begin $wire
-    set lines {}
-    set last ""
-    set type ROUTED
-    while {1} {
-        set op [$decoder next]
-        if {$op == $odb::dbWireDecoder_END_DECODE} {
-            break
-        }
-        if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION || $op == $odb::dbWireDecoder_SHORT \
-            || $op == $odb::dbWireDecoder_VWIRE} {
-            set last ""
-            set type [$decoder getWireType]
-        } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
-            set layer [$decoder getLayer]
-            lassign [$decoder getPoint] x y
-            if {$last ne ""} {
-                lassign $last x1 y1
-                if {$y1 == $y && $x1 != $x} {
-                    dict lappend lines [list $layer $type h $y] [list [expr {min($x1, $x)}] [expr {max($x1, $x)}]]
-                } elseif {$x1 == $x && $y1 != $y} {
-                    dict lappend lines [list $layer $type v $x] [list [expr {min($y1, $y)}] [expr {max($y1, $y)}]]
-                }
-            }
-            set last [list $x $y]
-        }
-    }
-    set runs {}
-    dict for {key spans} $lines {
-        lassign $key layer type direction at
-        set spans [lsort -integer -index 0 $spans]
-        lassign [lindex $spans 0] low high
-        set count 1
-        foreach span [lrange $spans 1 end] {
-            lassign $span start end
-            if {$start <= $high} {
-                set high [expr {max($high, $end)}]
-                incr count
-                continue
-            }
-            if {$count > 1} {
-                lappend runs [list $layer $type $direction $at $low $high]
-            }
-            lassign $span low high
-            set count 1
-        }
-        if {$count > 1} {
-            lappend runs [list $layer $type $direction $at $low $high]
-        }
-    }
-    set result {}
-    foreach run $runs {
-        lassign $run layer type direction at low high
-        if {$direction eq "h"} {
-            lappend result [list $layer $type $low $at $high $at]
-        } else {
-            lappend result [list $layer $type $at $low $at $high]
-        }
-    }
-    return $result
-}
-
 # A net of the extraction by its SPEF name, which escapes characters (such as '.') that the database's name does not.
 proc spef_net {block name} {
     foreach candidate [list $name [string map {\\. .} $name] [string map {\\ {}} $name]] {
@@ -137,14 +71,6 @@ proc spef_net {block name} {
     }
     return NULL
 }
-
-# PIN PATHS ENDING ON A BRANCH
-# A path that starts at a pin and ends on a point of another path, on that point's layer, is read as a tree of its
-# own (R27: spare_gate_146_lo, whose pin path to spare_gate_146_2/B, Metal1 up to Metal2, ended on a Metal2 point of
-# a branch; the paths over runs did not join it). The wire is encoded again with each such path turned round: a
-# branch from that point, with the same points, extensions and vias in reverse order, ending on the pin. Every other
-# path, patch and rule is encoded as it was, so the layout does not change. A second copy of the path beside the old
-# one (the first form of this step) left two equal Via1 cuts, which sign-off's routing check read as a cut short.
 
 # The wire as a list of paths {kind type layer junction rule elements}; kind is path or branch, and each element is
 # {point x y ext layer id}, {via object id}, {techvia object id}, {rect dx1 dy1 dx2 dy2}, {iterm object} or
@@ -206,76 +132,9 @@ proc decode_wire {wire} {
     return $paths
 }
 
-# The turned path of a pin path that ends on another path's point, or "".
-proc turned_path {paths index} {
-    lassign [lindex $paths $index] kind type layer junction rule elements
-    if {$kind ne "path" || [llength $elements] < 3 || [lindex $elements 0 0] ne "point" || [lindex $elements 1 0] ni {iterm bterm}} {
-        return ""
-    }
-    foreach element [lrange $elements 2 end] {
-        if {[lindex $element 0] ni {point via techvia}} {
-            return ""
-        }
-    }
-    lassign [lindex $elements end] last x y ext end_layer
-    if {$last ne "point"} {
-        return ""
-    }
-    set start ""
-    for {set other 0} {$other < [llength $paths] && $start eq ""} {incr other} {
-        if {$other == $index} {
-            continue
-        }
-        foreach element [lindex $paths $other 5] {
-            if {[lindex $element 0] eq "point" && [lindex $element 1] == $x && [lindex $element 2] == $y && [lindex $element 4] eq $end_layer} {
-                set start [lindex $element 5]
-                break
-            }
-        }
-    }
-    if {$start eq ""} {
-        return ""
-    }
-    # Each point with the vias after it, in reverse order; the pin last.
-    set groups {}
-    foreach element [lrange $elements 0 end-1] {
-        switch [lindex $element 0] {
-            point { lappend groups [list $element] }
-            iterm - bterm { set pin $element }
-            default { lset groups end [concat [lindex $groups end] [list $element]] }
-        }
-    }
-    # A branch's first point is the point that it starts from, as the decoder gives it.
-    set turned [list [lindex $elements end]]
-    foreach group [lreverse $groups] {
-        lappend turned [lindex $group 0]
-        foreach via [lreverse [lrange $group 1 end]] {
-            lappend turned $via
-        }
-    }
-    lappend turned $pin
-    return [list branch $type $end_layer $start $rule $turned]
-}
-
-# Encodes the net's wire again with its pin paths turned round; returns how many were turned.
-proc turn_pin_paths {net} {
-    set paths [decode_wire [$net getWire]]
-    if {$paths eq ""} {
-        return 0
-    }
-    set kept {}
-    set turned {}
-    for {set index 0} {$index < [llength $paths]} {incr index} {
-        set path [turned_path $paths $index]
-        if {$path eq ""} {
-            lappend kept [lindex $paths $index]
-        } else {
-            lappend turned $path
-        }
-    }
-    if {![llength $turned]} {
-        return 0
-    }
+# Encodes the net's wire again from a list of paths as decode_wire gives them; a branch names its junction by the id
+# that decode_wire gave the point or via where it starts.
+proc encode_wire {net paths} {
     odb::dbWire_destroy [$net getWire]
     set encoder [odb::dbWireEncoder]
     $encoder begin [odb::dbWire_create $net]
@@ -296,7 +155,7 @@ proc turn_pin_paths {net} {
         }
     }
     set ids {}
-    foreach path [concat $kept $turned] {
+    foreach path $paths {
         lassign $path kind type layer junction rule elements
         if {$kind eq "branch" && [lindex $elements 0 0] eq "point" && [lrange [lindex $elements 0] 1 2] eq [dict get $places $junction]} {
             set elements [lrange $elements 1 end]
@@ -322,33 +181,308 @@ proc turn_pin_paths {net} {
         }
     }
     $encoder end
-    return [llength $turned]
 }
 
-# Gives each net that the extraction reads in pieces its pin paths turned, or where it has none its paths over runs,
-# and returns those nets' names.
-proc join_split_nets {block spef} {
-    set split [split_nets $spef]
-    foreach name $split {
+# ORDERED WIRES BY NAME
+# An extraction session writes the ordered wires of the nets in pieces, and the join session reads them back onto its
+# own database, whose other nets keep the router's wires (the detailed router of a later metal change reads an ordered
+# wire's turn into an extended pin end as a diagonal segment, DRT-1010).
+proc write_wires {block names file} {
+    set out [open $file w]
+    foreach name $names {
         set net [spef_net $block $name]
         if {$net eq "NULL" || [$net getWire] eq "NULL"} {
             error "net $name of the extraction has no routed wire in the database"
         }
-        set mirrors [turn_pin_paths $net]
-        set runs {}
-        if {$mirrors == 0} {
-            set runs [collinear_runs [$net getWire]]
-            set encoder [odb::dbWireEncoder]
-            $encoder append [$net getWire]
-            foreach run $runs {
-                lassign $run layer type x1 y1 x2 y2
-                $encoder newPath $layer $type
-                $encoder addPoint $x1 $y1
-                $encoder addPoint $x2 $y2
-            }
-            $encoder end
+        set paths [decode_wire [$net getWire]]
+        if {$paths eq ""} {
+            error "net $name has a short or virtual path, which this step does not take"
         }
-        puts "SPLIT net [$net getName]: $mirrors pin paths turned, [llength $runs] paths over runs of collinear segments"
+        set named {}
+        foreach path $paths {
+            lassign $path kind type layer junction rule elements
+            if {$rule ne ""} {
+                error "net $name has a path with a non-default rule, which this step does not take"
+            }
+            set items {}
+            foreach element $elements {
+                switch [lindex $element 0] {
+                    point { lappend items [lreplace $element 4 4 [[lindex $element 4] getName]] }
+                    via - techvia { lappend items [list [lindex $element 0] [[lindex $element 1] getName] [lindex $element 2]] }
+                    rect { lappend items $element }
+                    iterm {
+                        set iterm [lindex $element 1]
+                        lappend items [list iterm [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+                    }
+                    bterm { lappend items [list bterm [[lindex $element 1] getName]] }
+                }
+            }
+            lappend named [list $kind $type [$layer getName] $junction "" $items]
+        }
+        puts $out [list [$net getName] $named]
     }
-    return $split
+    close $out
+}
+
+# The wires that write_wires wrote, as {net paths} with the database's objects.
+proc read_wires {block file} {
+    set tech [[$block getDataBase] getTech]
+    set result {}
+    set in [open $file]
+    while {[gets $in line] >= 0} {
+        lassign $line name named
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "ordered wire of $name: no such net"
+        }
+        set paths {}
+        foreach path $named {
+            lassign $path kind type layer junction rule items
+            set elements {}
+            foreach item $items {
+                switch [lindex $item 0] {
+                    point { lappend elements [lreplace $item 4 4 [$tech findLayer [lindex $item 4]]] }
+                    techvia { lappend elements [list techvia [$tech findVia [lindex $item 1]] [lindex $item 2]] }
+                    via { lappend elements [list via [$block findVia [lindex $item 1]] [lindex $item 2]] }
+                    rect { lappend elements $item }
+                    iterm {
+                        set inst [$block findInst [lindex $item 1]]
+                        lappend elements [list iterm [$inst findITerm [lindex $item 2]]]
+                    }
+                    bterm { lappend elements [list bterm [$block findBTerm [lindex $item 1]]] }
+                }
+            }
+            lappend paths [list $kind $type [$tech findLayer $layer] $junction "" $elements]
+        }
+        lappend result $net $paths
+    }
+    close $in
+    return $result
+}
+
+# THE SHAPES OF A WIRE
+# As a sorted list of {via name xmin ymin xmax ymax} and {wire layer xmin ymin xmax ymax}, each shape once.
+proc wire_shapes {net} {
+    set result {}
+    set itr [odb::dbWirePathItr]
+    $itr begin [$net getWire]
+    set path [odb::dbWirePath]
+    set item [odb::dbWirePathShape]
+    while {[$itr getNextPath $path]} {
+        while {[$itr getNextShape $item]} {
+            set shape [$item cget -shape]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                set entry [list via [expr {$via ne "NULL" ? [$via getName] : [[$shape getVia] getName]}]]
+            } else {
+                set entry [list wire [[$shape getTechLayer] getName]]
+            }
+            lappend result [concat $entry [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+    }
+    return [lsort -unique $result]
+}
+
+# Whether a point lies in one of the rectangles {xmin ymin xmax ymax}.
+proc covered {rects x y} {
+    foreach rect $rects {
+        lassign $rect x1 y1 x2 y2
+        if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Whether two shape lists draw the same metal: the same vias, and on each layer segments that cover the same area,
+# however the ordering cut them up (a segment over a run of collinear ones, a segment cut where a branch meets it).
+proc same_metal {first second} {
+    set vias {0 {} 1 {}}
+    set layers {}
+    foreach side {0 1} shapes [list $first $second] {
+        foreach shape $shapes {
+            lassign $shape kind name x1 y1 x2 y2
+            if {$kind eq "via"} {
+                dict lappend vias $side $shape
+            } else {
+                dict lappend layers $name $side [list $x1 $y1 $x2 $y2]
+            }
+        }
+    }
+    if {[lsort -unique [dict get $vias 0]] ne [lsort -unique [dict get $vias 1]]} {
+        return 0
+    }
+    dict for {layer pairs} $layers {
+        set rects {0 {} 1 {}}
+        set xs {}
+        set ys {}
+        foreach {side rect} $pairs {
+            dict lappend rects $side $rect
+            lassign $rect x1 y1 x2 y2
+            lappend xs $x1 $x2
+            lappend ys $y1 $y2
+        }
+        set xs [lsort -integer -unique $xs]
+        set ys [lsort -integer -unique $ys]
+        # Each cell of the grid that the edges draw is tested at its centre.
+        for {set i 1} {$i < [llength $xs]} {incr i} {
+            set x [expr {([lindex $xs $i-1] + [lindex $xs $i]) / 2.0}]
+            for {set j 1} {$j < [llength $ys]} {incr j} {
+                set y [expr {([lindex $ys $j-1] + [lindex $ys $j]) / 2.0}]
+                if {[covered [dict get $rects 0] $x $y] != [covered [dict get $rects 1] $x $y]} {
+                    return 0
+                }
+            }
+        }
+    }
+    return 1
+}
+
+# JOINING THE PIECES
+# The place and layer where a path ends: its last point, on the layer that its last via leads to.
+proc path_end {path} {
+    lassign $path kind type layer junction rule elements
+    set place ""
+    foreach element $elements {
+        switch [lindex $element 0] {
+            point {
+                set place [lrange $element 1 2]
+                set layer [lindex $element 4]
+            }
+            via - techvia {
+                set via [lindex $element 1]
+                set layer [expr {$layer eq [$via getBottomLayer] ? [$via getTopLayer] : [$via getBottomLayer]}]
+            }
+        }
+    }
+    return [list {*}$place $layer]
+}
+
+# The id of a point of the given paths at that place on that layer, or "".
+proc point_at {paths members x y layer} {
+    foreach index $members {
+        foreach element [lindex $paths $index 5] {
+            if {[lindex $element 0] eq "point" && [lindex $element 1] == $x && [lindex $element 2] == $y
+                && [lindex $element 4] eq $layer} {
+                return [lindex $element 5]
+            }
+        }
+    }
+    return ""
+}
+
+# A piece's path as a branch from the junction at its end: the same points, extensions and vias in reverse order,
+# each point with the vias that followed it, ending on its pin if it started on one. A branch's first point, at its
+# junction, adds no metal.
+proc turned_piece {path junction} {
+    lassign $path kind type layer - rule elements
+    lassign [path_end $path] x y end_layer
+    set groups {}
+    set pins {}
+    foreach element $elements {
+        switch [lindex $element 0] {
+            point { lappend groups [list $element] }
+            via - techvia {
+                if {![llength $groups]} {
+                    return ""
+                }
+                lset groups end [concat [lindex $groups end] [list $element]]
+            }
+            iterm - bterm { lappend pins $element }
+            default { return "" }
+        }
+    }
+    if {[llength $pins] > 1 || ([llength $pins] == 1 && [lindex $elements 1 0] ni {iterm bterm})} {
+        return ""
+    }
+    set turned {}
+    foreach group [lreverse $groups] {
+        lappend turned [lindex $group 0]
+        foreach via [lreverse [lrange $group 1 end]] {
+            lappend turned $via
+        }
+    }
+    return [list branch $type $end_layer $junction $rule [concat $turned $pins]]
+}
+
+# Joins each piece of an ordered wire to the tree of its first path, and returns the new list of paths. A piece is a
+# plain path after the first, with the branches that hang on it. One that starts on a point of the tree becomes a
+# branch from there; one that starts at a pin and ends on a point of the tree is turned round to end at its pin.
+proc join_pieces {name paths} {
+    set owner {}
+    set tree {}
+    for {set index 0} {$index < [llength $paths]} {incr index} {
+        lassign [lindex $paths $index] kind type layer junction
+        if {$kind eq "path"} {
+            set tree $index
+        } elseif {[dict exists $owner $junction]} {
+            set tree [dict get $owner $junction]
+        } else {
+            error "net $name: branch $index starts at junction $junction, which no earlier path holds"
+        }
+        dict lappend members $tree $index
+        foreach element [lindex $paths $index 5] {
+            if {[lindex $element 0] in {point via techvia}} {
+                dict set owner [lindex $element end] $tree
+            }
+        }
+    }
+    set joined [dict get $members 0]
+    set order $joined
+    set pieces [lrange [dict keys $members] 1 end]
+    while {[llength $pieces]} {
+        set left {}
+        foreach piece $pieces {
+            set path [lindex $paths $piece]
+            lassign [lindex $path 5 0] - x y - layer
+            set start [point_at $paths $joined $x $y $layer]
+            lassign [path_end $path] x y layer
+            set end [point_at $paths $joined $x $y $layer]
+            # A branch that starts with a pin takes the pin's node in extraction, not the junction's: a piece from a
+            # pin is turned round.
+            if {$start ne "" && [lindex $path 5 1 0] ni {iterm bterm}} {
+                lset paths $piece [lreplace $path 0 0 branch]
+                lset paths $piece 3 $start
+            } elseif {$end ne ""} {
+                set turned [turned_piece $path $end]
+                if {$turned eq ""} {
+                    error "net $name: the piece from path $piece ends on the tree but cannot be turned round"
+                }
+                lset paths $piece $turned
+            } else {
+                lappend left $piece
+                continue
+            }
+            lappend joined {*}[dict get $members $piece]
+            lappend order {*}[dict get $members $piece]
+        }
+        if {[llength $left] == [llength $pieces]} {
+            error "net $name: [llength $left] pieces meet the tree at no point of it"
+        }
+        set pieces $left
+    }
+    return [lmap index $order {lindex $paths $index}]
+}
+
+# Gives each net of the file its ordered wire with the pieces joined, marked as ordered; returns the nets' names.
+proc join_split_nets {block file} {
+    set names {}
+    foreach {net paths} [read_wires $block $file] {
+        set name [$net getName]
+        set before [wire_shapes $net]
+        encode_wire $net $paths
+        set ordered [wire_shapes $net]
+        encode_wire $net [join_pieces $name $paths]
+        $net setWireOrdered 1
+        set after [wire_shapes $net]
+        if {$after ne $ordered} {
+            error "net $name: the joined wire's shapes differ from the ordered wire's"
+        }
+        if {![same_metal $before $ordered]} {
+            error "net $name: the ordered wire draws other metal than the router's"
+        }
+        puts "SPLIT net $name: joined, [llength $paths] paths"
+        lappend names $name
+    }
+    return $names
 }
