@@ -8,8 +8,9 @@
 # Edits to the router's shapes do not steer that ordering: re-encoded paths, paths over collinear runs and lone vias
 # moved onto their segments each still left a piece on R32's nets. This step therefore takes the ordering's own result
 # for such a net, joins each piece at the point where it meets the tree, and marks the wire as ordered, so that every
-# later extraction, sign-off's too, reads the wire as it is given. The shapes stay the same; the step checks that, and
-# the stage's extraction afterwards checks that no net is left in pieces. Sourced by the join stage (join.tcl).
+# later extraction, sign-off's too, reads the wire as it is given. The router's patches, which the ordering drops, are
+# put back. Shapes and patches stay the router's; the step checks both, and the stage's extraction afterwards checks
+# that no net is left in pieces. Sourced by the join stage (join.tcl).
 proc spef_root {parent_var node} {
     upvar $parent_var parent
     while {[dict exists $parent $node]} {
@@ -464,15 +465,92 @@ proc join_pieces {name paths} {
     return [lmap index $order {lindex $paths $index}]
 }
 
-# Gives each net of the file its ordered wire with the pieces joined, marked as ordered; returns the nets' names.
+# PATCHES
+# The router's patches (rectangles that fill a short segment up to the minimum area) are no shapes of a wire path, and
+# the ordering drops them (R32: without the patch at (3299.04, 1207.92) um on Metal2, sign-off's routing check found
+# a Metal2 min-area fault on spare_gate_208_lo). Each is put back as a branch that starts at a point or via of the
+# joined wire at its place and draws only the rectangle.
+
+# A wire's patches as a sorted list of {layer x y dx1 dy1 dx2 dy2}: the layer and place where each is drawn.
+proc wire_patches {paths} {
+    set result {}
+    foreach path $paths {
+        lassign $path kind type layer junction rule elements
+        set place ""
+        foreach element $elements {
+            switch [lindex $element 0] {
+                point {
+                    set place [lrange $element 1 2]
+                    set layer [lindex $element 4]
+                }
+                via - techvia {
+                    set via [lindex $element 1]
+                    set layer [expr {$layer eq [$via getBottomLayer] ? [$via getTopLayer] : [$via getBottomLayer]}]
+                }
+                rect {
+                    lappend result [concat [$layer getName] $place [lrange $element 1 4]]
+                }
+            }
+        }
+    }
+    return [lsort $result]
+}
+
+# Branches that draw the given patches, each from a point of the paths at its place on its layer, or else from a via
+# there that leads to that layer, since a branch from a via starts on the layer that the via leads to.
+proc patch_branches {name paths patches} {
+    set branches {}
+    foreach patch $patches {
+        lassign $patch layer_name x y dx1 dy1 dx2 dy2
+        set at_point ""
+        set at_via ""
+        foreach path $paths {
+            set layer [lindex $path 2]
+            set place ""
+            foreach element [lindex $path 5] {
+                switch [lindex $element 0] {
+                    point {
+                        set place [lrange $element 1 2]
+                        set layer [lindex $element 4]
+                        if {$place eq [list $x $y] && [$layer getName] eq $layer_name && $at_point eq ""} {
+                            set at_point [lindex $element 5]
+                        }
+                    }
+                    via - techvia {
+                        set via [lindex $element 1]
+                        set layer [expr {$layer eq [$via getBottomLayer] ? [$via getTopLayer] : [$via getBottomLayer]}]
+                        if {$place eq [list $x $y] && [$layer getName] eq $layer_name && $at_via eq ""} {
+                            set at_via [lindex $element 2]
+                        }
+                    }
+                }
+            }
+        }
+        set junction [expr {$at_point ne "" ? $at_point : $at_via}]
+        if {$junction eq ""} {
+            error "net $name: no point or via of the joined wire at the patch $patch"
+        }
+        lappend branches [list branch ROUTED NULL $junction "" [list [list rect $dx1 $dy1 $dx2 $dy2]]]
+    }
+    return $branches
+}
+
+# Gives each net of the file its ordered wire with the pieces joined and the router's patches, marked as ordered;
+# returns the nets' names.
 proc join_split_nets {block file} {
     set names {}
     foreach {net paths} [read_wires $block $file] {
         set name [$net getName]
         set before [wire_shapes $net]
+        set raw [decode_wire [$net getWire]]
+        if {$raw eq ""} {
+            error "net $name has a short or virtual path, which this step does not take"
+        }
+        set patches [wire_patches $raw]
         encode_wire $net $paths
         set ordered [wire_shapes $net]
-        encode_wire $net [join_pieces $name $paths]
+        set joined [join_pieces $name $paths]
+        encode_wire $net [concat $joined [patch_branches $name $joined $patches]]
         $net setWireOrdered 1
         set after [wire_shapes $net]
         if {$after ne $ordered} {
@@ -481,7 +559,10 @@ proc join_split_nets {block file} {
         if {![same_metal $before $ordered]} {
             error "net $name: the ordered wire draws other metal than the router's"
         }
-        puts "SPLIT net $name: joined, [llength $paths] paths"
+        if {[wire_patches [decode_wire [$net getWire]]] ne $patches} {
+            error "net $name: the joined wire's patches differ from the router's"
+        }
+        puts "SPLIT net $name: joined, [llength $paths] paths, [llength $patches] patches"
         lappend names $name
     }
     return $names

@@ -44,6 +44,20 @@ expect "lone piece stops the step" [catch {join_pieces n [list $tree $piece $lon
 set other_layer {path ROUTED Metal3 {} {} {{point 100 50 {} Metal3 11} {iterm LOAD} {point 100 0 {} Metal3 12}}}
 expect "piece on another layer stops the step" [catch {join_pieces n [list $tree $other_layer]}] 1
 
+# Patches: layers as the decoder gives them answer getName.
+proc Metal1 {method} { return Metal1 }
+proc Metal2 {method} { return Metal2 }
+set patched {{path ROUTED Metal2 {} {} {{point 0 0 {} Metal2 1} {point 100 0 {} Metal2 2}}}
+    {path ROUTED Metal2 {} {} {{point 100 0 {} Metal2 3} {rect -100 0 100 240}}}}
+expect "a patch is found where it is drawn" [wire_patches $patched] {{Metal2 100 0 -100 0 100 240}}
+expect "a wire without the patch differs" [expr {[wire_patches [lrange $patched 0 0]] eq [wire_patches $patched]}] 0
+expect "a patch hangs on the point at its place" \
+    [patch_branches n [lrange $patched 0 0] {{Metal2 100 0 -100 0 100 240}}] {{branch ROUTED NULL 2 {} {{rect -100 0 100 240}}}}
+expect "a patch on a via's layer hangs on the via" \
+    [patch_branches n [list $via_piece] {{Metal2 100 0 -100 0 100 240}}] {{branch ROUTED NULL 6 {} {{rect -100 0 100 240}}}}
+expect "a patch with nothing at its place stops the step" \
+    [catch {patch_branches n [lrange $patched 0 0] {{Metal2 500 0 -100 0 100 240}}}] 1
+
 # split_nets: a net whose resistors leave one pin apart is in pieces.
 set spef [file join [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}] join_selftest_[pid].spef]
 set file [open $spef w]
