@@ -134,6 +134,48 @@ at 8 and 12 threads, not kept) did not join the net:
   so were 101 clock nets, whose wires that session's route drew again
   without the flow's clock settings.
 
-Neither change went into the flow. Not run on R32: the final stage, the
+Neither change went into the flow.
+
+The join stage (9911ef9)
+------------------------
+
+A third trial on R32's saved databases found the cause and went into the
+flow. Extraction first orders each net's wire again (OpenDB's
+``orderWires``), and it skips a net whose wire is marked as already
+ordered. On the saved stage that ordering made ``spare_gate_208_lo`` one
+tree from the tie cell and a second path from ``spare_gate_208_1/S``, whose
+Via1 ends at (3306.24, 1203.72) um, a Metal2 point of the tree. The trials
+ran in scratch sessions that kept only the tested nets' wires and extracted
+them (about 9 s each); none of these edits went into the flow:
+
+* the lone via moved onto the vertical segment that ends at its place, in
+  one path: joined on the saved stage, but only with the paths over runs
+  that the ECO had added;
+* every lone via of the net moved onto its segment: still in pieces (a pin
+  path from ``spare_gate_208_1/A0`` was left ending on a Metal2 point);
+* on the routed database (``5_route.odb``), whose extraction read
+  ``spare_gate_208_lo`` and ``spare_gate_104_lo`` in pieces, the lone vias
+  moved joined ``spare_gate_104_lo`` only.
+
+What joined every case: the extraction's own ordering of the net, with each
+piece that meets the tree at its end turned round into a branch from that
+point, encoded as the net's wire and marked as ordered. On the saved stage
+and on the routed database (both nets) the next extraction, in a new
+session, read each net whole. That is the new stage ``5_join``
+(``flow/join.tcl``, ``flow/split_nets.tcl``). On R32's full ``5_eco.odb`` it
+took 2 min 42 s at 3 threads::
+
+    JOIN nets in pieces on the ECO's extraction: 1 spare_gate_208_lo
+    SPLIT net spare_gate_208_lo: joined, 20 paths
+    JOIN nets joined: 1 spare_gate_208_lo
+    JOIN nets in pieces after joining: 0
+
+``signoff run --only parasitics`` (sign-off's own extraction, at 3
+threads) on a scratch configuration naming that database gave ``PASS
+parasitics 3 of 3 items passed``, where the same check on the saved ECO
+stage had failed at every corner: ``1 of 96330 loaded nets have no or
+partial parasitics (unrouted or open?): spare_gate_208_lo``.
+
+Not run on R32: the final stage, the
 GDS, stepping B's respin and the sign-off of both revisions. The run's processes held 11.8 GB of resident
 memory at their highest, summed every 15 s, in the ECO's third attempt.

@@ -146,11 +146,14 @@ is kept outside them.
   clock tree's wires (`eco_route`). An incremental route stopped on pins of
   unchanged cells (DRT-1231, runs/R24.rst), and routing apart or in the
   stage's own session was slower and not clean (R28, R30).
-- A net that extraction reads in pieces stops the ECO at its last check.
-  Paths over collinear runs (R18) and turned pin paths (R27) join two forms
-  of the fault; R32's `spare_gate_208_lo`, a lone segment from a pin's via
-  ending where a run and another pin's via meet, is a third that neither
-  joins.
+- Extraction's own ordering of a wire can read a net in pieces where
+  several segments and vias meet (R18, R27, R32: tie nets of spare
+  gates). The join stage (`flow/join.tcl`) joins such a net only where a
+  piece starts or ends on a point of the tree; a piece that meets it
+  elsewhere stops the stage. A joined wire is marked as ordered, so that
+  extraction reads it as given; a later route of that net (stepping B's
+  respin) clears the mark, and extraction orders the new wire itself.
+  Stepping B's respin has no join step of its own.
 - The flow frees scan_en and test_mode (2.0 ns of input delay at most,
   0.0 ns at least) so that both modes' register paths are timed, and hold
   repair then puts delay cells on their trees for paths that no mode of
@@ -210,7 +213,7 @@ The test command, which CI runs on every landing:
 The flow, driven by make (outputs under `build/`):
 
     make synth floorplan pdn place   # stages, each with its checkpoint
-    make cts global_route route eco final gds   # the rest of the flow
+    make cts global_route route eco join final gds   # the rest of the flow
     make signoff                     # signoff run on both revisions side by side, and the own scripts
     make flow-ci                     # through global placement, with the CI checks
     make early                       # signoff run --early on the placed database
@@ -223,6 +226,7 @@ The flow, driven by make (outputs under `build/`):
     make stepb                       # stepping B: the ECO on build/flow/6_final.odb, into build/stepb/flow
     make layer-compare               # stepping B: KLayout XOR of the two GDS files, base layers must be equal
     make layer-compare-selftest      # the layer comparison on small layouts that must fail and pass
+    make join-selftest               # the join stage's checks on small wires that must fail and pass
     make respin-gates                # stepping B: spare gates each change took, against 30
     make views                       # hand-off views of both revisions under build/views/ (base, stepb)
     python3 model/gen_cases.py       # regenerates tests/cases from the model
