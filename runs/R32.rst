@@ -162,19 +162,29 @@ piece that meets the tree at its end turned round into a branch from that
 point, encoded as the net's wire and marked as ordered. On the saved stage
 and on the routed database (both nets) the next extraction, in a new
 session, read each net whole. That is the new stage ``5_join``
-(``flow/join.tcl``, ``flow/split_nets.tcl``). On R32's full ``5_eco.odb`` it
-took 2 min 42 s at 3 threads::
+(``flow/join.tcl``, ``flow/split_nets.tcl``, 9911ef9).
+
+``signoff run --only parasitics,routing`` (sign-off's own extraction and
+routing check, at 3 threads) on a scratch configuration naming the joined
+database passed parasitics at all three corners, where the same check on
+the saved ECO stage had failed at each: ``1 of 96330 loaded nets have no or
+partial parasitics (unrouted or open?): spare_gate_208_lo``. Its routing
+check failed one item, ``rules/Min_Area/Metal2: 1 ...: spare_gate_208_lo at
+3299.040 1207.920 um``: the ordering drops the router's patches, and the
+joined wire had lost the Metal2 patch there. The stage now puts each of the
+router's patches back as a branch from the joined wire's point or via at
+its place, and checks that the patches equal the router's (972ca81). On
+R32's full ``5_eco.odb`` it then took 2 min 24 s at 3 threads::
 
     JOIN nets in pieces on the ECO's extraction: 1 spare_gate_208_lo
-    SPLIT net spare_gate_208_lo: joined, 20 paths
+    SPLIT net spare_gate_208_lo: joined, 20 paths, 4 patches
     JOIN nets joined: 1 spare_gate_208_lo
     JOIN nets in pieces after joining: 0
 
-``signoff run --only parasitics`` (sign-off's own extraction, at 3
-threads) on a scratch configuration naming that database gave ``PASS
-parasitics 3 of 3 items passed``, where the same check on the saved ECO
-stage had failed at every corner: ``1 of 96330 loaded nets have no or
-partial parasitics (unrouted or open?): spare_gate_208_lo``.
+and the same sign-off run on its output passed both checks::
+
+    PASS  parasitics   3 of 3 items passed, 382 s
+    PASS  routing      6 of 6 items passed, 531 s
 
 Not run on R32: the final stage, the
 GDS, stepping B's respin and the sign-off of both revisions. The run's processes held 11.8 GB of resident
