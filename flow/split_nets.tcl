@@ -372,6 +372,28 @@ proc point_at {paths members x y layer} {
     return ""
 }
 
+# The first point inside a piece's path (neither its first nor its last) that lies on a point of the tree at the same
+# place on the same layer, as {index junction}: the point's index among the path's elements and the tree point's id;
+# or "".
+proc cut_point {paths members path} {
+    set elements [lindex $path 5]
+    set last [expr {[llength $elements] - 1}]
+    while {$last > 0 && [lindex $elements $last 0] ne "point"} {
+        incr last -1
+    }
+    for {set index 1} {$index < $last} {incr index} {
+        set element [lindex $elements $index]
+        if {[lindex $element 0] ne "point"} {
+            continue
+        }
+        set at [point_at $paths $members [lindex $element 1] [lindex $element 2] [lindex $element 4]]
+        if {$at ne ""} {
+            return [list $index $at]
+        }
+    }
+    return ""
+}
+
 # A piece's path as a branch from the junction at its end: the same points, extensions and vias in reverse order,
 # each point with the vias that followed it, ending on its pin if it started on one. A branch's first point, at its
 # junction, adds no metal.
@@ -408,7 +430,9 @@ proc turned_piece {path junction} {
 
 # Joins each piece of an ordered wire to the tree of its first path, and returns the new list of paths. A piece is a
 # plain path after the first, with the branches that hang on it. One that starts on a point of the tree becomes a
-# branch from there; one that starts at a pin and ends on a point of the tree is turned round to end at its pin.
+# branch from there; one that starts at a pin and ends on a point of the tree is turned round to end at its pin; one
+# whose path passes through a point of the tree is cut there into two branches from it (R33: spare_gate_39_lo, whose
+# pin path from spare_gate_39_7/A passed through the Metal2 point where a branch of the main tree ended).
 proc join_pieces {name paths} {
     set owner {}
     set tree {}
@@ -450,6 +474,29 @@ proc join_pieces {name paths} {
                     error "net $name: the piece from path $piece ends on the tree but cannot be turned round"
                 }
                 lset paths $piece $turned
+            } elseif {[set cut [cut_point $paths $joined $path]] ne ""} {
+                # A point of the tree lies inside the piece's path: the part before it is turned round into a branch
+                # from there, the part after it becomes a second branch from there, and branches that hung on the
+                # piece's point at that place hang on the tree's.
+                lassign $cut index at
+                lassign $path kind type layer - rule elements
+                set point [lindex $elements $index]
+                if {[lindex $elements $index+1 0] in {iterm bterm}} {
+                    error "net $name: the piece from path $piece meets the tree at a pin, where it cannot be cut"
+                }
+                set turned [turned_piece [list path $type $layer {} $rule [lrange $elements 0 $index]] $at]
+                if {$turned eq ""} {
+                    error "net $name: the piece from path $piece meets the tree inside but cannot be turned round"
+                }
+                lset paths $piece $turned
+                set rest [llength $paths]
+                lappend paths [list branch $type [lindex $point 4] $at $rule [lrange $elements $index end]]
+                foreach member [dict get $members $piece] {
+                    if {[lindex $paths $member 3] eq [lindex $point 5]} {
+                        lset paths $member 3 $at
+                    }
+                }
+                dict set members $piece [linsert [dict get $members $piece] 1 $rest]
             } else {
                 lappend left $piece
                 continue

@@ -37,6 +37,19 @@ expect "pin piece ending on a via is turned" [lindex [join_pieces n [list $tree 
 set stub {path ROUTED Metal2 {} {} {{point 0 0 {} Metal2 7} {point 0 80 {} Metal2 8}}}
 expect "pinless piece starting on the tree is a branch" [lindex [join_pieces n [list $tree $stub]] 1] \
     {branch ROUTED Metal2 1 {} {{point 0 0 {} Metal2 7} {point 0 80 {} Metal2 8}}}
+# A pin path that passes through the tree's point (100,0) on Metal2 is cut there: the part from its pin is turned round,
+# the rest is a branch from the tree's point, and its branch from the cut point hangs on the tree's point.
+set through {path ROUTED Metal1 {} {} {{point 100 -50 {} Metal1 20} {iterm A} {techvia Via1 21} {point 100 0 {} Metal2 22}
+    {point 100 60 {} Metal2 23} {techvia Via1 24} {iterm B}}}
+set through_branch {branch ROUTED Metal2 22 {} {{point 100 0 {} Metal2 25} {point 130 0 {} Metal2 26} {iterm C}}}
+expect "pin piece passing through a point is cut" [lrange [join_pieces n [list $tree $through $through_branch]] 1 end] \
+    [list {branch ROUTED Metal2 2 {} {{point 100 0 {} Metal2 22} {point 100 -50 {} Metal1 20} {techvia Via1 21} {iterm A}}} \
+        {branch ROUTED Metal2 2 {} {{point 100 0 {} Metal2 22} {point 100 60 {} Metal2 23} {techvia Via1 24} {iterm B}}} \
+        {branch ROUTED Metal2 2 {} {{point 100 0 {} Metal2 25} {point 130 0 {} Metal2 26} {iterm C}}}]
+# A piece whose pin sits at the point where it meets the tree cannot be cut there, and stops the step.
+set pin_at_cut {path ROUTED Metal2 {} {} {{point 100 -50 {} Metal2 27} {point 100 0 {} Metal2 28} {iterm D}
+    {point 100 60 {} Metal2 29}}}
+expect "piece with a pin at the cut stops the step" [catch {join_pieces n [list $tree $pin_at_cut]}] 1
 # A piece that meets the tree at no point stops the step.
 set lone {path ROUTED Metal2 {} {} {{point 500 50 {} Metal2 9} {iterm FAR} {point 500 0 {} Metal2 10}}}
 expect "lone piece stops the step" [catch {join_pieces n [list $tree $piece $lone]}] 1
