@@ -136,7 +136,7 @@ $(FLOW)/5_route.odb: $(FLOW)/route.stamp $(FLOW)/5_grt.odb
 # ECO ON THE ROUTED DATABASE
 # Repairs what extracted timing still misses, moving only new and resized cells; passes the database on unchanged when nothing fails.
 $(FLOW)/eco.stamp: FORCE
-	$(call stamp,flow/eco.tcl flow/extract.tcl flow/split_nets.tcl flow/spare_clusters.tcl flow/clock_tree.tcl flow/clock_leads.tcl $(COMMON),$(PIN_BUFFER) $(ROUTING_LAYERS) $(GRT_ADJUSTMENT) $(GRT_ITERATIONS) $(GRT_CRITICAL_NETS_PCT) $(ANTENNA_ITERATIONS) $(ANTENNA_MARGIN) $(REPAIR_CORNERS) $(REPAIR_PASSES) $(REPAIR_MAX_UTIL) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_HOLD_CELL_SLACK) $(ECO_LEAD_GUARD) $(ECO_ANTENNA_ROUNDS) $(CTS_MACRO_LEAD_MAX) $(CTS_BALANCE_STEP) $(CTS_BALANCE_BUF) $(CTS_BALANCE_GUARD) $(DRT_END_ITER) $(RCX_RULES))
+	$(call stamp,flow/eco.tcl flow/extract.tcl flow/pieces.tcl flow/spare_clusters.tcl flow/clock_tree.tcl flow/clock_leads.tcl $(COMMON),$(PIN_BUFFER) $(ROUTING_LAYERS) $(GRT_ADJUSTMENT) $(GRT_ITERATIONS) $(GRT_CRITICAL_NETS_PCT) $(ANTENNA_ITERATIONS) $(ANTENNA_MARGIN) $(REPAIR_CORNERS) $(REPAIR_PASSES) $(REPAIR_MAX_UTIL) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_HOLD_CELL_SLACK) $(ECO_LEAD_GUARD) $(ECO_ANTENNA_ROUNDS) $(CTS_MACRO_LEAD_MAX) $(CTS_BALANCE_STEP) $(CTS_BALANCE_BUF) $(CTS_BALANCE_GUARD) $(DRT_END_ITER) $(RCX_RULES))
 
 # The routed database is extracted in a session of its own, which leaves the ECO's router the wires as they were drawn.
 $(FLOW)/5_eco.odb: $(FLOW)/eco.stamp $(FLOW)/5_route.odb
@@ -147,7 +147,7 @@ $(FLOW)/5_eco.odb: $(FLOW)/eco.stamp $(FLOW)/5_route.odb
 # NETS IN PIECES
 # Joins the nets that the ECO's extraction reads in pieces, in the extraction's own ordering of their wires.
 $(FLOW)/join.stamp: FORCE
-	$(call stamp,flow/join.tcl flow/split_nets.tcl flow/extract.tcl $(COMMON),$(RCX_RULES))
+	$(call stamp,flow/join.tcl flow/split_nets.tcl flow/pieces.tcl flow/extract.tcl $(COMMON),$(RCX_RULES))
 
 $(FLOW)/5_join.odb: $(FLOW)/join.stamp $(FLOW)/5_eco.odb
 	$(MAKE) --no-print-directory join-selftest

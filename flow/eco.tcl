@@ -2,7 +2,7 @@ set ::clock_tree_built 1
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/clock_tree.tcl
 source $::env(FLOW_DIR)/clock_leads.tcl
-source $::env(FLOW_DIR)/split_nets.tcl
+source $::env(FLOW_DIR)/pieces.tcl
 load_stage $::env(OUT_DIR)/5_route.odb $::env(REPAIR_CORNERS)
 set_kit_rc
 set_flow_routing_layers

@@ -10,57 +10,9 @@
 # for such a net, joins each piece at the point where it meets the tree, and marks the wire as ordered, so that every
 # later extraction, sign-off's too, reads the wire as it is given. The router's patches, which the ordering drops, are
 # put back. Shapes and patches stay the router's; the step checks both, and the stage's extraction afterwards checks
-# that no net is left in pieces. Sourced by the join stage (join.tcl).
-proc spef_root {parent_var node} {
-    upvar $parent_var parent
-    while {[dict exists $parent $node]} {
-        set node [dict get $parent $node]
-    }
-    return $node
-}
-proc split_nets {spef} {
-    set names {}
-    set split {}
-    set section ""
-    set pins {}
-    set parent {}
-    set file [open $spef]
-    while {[gets $file line] >= 0} {
-        switch -glob -- $line {
-            "\*NAME_MAP*" { set section map; continue }
-            "\*D_NET *" { set net [lindex $line 1]; set pins {}; set parent {}; set section net; continue }
-            "\*CONN*" { set section conn; continue }
-            "\*CAP*" { set section cap; continue }
-            "\*RES*" { set section res; continue }
-            "\*END*" {
-                if {$section in {cap res} && [llength $pins] > 1} {
-                    set roots {}
-                    foreach pin $pins {
-                        dict set roots [spef_root parent $pin] 1
-                    }
-                    if {[dict size $roots] > 1} {
-                        lappend split [expr {[dict exists $names $net] ? [dict get $names $net] : $net}]
-                    }
-                }
-                set section ""
-                continue
-            }
-        }
-        if {$section eq "map" && [regexp {^(\*\d+)\s+(\S+)} $line -> key name]} {
-            dict set names $key $name
-        } elseif {$section eq "conn" && [regexp {^\*[IP]\s+(\S+)} $line -> pin]} {
-            lappend pins $pin
-        } elseif {$section eq "res" && [regexp {^\d+\s+(\S+)\s+(\S+)\s+\S+} $line -> a b]} {
-            set root_a [spef_root parent $a]
-            set root_b [spef_root parent $b]
-            if {$root_a ne $root_b} {
-                dict set parent $root_a $root_b
-            }
-        }
-    }
-    close $file
-    return $split
-}
+# that no net is left in pieces. Sourced by the join stage (join.tcl) and by extraction (extract.tcl) when it writes
+# ordered wires; the SPEF reader that finds such nets is pieces.tcl.
+source [file join [file dirname [info script]] pieces.tcl]
 
 # A net of the extraction by its SPEF name, which escapes characters (such as '.') that the database's name does not.
 proc spef_net {block name} {
@@ -159,6 +111,8 @@ proc encode_wire {net paths} {
     foreach path $paths {
         lassign $path kind type layer junction rule elements
         if {$kind eq "branch" && [lindex $elements 0 0] eq "point" && [lrange [lindex $elements 0] 1 2] eq [dict get $places $junction]} {
+            # A later branch from that point (a patch's, R33: spare_gate_39_lo) starts at the junction.
+            dict set ids [lindex $elements 0 5] [dict get $ids $junction]
             set elements [lrange $elements 1 end]
         }
         set arguments [expr {$kind eq "path" ? [list $layer $type] : [list [dict get $ids $junction] $type]}]
