@@ -147,10 +147,11 @@ is kept outside them.
   unchanged cells (DRT-1231, runs/R24.rst), and routing apart or in the
   stage's own session was slower and not clean (R28, R30).
 - Extraction's own ordering of a wire can read a net in pieces where
-  several segments and vias meet (R18, R27, R32: tie nets of spare
+  several segments and vias meet (R18, R27, R32, R33: tie nets of spare
   gates). The join stage (`flow/join.tcl`) joins such a net only where a
-  piece starts or ends on a point of the tree; a piece that meets it
-  elsewhere stops the stage. A joined wire is marked as ordered, so that
+  piece starts or ends on a point of the tree or its path passes through
+  one; a piece that meets the tree elsewhere (on a via alone, or inside a
+  segment) stops the stage. A joined wire is marked as ordered, so that
   extraction reads it as given; a later route of that net (stepping B's
   respin) clears the mark, and extraction orders the new wire itself.
   Stepping B's respin has no join step of its own.
