@@ -862,6 +862,79 @@ for gate in gates:
 aliases = {net: target for net, target in built.items() if net != target}
 
 
+# BASE GATES THAT ALREADY COMPUTE A NEW GATE
+# A spare gate whose inputs are all base nets may compute what a base gate on those same nets computes already; the
+# nets of a base gate whose pins the patch leaves alone carry the same values in both revisions, so its output is read
+# instead and the spare gate is not used. This keeps the load off the base nets, which can be critical (R33: a nand2
+# on u_banks/_02968_ and _02969_, which u_banks/_08663_ computes, slowed the nand3 that drives _02968_ by 0.19 ns and
+# missed setup at sign-off by 0.041 ns).
+def truth_table(master_name, pins, variables):
+    master = library[master_name]
+    count = len(variables)
+    tables = {net: sum(1 << row for row in range(1 << count) if row >> index & 1) for index, net in enumerate(variables)}
+    values = {}
+    for pin in master["inputs"]:
+        net = pins.get(pin)
+        if net == "tie:0" or net is None:
+            values[pin] = 0
+        elif net == "tie:1":
+            values[pin] = (1 << (1 << count)) - 1
+        else:
+            values[pin] = tables[net]
+    outputs = [pin for pin in master["outputs"] if pin in pins and pin in master["eval"]]
+    if len(outputs) != 1:
+        return None, None
+    return evaluate(master_name, values)[outputs[0]] & ((1 << (1 << count)) - 1), outputs[0]
+
+
+def is_base_net(net):
+    return net in base_signature and not net.startswith("stepb") and not net.startswith("new:") and \
+        not net.startswith("tie:")
+
+
+touched = {instance for instance, pin in reconnected}
+base_gates = {}
+for instance, cell in base.cells.items():
+    master = library.get(cell["master"])
+    if cell.get("added") or instance in touched or master is None or not master["eval"] or master["state"]:
+        continue
+    inputs = frozenset(cell["pins"][pin] for pin in master["inputs"] if pin in cell["pins"])
+    if inputs and all(is_base_net(net) for net in inputs):
+        base_gates.setdefault(inputs, []).append(instance)
+reused = {}
+changed_gates = True
+while changed_gates:
+    changed_gates = False
+    for gate in list(gates):
+        master = library[gate["type"]]
+        variables = sorted({gate["pins"][pin] for pin in master["inputs"]} - {"tie:0", "tie:1"})
+        if not variables or not all(is_base_net(net) for net in variables):
+            continue
+        table, output_pin = truth_table(gate["type"], gate["pins"], variables)
+        if table is None:
+            continue
+        for instance in sorted(base_gates.get(frozenset(variables), [])):
+            cell = base.cells[instance]
+            base_table, base_output = truth_table(cell["master"], cell["pins"], variables)
+            if base_table == table:
+                net = gate["pins"][output_pin]
+                source = cell["pins"][base_output]
+                reused[net] = source
+                gates.remove(gate)
+                for other in gates:
+                    for pin, value in other["pins"].items():
+                        if value == net:
+                            other["pins"][pin] = source
+                print("RESPIN spare %s on %s not used: base %s computes it (%s)" % (
+                    gate["type"], " ".join(variables), instance, source))
+                changed_gates = True
+                break
+for net, target in list(aliases.items()):
+    aliases[net] = reused.get(target, target)
+for net, target in reused.items():
+    aliases.setdefault(net, target)
+
+
 # CHANGES
 # Gates and registers that share a net make one change, named after its first changed register of the base.
 def new_name(net):
@@ -884,7 +957,8 @@ for key in new_registers:
                      and not instance.startswith("spare")})
     if not resets:
         raise SystemExit("ERROR: no base reset net matches the reset of %s" % key)
-    flops.append({"register": key, "D": new_name(base.cells[key]["pins"]["D"]), "Q": new_name("stepb:" + key),
+    data = base.cells[key]["pins"]["D"]
+    flops.append({"register": key, "D": new_name(aliases.get(data, data)), "Q": new_name("stepb:" + key),
                   "reset": ["base:" + net for net in resets]})
 
 reconnects = [{"inst": instance, "pin": pin, "net": new_name(aliases.get(net, net))}
