@@ -88,3 +88,87 @@ same lines as the first attempt, to the last figure. The join stage
 (19:11 to 19:13) joined both nets as in the scratch run above, and the
 final stage and the GDS ended at 19:15. The layout picture of the final
 GDS is ``R33_layout.png`` (``scripts/layout_picture.py``).
+
+Sign-off of the base
+--------------------
+
+``signoff run`` on the base (4 threads, beside stepping B's) ended at
+20:45::
+
+    SIGNOFF PASS basalt_rx: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its figures: setup +0.350 ns at slow and hold +0.059 ns at fast (func and
+shift); power 50.64 mW on the workload run; cell area 1,515,953 um2; IR
+drop 0.113%; no DRC marker; LVS clean; goals 5 of 5 (the release 1.1
+targets of 53.4 mW and 1,570,000 um2 among them). DRC took 87 min of the
+run (5,210 s).
+
+The project's own scripts on the base's final files:
+
+* ``check-floorplan``: FLOORPLAN CHECK PASSED.
+* ``check-clocks``: misses at slow, as before (``clock_report``): clk
+  insertion 3.482 ns (limit 3.0 ns) and spread 0.383 ns (limit 0.3 ns) over
+  9,455 registers; typical (2.286 and 0.296 ns) and fast (1.638 and
+  0.289 ns) pass; each SRAM's A_CLK leads its registers by 0.548 to
+  0.768 ns at slow.
+* ``check-spares``: misses, for the first time::
+
+      SPARES clusters 294 spare_cells 3501 spare_flops 283 spare_area_um2 45596 cell_area_um2 1515953 share_pct 3.01 cells_beyond_100um 0 farthest_um 99.9
+      SPARES FAIL spare share 3.01% outside 2.0 to 3.0%
+
+  The spares stage placed 286 gate clusters, the global route stage added
+  7 and the ECO 1 (cells that repair had put beyond 100 um of a cluster).
+  R27, with a similar cell area (1,510,704 um2), had 288 clusters and
+  2.93%. Listed as ``spare_share``; this run does not lay the base out
+  again.
+* ``hold-cells``: HOLD_CELLS PASS (1,882 delay cells, none listed).
+* ``scan-sim``: SCAN PASS, 8 chains of 84 to 1,351 flops, 4,069 cycles each.
+* ``reset-sim``: RESET PASS, 212 samples of the control outputs, none
+  unknown.
+
+Stepping B on R33
+-----------------
+
+The respin (19:16 to 19:43) built the two changes from 25 gates and 1 flop
+and 23 gates and 4 flops, routed them clean and passed its antenna round.
+Its sign-off failed one item::
+
+    FAIL  slack        38 of 39 items passed, 853 s
+        fail setup/func/slow_1p08V_125C: -0.040634 ns (at least 0), u_banks/seed_read_valid$_DFFE_PN0P_/Q to u_canceller/cnl_rmw_replica[0]$_DFFE_PP_/D; 11 of 19788 endpoints miss, by 0.2628 ns in all
+
+Every other item passed (drc in 4,940 s), and the run's last line was::
+
+    SIGNOFF FAIL basalt_rx-b (not signed off): 29 passed; failed: slack; not applicable: rebuilt, levels, faults, record
+
+Stepping B's own scripts, which this run reached for the first time, all
+passed on that respin: ``layer-compare`` (only Metal1 to Metal5 and Via1
+to Via4 differ), ``respin-gates`` (25 gates and 1 flop, 23 gates and 4
+flops, against 30), ``check-floorplan`` on its final database (FLOORPLAN
+CHECK PASSED), ``scan-sim`` on its final netlist (SCAN PASS, the same 8
+chains) and ``reset-sim`` (RESET PASS, 212 samples, none unknown).
+``make signoff`` ended with ``SIGN-OFF FAILED`` (21:18): stepping B's
+slack, and the base's clock and spare checks.
+
+The base times the same endpoint at +0.350 ns. On the failing path the
+base net ``u_banks/_02968_``, driven by the nand3_1 ``u_banks/_08572_``,
+took a fourth load, a spare nand2 (gate 7 of the arbiter's change) 56 um
+away: its load rose from 26 to 44 fF, the gate's delay from 0.369 to
+0.558 ns and its slew from 0.396 to 0.625 ns, and the slower slew cost the
+gates after it as much again (an own STA session on sign-off's parasitics
+of both revisions; the respin had logged the net as critical, 0.077 ns at
+its driver on the flow's view). That spare nand2 computes the NAND of
+``_02968_`` and ``_02969_``, which the base gate ``u_banks/_08663_``
+already computes on the same two nets, and the patch had copied it since
+the stimulus leaves those nets almost constant. The patch now uses no
+spare gate for a function that an untouched base gate on the same base
+nets computes, and reads that gate's output instead (50acce1). On R33's
+base it dropped three such nand2s from the arbiter's change (22 gates and
+1 flop)::
+
+    RESPIN spare sg13g2_nand2_1 on u_banks/_02968_ u_banks/_02969_ not used: base u_banks/_08663_ computes it (u_banks/_03031_)
+    RESPIN spare sg13g2_nand2_1 on u_banks/_02956_ u_banks/_02957_ not used: base u_banks/_08661_ computes it (u_banks/_03030_)
+    RESPIN spare sg13g2_nand2_1 on u_banks/_02924_ u_banks/_02928_ not used: base u_banks/_08657_ computes it (u_banks/_03028_)
+
+An own STA session on the flow's extraction (``6_final.spef``, not
+sign-off's) read the worst setup slack at slow +0.405 ns on the first
+respin and +0.608 ns on the new one, and +0.691 ns through ``_08572_``.
