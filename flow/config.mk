@@ -24,6 +24,11 @@ GPL_TIMING_DRIVEN := 0
 # SPARE CELLS
 # Logic that stepping B changes gets its own flop and gate clusters
 SPARE_NEAR := u_banks/u_arbiter* u_canceller/* u_regs/*
+# Spare share that the spares stage plans on the final cell area, in percent: 0.2 points under SPARE_SHARE_MAX leave
+# room for about 40 gate clusters from the global route stage and the ECO (8 on R33)
+SPARE_SHARE_PLAN := 2.8
+# Final cell area over the cell area at the spares stage, spares left out of both (R33: 1,470,357 over 1,147,525 um2)
+SPARE_AREA_GROWTH := 1.28
 
 # SCAN
 # Chains 0 to 6 on clk and the last on pclk

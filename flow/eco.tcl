@@ -524,6 +524,7 @@ connect_supplies
 check_placement -verbose
 check_antennas -report_file $::env(REPORT_DIR)/5_eco_antenna.rpt
 puts "ECO nets renamed [rename_instance_named_nets]"
+check_spare_share eco
 save_stage 5_eco
 extract_saved $::env(OUT_DIR)/5_eco.odb 5_eco_after
 

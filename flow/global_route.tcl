@@ -12,6 +12,7 @@ set dbu [$block getDefUnits]
 source $::env(FLOW_DIR)/spare_clusters.tcl
 set new_spares [add_spare_clusters $::env(SPARE_REACH)]
 puts "SPARES added_gate_clusters [expr {[llength $new_spares] / 9}]"
+check_spare_share global_route
 
 # MACRO ANTENNA DIODES
 # The macro's abstract has no antenna values, so neither the router nor the check can judge a net that crosses its edge. Each macro input on a net driven by logic, and each gate that a macro output drives, gets a diode beside the pin.

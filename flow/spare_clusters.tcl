@@ -89,3 +89,30 @@ proc spare_covered {bins x y reach} {
     }
     return 0
 }
+
+# SPARE SHARE
+# The spares' area over the cell area, fill and decap left out of both, as the spare check counts them. Each stage
+# that adds clusters ends with it and stops where the share has left the statement of work's range.
+proc check_spare_share {stage} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set cell_area 0.0
+    set spare_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match sg13g2_fill* [$master getName]] || [string match sg13g2_decap* [$master getName]]} {
+            continue
+        }
+        set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+        set cell_area [expr {$cell_area + $area}]
+        if {[regexp {^spare_(gate|flop)_\d+_} [$inst getName]]} {
+            set spare_area [expr {$spare_area + $area}]
+        }
+    }
+    set share [expr {100.0 * $spare_area / $cell_area}]
+    puts [format "SPARES %s spare_area_um2 %.0f cell_area_um2 %.0f share_pct %.2f" $stage $spare_area $cell_area $share]
+    if {$share < $::env(SPARE_SHARE_MIN) || $share > $::env(SPARE_SHARE_MAX)} {
+        error [format "%s: spare share %.2f%% outside %s to %s%%" $stage $share $::env(SPARE_SHARE_MIN) $::env(SPARE_SHARE_MAX)]
+    }
+    return $share
+}

@@ -4,7 +4,12 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
 # SPARE CELLS
-# Gate clusters sit on a grid of 140 um, so no cell is more than 100 um from the centre of its square. Flop clusters take every site and the arbiter, the canceller and the register file. With flops at every second site the share was 2.53% here and 1.96% on R11's final layout, after repair and the tree had grown the cell area; with a flop at every site it is about 0.5 points more.
+# Gate clusters sit on a grid of 140 um, so no cell is more than 100 um from the centre of its square. Flop clusters
+# stand beside the arbiter, the canceller and the register file, and at as many grid sites, spread evenly, as the
+# planned share allows. The share is planned on the final cell area, which repair, the tree and hold repair make
+# SPARE_AREA_GROWTH times the cell area here; the plan leaves room under the statement of work's 3% for the clusters
+# that the global route stage and the ECO add. Flops are placed here, before the scan chains, since a flop taken out
+# later would leave the chains unbalanced.
 set spare_gates {sg13g2_mux2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21o_1 sg13g2_inv_1 sg13g2_inv_1 sg13g2_antennanp sg13g2_antennanp}
 set spare_pitch 140.0
 set spare_reach 100.0
@@ -112,6 +117,7 @@ proc is_blocked {x y} {
 
 set cluster 0
 set spare_sites {}
+set flop_sites {}
 foreach key [lsort -dictionary [dict keys $squares]] {
     lassign $key i j
     set x [expr {$origin_x + ($i + 0.5) * $spare_pitch}]
@@ -122,7 +128,7 @@ foreach key [lsort -dictionary [dict keys $squares]] {
         set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
     }
     add_gate_cluster spare_gate_[incr cluster] $x $y
-    add_flop_cluster spare_flop_$cluster $x $y
+    lappend flop_sites [list $cluster $x $y]
 }
 
 # Flop and gate clusters beside the logic that stepping B changes.
@@ -178,15 +184,46 @@ foreach key [dict keys $squares] {
     }
 }
 
-set spare_area 0.0
-foreach inst [concat $spare_insts $spare_flops] {
-    set master [$inst getMaster]
-    set spare_area [expr {$spare_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+proc area_of {insts} {
+    global dbu
+    set area 0.0
+    foreach inst $insts {
+        set master [$inst getMaster]
+        set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    }
+    return $area
 }
+
+# Flops at grid sites, taken at even steps through the sites in grid order, within the planned spare area.
+set final_area [expr {$::env(SPARE_AREA_GROWTH) * $cell_area}]
+set planned [expr {$::env(SPARE_SHARE_PLAN) / (100.0 - $::env(SPARE_SHARE_PLAN)) * $final_area}]
+set flop_area 0.0
+foreach master_name {sg13g2_sdfrbp_1 sg13g2_tielo sg13g2_tiehi} {
+    set master [[ord::get_db] findMaster $master_name]
+    set flop_area [expr {$flop_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+set sites [llength $flop_sites]
+set room [expr {$planned - [area_of [concat $spare_insts $spare_flops]]}]
+set taken [expr {max(0, min($sites, int(floor($room / $flop_area))))}]
+set index 0
+foreach site $flop_sites {
+    lassign $site number x y
+    if {($index + 1) * $taken / $sites > $index * $taken / $sites} {
+        add_flop_cluster spare_flop_$number $x $y
+    }
+    incr index
+}
+
+set spare_area [area_of [concat $spare_insts $spare_flops]]
 connect_supplies
 foreach inst $spare_insts {
     $inst setDoNotTouch 1
 }
-puts [format "SPARES gate_clusters %d flops %d area_um2 %.0f share_pct %.2f" \
-    $cluster [llength $spare_flops] $spare_area [expr {100.0 * $spare_area / $cell_area}]]
+set projected [expr {100.0 * $spare_area / ($spare_area + $final_area)}]
+puts [format "SPARES gate_clusters %d flops %d (%d of %d grid sites) area_um2 %.0f share_pct %.2f projected_final_pct %.2f" \
+    $cluster [llength $spare_flops] $taken $sites $spare_area [expr {100.0 * $spare_area / $cell_area}] $projected]
+# A plan outside the range stops here, before the tree and the routes are built on it.
+if {$projected < $::env(SPARE_SHARE_MIN) || $projected > $::env(SPARE_SHARE_MAX)} {
+    error [format "spares: projected spare share %.2f%% outside %s to %s%%" $projected $::env(SPARE_SHARE_MIN) $::env(SPARE_SHARE_MAX)]
+}
 save_stage 4_spares
