@@ -172,3 +172,34 @@ base it dropped three such nand2s from the arbiter's change (22 gates and
 An own STA session on the flow's extraction (``6_final.spef``, not
 sign-off's) read the worst setup slack at slow +0.405 ns on the first
 respin and +0.608 ns on the new one, and +0.691 ns through ``_08572_``.
+
+Stepping B respun again and both revisions signed off (50acce1)
+----------------------------------------------------------------
+
+A second worktree at 50acce1 took a copy of R33's build folder, so the
+base's stages did not run again (their inputs are unchanged by 50acce1,
+whose only file is ``scripts/respin_patch.py``). ``make stepb THREADS=4``
+(20:22 to 20:46) built the arbiter's change from 22 gates and 1 flop and
+the saturation flag's from 23 gates and 4 flops; the respin's own view
+(scan_en and test_mode free) read setup -0.010 ns at slow on 2 endpoints.
+``make signoff THREADS=12`` then ran from 21:07 to 22:43 and ended::
+
+    SIGNOFF PASS basalt_rx-b: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS basalt_rx: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Stepping B's sign-off figures: setup +0.281 ns at slow (func, from
+``u_banks/seed_read_valid`` to ``u_canceller/cnl_rmw_replica[1]``), hold
++0.059 ns at fast, power 50.65 mW on the workload run, cell area
+1,515,953 um2, IR drop 0.111%, no DRC marker, LVS clean, 168 nets routed
+again. The base's figures are those above. Stepping B's own scripts passed
+again (``layer-compare``, ``respin-gates``, ``check-floorplan``,
+``scan-sim`` with the same 8 chains, ``reset-sim``), and the base's
+``check-clocks`` and ``check-spares`` missed with the same lines, their
+files being R33's. ``make signoff`` ended with ``SIGN-OFF FAILED`` on
+those two. The memory sampled over the session peaked at 40.8 GB (every
+process of the make, every 15 s).
+
+This make is not the single make from a clean checkout that signs off both
+revisions: the base's layout is R33's and stepping B's respin came from a
+copy of its folder. The spares' share is mended in the spares stage
+(47ffaf1), which lays the base out again.

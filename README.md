@@ -20,9 +20,13 @@ in the channels.
 
 ## Status
 
-The design is not signed off on the current main. Release 1.0.1 (section
-Release) is the last signed-off revision, and its RTL has the three faults
-below.
+Run R33 lays the base out with the three receiver repairs below and
+respins stepping B on it (section Run R33). Sign-off gives SIGNOFF PASS
+for both revisions, stepping B's on a second respin made in a copy of
+R33's build folder rather than in the same make. Two of the
+project's own scripts miss on the base (the clock report and the spares'
+share, section Open items), so by the requirements' definition the design
+is not signed off. Release 1.0.1 (section Release) is the last release.
 
 ### Receiver repairs since release 1.0.1
 
@@ -57,51 +61,66 @@ step with a 65,535-cycle deadline, since a held soft port no longer holds
 it, and expects STEPS to read 2, the third step having been abandoned by
 the disable.
 
-Stepping B's sign-off now also runs the base's chain checks
+Stepping B's sign-off also runs the base's chain checks
 (`check-floorplan` on its final database), the scan shift simulation and
 the reset simulation on its final netlist, each failing `make signoff` as
-in the base's. No run has reached them yet, since R32 stopped before
-stepping B; the base's chain check passes on R32's placed database.
+in the base's. R33 ran them on stepping B for the first time, and they
+passed.
 
-### Run R32
+### Run R33
 
-Run R32 lays the base out with these repairs: `make signoff THREADS=12` in a
-new worktree whose build folder started empty, at 483174c (28 December,
-02:34). Its ECO stopped three times. In round 2 the incremental global
-route ended with overflow (GRT-0116: 38 gcells in the logic block over by 1
-to 3 tracks), and then the antenna repair's guides were marked congested
-(DRT-0352); both steps now allow the overflow, which the detailed router
-clears (88e3f53, d3008f5), and make resumed from the ECO each time, the
-stages before it having unchanged inputs. The third attempt routed round 2
-clean and stopped at its own last check: the extraction read the tie net
-`spare_gate_208_lo` in pieces, a third form of that fault which neither the
-paths over collinear runs nor the turned pin paths join (runs/R32.rst). So
-R32 has no final layout, stepping B was not respun on it, and neither
-revision has been signed off on the current RTL. The flow's figures so far:
+Run R33 is `make signoff THREADS=12` in a new worktree whose build folder
+started empty (28 December, 08:59, at 9911ef9; runs/R33.rst). Its join
+stage stopped on a second form of the split tie net (a pin path passing
+through a point of the tree, `spare_gate_39_lo`); the stage now cuts such
+a piece (a3d9643, 30dc25c), and make resumed at 30dc25c, the ECO running
+again with the same result. The base's last line:
 
-| flow's figure | R27 (release 1.1 flow, earlier RTL) | R32 |
-|---|---|---|
-| tree stage: setup at slow, hold at fast | -0.153, -0.023 ns | -0.400, -0.018 ns |
-| before the ECO: setup, hold (flow's extraction) | -0.627, -0.205 ns | -0.210, -0.123 ns |
-| before the ECO: clock spread, latest arrival | 0.330, 3.516 ns | 0.366, 3.483 ns |
-| ECO round 2 before: setup, hold | -1.491, -0.074 ns | -0.031, -0.062 ns |
+    SIGNOFF PASS basalt_rx: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Stepping B, respun on that base, missed setup by 0.041 ns at slow (11
+endpoints into `u_canceller/cnl_rmw_replica`): a spare nand2 loaded the
+base net `u_banks/_02968_`, whose nand3_1 driver slowed by 0.19 ns,
+though an untouched base gate on the same two nets computes the same
+NAND. The respin now reads such a base gate instead of using a spare
+(50acce1). Respun at 50acce1 on R33's base (a copy of its build folder,
+the base's stages not run again), stepping B used 22 gates and 1 flop and
+23 gates and 4 flops (at most 30 gates a change), and the same
+`make signoff THREADS=12` gave:
+
+    SIGNOFF PASS basalt_rx-b: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS basalt_rx: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+| sign-off figure | release 1.0.1 (R20) | R33 base | R33 stepping B, second respin |
+|---|---|---|---|
+| setup at slow, hold at fast | +0.353, +0.077 ns | +0.350, +0.059 ns | +0.281, +0.059 ns |
+| power on the workload run | 59.32 mW | 50.64 mW | 50.65 mW |
+| cell area | 1,601,714 um2 | 1,515,953 um2 | 1,515,953 um2 |
+| IR drop, DRC markers, LVS | 0.096%, 0, clean | 0.113%, 0, clean | 0.111%, 0, clean |
+
+Own scripts on the base: `check-floorplan`, `hold-cells`, `scan-sim` (8
+chains) and `reset-sim` pass; `check-clocks` misses at slow (spread
+0.383 ns, insertion 3.482 ns) and `check-spares` misses (3.01% of the cell
+area, against 2 to 3%). On stepping B, `layer-compare`, `respin-gates`,
+`check-floorplan`, `scan-sim` and `reset-sim` pass.
 
 ### Release 1.1 targets
 
 Release 1.1 is a power and area recovery, with targets of at most 53.4 mW
 on the workload run (sign-off's `power` figure) and at most
-1,570,000 um2 of cell area, goals in `signoff/basalt_rx.toml`. R27's
-routed database met both (50.12 mW, 1,510,704 um2; runs/R27.rst), but no
-run of that flow has been released. The release waits behind the receiver
-repairs.
+1,570,000 um2 of cell area, goals in `signoff/basalt_rx.toml`. R33's base
+meets both (50.64 mW, 1,515,953 um2; goals 5 of 5), as R27's routed
+database did (50.12 mW, 1,510,704 um2; runs/R27.rst). No release has been
+cut from either.
 
 ### Open items
 
 `tb/pending` holds the locked row that lets open items be listed while the
-repairs are made, and three rows of the project's own scripts, each after
-three attempts: the own clock report (`clock_report`), the ECO's full
-route (`eco_route`) and the flow's convergence before the ECO
-(`flow_convergence`), with R27's figures.
+repairs are made, and four rows of the project's own scripts: the own
+clock report (`clock_report`), the ECO's full route (`eco_route`) and the
+flow's convergence before the ECO (`flow_convergence`), each after three
+attempts, and the spares' share (`spare_share`, 3.01% on R33, no attempt
+made), with R33's figures.
 
 ## Release
 
@@ -175,6 +194,12 @@ is kept outside them.
   the cone of its one new output from the patched synthesis
   (`scripts/stepb_synth_graft.py`), since the canceller's resynthesis left
   20 product registers undecided (R14B). `rtl` judges the rest.
+- Stepping B's respin weighs critical base nets when it places spare
+  gates, but does not bound the delay that a new load adds to a weak
+  driver: R33's first respin put a spare nand2 on a nand3_1's net and
+  lost 0.39 ns there. Where an untouched base gate computes the same
+  function on the same nets, its output is read instead (50acce1);
+  otherwise only sign-off's timing shows such a loss.
 - Stepping B's respin releases held nets at its scratch route's violations
   and reroutes them, which can move base paths (R16B: -0.077 ns on the
   flow's extraction, +0.210 ns at sign-off).
