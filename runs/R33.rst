@@ -181,7 +181,7 @@ base's stages did not run again (their inputs are unchanged by 50acce1,
 whose only file is ``scripts/respin_patch.py``). ``make stepb THREADS=4``
 (20:22 to 20:46) built the arbiter's change from 22 gates and 1 flop and
 the saturation flag's from 23 gates and 4 flops; the respin's own view
-(scan_en and test_mode free) read setup -0.010 ns at slow on 2 endpoints.
+(scan_en and test_mode free) read setup -0.010 ns at slow (total -0.015 ns).
 ``make signoff THREADS=12`` then ran from 21:07 to 22:43 and ended::
 
     SIGNOFF PASS basalt_rx-b: 30 passed; not applicable: rebuilt, levels, faults, record
