@@ -343,27 +343,29 @@ detailed_route \
 
 # ANTENNAS AFTER ROUTING
 # Diodes go in beside the gates, with the fill taken out, and their nets are routed again.
-for {set round 0} {$round < $::env(ECO_ANTENNA_ROUNDS) && [check_antennas] > 0} {incr round} {
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN)
-    connect_supplies
-    detailed_route \
-        -output_drc $::env(REPORT_DIR)/5_eco_drc.rpt \
-        -droute_end_iter $::env(DRT_END_ITER) \
-        -verbose 1
-}
-
-# JUMPERS
 # The nets that the rounds leave carry a long Metal2 run into one buffer input (R08: u_banks/net21821, ratio 243; R09:
 # u_banks/net21299, 254), and the diodes of the rounds join them only from Metal3. Such a run gets a jump to the next
 # layer, which left R11's four nets as they were. A diode placed abutting the input stayed unwired on R11 (four opens
 # at sign-off), so the flow places none.
-if {[check_antennas] > 0} {
-    repair_antennas sg13g2_antennanp -jumper_only -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN)
-    detailed_route \
-        -output_drc $::env(REPORT_DIR)/5_eco_drc.rpt \
-        -droute_end_iter $::env(DRT_END_ITER) \
-        -verbose 1
+proc repair_routed_antennas {args} {
+    for {set round 0} {$round < $::env(ECO_ANTENNA_ROUNDS) && [check_antennas] > 0} {incr round} {
+        repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN) {*}$args
+        connect_supplies
+        detailed_route \
+            -output_drc $::env(REPORT_DIR)/5_eco_drc.rpt \
+            -droute_end_iter $::env(DRT_END_ITER) \
+            -verbose 1
+    }
+    if {[check_antennas] > 0} {
+        repair_antennas sg13g2_antennanp -jumper_only -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN) {*}$args
+        detailed_route \
+            -output_drc $::env(REPORT_DIR)/5_eco_drc.rpt \
+            -droute_end_iter $::env(DRT_END_ITER) \
+            -verbose 1
+    }
 }
+
+repair_routed_antennas
 
 # SECOND ROUND
 # The full route above moves extracted slack by up to half a nanosecond (R11: the estimator's read into u_res0 went
@@ -508,21 +510,19 @@ if {[worst_slack -max] < 0.0 || [worst_slack -min] < 0.0 || $antennas_round > 0 
         -verbose 1
     # The antenna repair routes its nets again on the global router's grid, which keeps the overflow above, so it
     # allows congestion too; otherwise its guides are marked congested and the detailed router refuses them.
-    if {[check_antennas] > 0} {
-        repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN) -allow_congestion
-        connect_supplies
-        detailed_route \
-            -output_drc $::env(REPORT_DIR)/5_eco_drc.rpt \
-            -droute_end_iter $::env(DRT_END_ITER) \
-            -verbose 1
-    }
+    # R34's one diode round here left u_banks/net25928 at a ratio of 261 on Metal2, which sign-off failed.
+    repair_routed_antennas -allow_congestion
 }
 
 # FILL AGAIN
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 connect_supplies
 check_placement -verbose
-check_antennas -report_file $::env(REPORT_DIR)/5_eco_antenna.rpt
+set antennas_left [check_antennas -report_file $::env(REPORT_DIR)/5_eco_antenna.rpt]
+puts "ECO antenna nets left $antennas_left"
+if {$antennas_left > 0} {
+    error "ECO: $antennas_left nets over the antenna rule, see 5_eco_antenna.rpt"
+}
 puts "ECO nets renamed [rename_instance_named_nets]"
 check_spare_share eco
 save_stage 5_eco
