@@ -11,116 +11,85 @@ The design is described in `doc/`: the specification (plan, arithmetic,
 floorplan and clocking), the interface specification (ports, registers,
 resets), the design review, the model results and the integration notes.
 
-![Routed layout, run R19](runs/R19_layout.png)
+![Final layout, run R34](runs/R34_layout.png)
 
-The final layout of run R19 (R20's final database, on which release 1.0.1
-rests, draws the same picture): the residual and raw SRAMs in two blocks of
-two columns by three rows, the logic block between them, and the bank ports
-in the channels.
+The final layout of run R34: the residual and raw SRAMs in two blocks of two
+columns by three rows, the logic block between them, and the bank ports in
+the channels.
+
+## Targets and results
+
+Figures of run R34 (`make signoff THREADS=12` from a clean checkout at
+45ba6df, runs/R34.rst): sign-off's for timing, power, area, IR drop, DRC
+and LVS, and the project's own scripts for the rest. Stepping B is respun on
+R34's base in the same make.
+
+| target | specification | R34 base | R34 stepping B |
+|---|---|---|---|
+| setup at slow, 100 MHz, 5% OCV, 0.3 ns uncertainty (func, shift at 20 MHz) | slack at least 0 | +0.279 ns | +0.197 ns |
+| hold at fast, 50 ps uncertainty | slack at least 0 | +0.078 ns | +0.078 ns |
+| port budgets, APB at 50 MHz, crossings | met | met (sign-off) | met (sign-off) |
+| antenna rule | every net | **misses**: 1 net, ratio 261 against 200 | **misses**: the same net |
+| DRC, LVS | no marker, clean | 0, clean | 0, clean |
+| static IR drop | at most 3% per rail | 0.129% | 0.129% |
+| outline, pin sides, keep-outs, scan chains (`check-floorplan`) | 3:1 core from 52% utilization | pass (8 chains) | pass |
+| signal layers | Metal1 to Metal5 | pass (sign-off) | pass (sign-off) |
+| spare cells (`check-spares`) | 2 to 3% of cell area, every cell within 100 um of a cluster | 2.83%, farthest 99.9 um | spares used by the two changes |
+| clock spread and insertion at slow (`check-clocks`) | 0.3 ns, 3.0 ns | **misses**: 0.345 ns, 3.462 ns | not run |
+| scan shift through every chain (`scan-sim`) | every chain shifts | pass | pass |
+| no control output unknown after reset (`reset-sim`) | none unknown | pass | pass |
+| cancelling one packet, window step work (bench) | 9,000 cycles, 1,600,000 cycles | 8,580, 1,554,976 | 8,580, 1,554,976 |
+| power on the workload run (release 1.1) | at most 53.4 mW | 50.19 mW | 50.20 mW |
+| cell area (release 1.1) | at most 1,570,000 um2 | 1,511,453 um2 | 1,511,453 um2 |
+| gates a change, from spares only (`respin-gates`) | at most 30 | | 22 gates and 1 flop, 24 gates and 4 flops |
+| base layers against the base's GDS (`layer-compare`) | XOR clean | | clean (metal and via layers changed only) |
+| each change equivalent to its RTL, no cell added or moved | proved, none | | proved (equiv, rtl), none (frozen) |
+| ECO route (`eco_route`, listed) | 30 min, changed nets only | **misses**: 62 min, 94,827 nets | |
+| before the ECO (`flow_convergence`, listed) | setup -0.1 ns, hold -0.02 ns | setup +0.017 ns; hold **misses**: -0.151 ns | |
 
 ## Status
 
-Run R33 lays the base out with the three receiver repairs below and
-respins stepping B on it (section Run R33). Sign-off gives SIGNOFF PASS
-for both revisions, stepping B's on a second respin made in a copy of
-R33's build folder rather than in the same make. Two of the
-project's own scripts miss on the base (the clock report and the spares'
-share, section Open items), so by the requirements' definition the design
-is not signed off. Release 1.0.1 (section Release) is the last release.
+The design is not signed off. The last finished layout is run R34, one
+`make signoff THREADS=12` from a clean checkout at 45ba6df (its flow is
+that of 47ffaf1), with stepping B respun on R34's base in the same make.
+Both revisions fail sign-off on one check only:
 
-### Receiver repairs since release 1.0.1
+    SIGNOFF FAIL basalt_rx (not signed off): 28 passed; failed: antenna; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF FAIL basalt_rx-b (not signed off): 29 passed; failed: antenna; not applicable: rebuilt, levels, faults, record
 
-Three faults were found at the block's ports, with input that the documents
-allow or whose handling they specify, on the base and on stepping B alike:
+The net over the rule (`u_banks/net25928`, ratio 261 on Metal2) was left
+by the ECO's second round, which had one diode round and no check. From
+0cc0985 that round repairs antennas as the first does and the stage stops
+on any net left over the rule; no layout from a clean checkout has run
+with it yet. Of the project's own scripts, only `check-clocks` misses, on
+the base at slow (listed); the spare share is back within 2 to 3%
+(2.83%). Release 1.0.1 (section Release) is the last release, and release
+1.1, whose targets R34 meets, has not been cut.
 
-- A decoder that held three finished frames' returns and dropped
-  `soft_ready` in the fourth frame stopped the receiver at the next window
-  step. The step waited for the estimator, the estimator for the soft port,
-  and the decoder for the canceller, whose two buffers held kept returns
-  that it may not cancel during a step. The seeding now waits for the
-  estimator's bank reads only (`est_reads_done`), never for its soft symbols
-  (specification, sections Window step and Returns; design review, row 4).
-- STEPS counted a step when it began, and the reports' step field and
-  clipping's age advanced only when a seeding ended with the receiver still
-  enabled, so a disable during a seeding left them one step apart for good.
-  There is now one step counter, which advances when a seeding ends, also
-  after a disable; a step abandoned before its seeding starts advances
-  nothing.
-- A return whose slot was still in ESTIMATE was held until the estimate
-  ended and then taken, instead of being discarded with PROTOCOL_ERROR.
+The RTL carries three receiver repairs made since release 1.0.1 (the step's
+wait for the estimator, one step counter, and a return to a slot still in
+ESTIMATE), each with a directed run in the testbench (runs/R32.rst).
 
-Each has a directed run in the testbench, which follows an existing run's
-main test, since sign-off allows twelve runs: `step_returns` after `step`,
-`step_counter=strong_single` after `disable` (three cases), and
-`early_return=strong_single` after `queue`. On release 1.0.1's RTL all
-three fail (`signoff run --only bench`: 13 of 16 items), and on the current
-RTL the bench passes 16 of 16 on both revisions, with coverage and mutants
-passing (runs/R32.rst). Two existing checks follow the new rules: `step`
-reads STEPS once the fourth step's seeding has ended, and `queue` holds its
-step with a 65,535-cycle deadline, since a held soft port no longer holds
-it, and expects STEPS to read 2, the third step having been abandoned by
-the disable.
+### Spare cells
 
-Stepping B's sign-off also runs the base's chain checks
-(`check-floorplan` on its final database), the scan shift simulation and
-the reset simulation on its final netlist, each failing `make signoff` as
-in the base's. R33 ran them on stepping B for the first time, and they
-passed.
-
-### Run R33
-
-Run R33 is `make signoff THREADS=12` in a new worktree whose build folder
-started empty (28 December, 08:59, at 9911ef9; runs/R33.rst). Its join
-stage stopped on a second form of the split tie net (a pin path passing
-through a point of the tree, `spare_gate_39_lo`); the stage now cuts such
-a piece (a3d9643, 30dc25c), and make resumed at 30dc25c, the ECO running
-again with the same result. The base's last line:
-
-    SIGNOFF PASS basalt_rx: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-
-Stepping B, respun on that base, missed setup by 0.041 ns at slow (11
-endpoints into `u_canceller/cnl_rmw_replica`): a spare nand2 loaded the
-base net `u_banks/_02968_`, whose nand3_1 driver slowed by 0.19 ns,
-though an untouched base gate on the same two nets computes the same
-NAND. The respin now reads such a base gate instead of using a spare
-(50acce1). Respun at 50acce1 on R33's base (a copy of its build folder,
-the base's stages not run again), stepping B used 22 gates and 1 flop and
-23 gates and 4 flops (at most 30 gates a change), and the same
-`make signoff THREADS=12` gave:
-
-    SIGNOFF PASS basalt_rx-b: 30 passed; not applicable: rebuilt, levels, faults, record
-    SIGNOFF PASS basalt_rx: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-
-| sign-off figure | release 1.0.1 (R20) | R33 base | R33 stepping B, second respin |
-|---|---|---|---|
-| setup at slow, hold at fast | +0.353, +0.077 ns | +0.350, +0.059 ns | +0.281, +0.059 ns |
-| power on the workload run | 59.32 mW | 50.64 mW | 50.65 mW |
-| cell area | 1,601,714 um2 | 1,515,953 um2 | 1,515,953 um2 |
-| IR drop, DRC markers, LVS | 0.096%, 0, clean | 0.113%, 0, clean | 0.111%, 0, clean |
-
-Own scripts on the base: `check-floorplan`, `hold-cells`, `scan-sim` (8
-chains) and `reset-sim` pass; `check-clocks` misses at slow (spread
-0.383 ns, insertion 3.482 ns) and `check-spares` misses (3.01% of the cell
-area, against 2 to 3%). On stepping B, `layer-compare`, `respin-gates`,
-`check-floorplan`, `scan-sim` and `reset-sim` pass.
-
-### Release 1.1 targets
-
-Release 1.1 is a power and area recovery, with targets of at most 53.4 mW
-on the workload run (sign-off's `power` figure) and at most
-1,570,000 um2 of cell area, goals in `signoff/basalt_rx.toml`. R33's base
-meets both (50.64 mW, 1,515,953 um2; goals 5 of 5), as R27's routed
-database did (50.12 mW, 1,510,704 um2; runs/R27.rst). No release has been
-cut from either.
+Gate clusters stand on a grid of 140 um and beside cells that the grid
+leaves out of reach. Flop clusters stand beside the logic that stepping B
+changes and at as many grid sites, spread evenly, as the spares stage's plan
+allows: 2.8% of the final cell area, which the stage takes as 1.28 times the
+placed area. The plan leaves room for the gate clusters that the global
+route stage and the ECO add for cells that repair puts out of reach. The
+spares stage stops where the planned share leaves 2 to 3%, and the global
+route stage and the ECO where the share of their own layout does.
+`check-spares` measures the final layout.
 
 ### Open items
 
-`tb/pending` holds the locked row that lets open items be listed while the
-repairs are made, and four rows of the project's own scripts: the own
-clock report (`clock_report`), the ECO's full route (`eco_route`) and the
-flow's convergence before the ECO (`flow_convergence`), each after three
-attempts, and the spares' share (`spare_share`, 3.01% on R33, no attempt
-made), with R33's figures.
+`tb/pending` holds the locked row that lets open items be listed, and
+four rows with R34's figures: sign-off's antenna miss on both revisions
+(`basalt_rx*:antenna`), and three of the project's own checks, each after
+three attempts: the clock report (`clock_report`), the ECO's full route
+(`eco_route`) and the flow's convergence before the ECO
+(`flow_convergence`).
 
 ## Release
 
@@ -161,13 +130,13 @@ is kept outside them.
   `s2_x*`, the canceller's `product_*` and `cnl_rmw_replica`) rest on its
   random runs, as its note says (R20: 242 on the base, 289 on stepping B).
   Three changes to the synthesis script did not prove them (runs/R18.rst).
-- The ECO routes the whole design again, 76 to 115 minutes, and moves the
+- The ECO routes the whole design again, 62 to 115 minutes, and moves the
   clock tree's wires (`eco_route`). An incremental route stopped on pins of
   unchanged cells (DRT-1231, runs/R24.rst), and routing apart or in the
   stage's own session was slower and not clean (R28, R30).
 - Extraction's own ordering of a wire can read a net in pieces where
-  several segments and vias meet (R18, R27, R32, R33: tie nets of spare
-  gates). The join stage (`flow/join.tcl`) joins such a net only where a
+  several segments and vias meet (R18, R27, R32, R33, R34: tie nets of
+  spare gates). The join stage (`flow/join.tcl`) joins such a net only where a
   piece starts or ends on a point of the tree or its path passes through
   one; a piece that meets the tree elsewhere (on a via alone, or inside a
   segment) stops the stage. A joined wire is marked as ordered, so that
@@ -180,7 +149,8 @@ is kept outside them.
   sign-off times (runs/R27.rst).
 - `make signoff` runs the two sign-offs side by side at 4 threads each,
   which fit the machine's 47 GB (R20: 37 GB; R27: 40.8 GB of resident
-  memory summed over the run's processes); at 6 each they did not (R19).
+  memory summed over the run's processes; R34: 38.6 GB used on the
+  machine); at 6 each they did not (R19).
 - The tree stage's hold repair puts delay cells on setup-critical paths,
   which the ECO takes off again; `make hold-cells` lists those left on the
   final layout. Why the tree stage judges those paths short was not traced.
