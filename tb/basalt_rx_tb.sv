@@ -271,7 +271,24 @@ module basalt_rx_tb;
     longint step_cycle [0:15];
     int     stalls_since_step = 0;  // soft words held back since the last step
 
+    // A bare preamble (I only, 128 chips of two samples, amplitude in sample units) that takes the place of the
+    // case's samples from overlay_start on; none while overlay_start is negative.
+    int           overlay_start = -1;
+    int           overlay_amplitude = 0;
+    logic [127:0] overlay_negative;     // chips of -1, from the LFSR at state 1
+
+    initial begin
+        logic [12:0] lfsr;
+        lfsr = 13'd1;
+        for (int k = 0; k < 128; k++) begin
+            overlay_negative[k] = lfsr[0];
+            lfsr = {lfsr[0] ^ lfsr[1] ^ lfsr[3] ^ lfsr[4], lfsr[12:1]};
+        end
+    end
+
     function automatic logic [15:0] sample_at(input int index);
+        if (overlay_start >= 0 && index >= overlay_start && index < overlay_start + 256)
+            return {8'(overlay_negative[(index - overlay_start) / 2] ? -overlay_amplitude : overlay_amplitude), 8'h00};
         return index < n_samples ? samples[index] : 16'h0000;
     endfunction
 
@@ -1976,7 +1993,10 @@ module basalt_rx_tb;
         reg_check(STATUS, 32'h1, "STATUS at the end");
     endtask
 
-    // Queue overflow, four slots held in DECODE, a bogus return, and an overrun behind a stalled estimator.
+    // Queue overflow, four slots held in DECODE, a stronger candidate taking the place of the last queue entry,
+    // a bogus return, and an overrun behind a stalled estimator.
+    localparam int STRONG_START = 7000;    // a strong preamble late in pass 0, once noise has filled the queue
+
     task automatic test_queue();
         logic [31:0] value;
         logic [31:0] status;
@@ -1987,6 +2007,12 @@ module basalt_rx_tb;
         load_case(case_name == "" ? "noise_low_threshold" : case_name);
         power_on();
         program_case();
+        // The noise candidates of the first offsets fill the queue while the four slots wait for their returns.
+        // The preamble's key is above all of theirs, so it replaces the newest entry of the smallest key, becomes
+        // the queue head and is the first packet dispatched when a return frees a slot after pass 0. Had it been
+        // dropped, the fifth packet would be a noise candidate.
+        overlay_start = STRONG_START;
+        overlay_amplitude = 100;
         set_deadline(256);
         returns_allowed = 0;
         enable_receiver();
@@ -2022,6 +2048,17 @@ module basalt_rx_tb;
         if (report_count != 0)
             fail("a report was sent for a return with a stale tag");
 
+        // PASS 0 ENDS WHILE THE SLOTS WAIT
+        // No pass follows while the queue holds entries, so the queue keeps its 16 best until a slot is free.
+        limit = cycle + 200000;
+        value = 0;
+        while (value == 0 && cycle < limit) begin
+            repeat (2000) @(posedge clk);
+            reg_read(PASS_CYCLES, value);
+        end
+        if (value == 0)
+            fail("PASS_CYCLES still 0: pass 0 did not end while the slots waited");
+
         // ESTIMATOR STALLED ACROSS A STEP
         // The seeding waits for the estimator's reads alone, so only a deadline longer than a half holds it
         // until the raw writer overruns.
@@ -2048,6 +2085,14 @@ module basalt_rx_tb;
         soft_hold_from = -1;
         returns_allowed = -1;
         drain_and_stop(200000);
+
+        // THE STRONGER CANDIDATE WAS DISPATCHED FIFTH
+        if (!frames[4].reported)
+            fail("the fifth packet was not reported");
+        else if (ring_distance(int'(frames[4].report[63:50]), STRONG_START) > 2)
+            fail($sformatf("the fifth packet is at ring position %0d, not the strong preamble at %0d: a full queue did not take the stronger candidate",
+                           frames[4].report[63:50], STRONG_START));
+        overlay_start = -1;
 
         // STICKY BITS, WRITE 1 TO CLEAR
         reg_check(STATUS, 32'h0F, "STATUS with every sticky bit set");

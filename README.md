@@ -191,8 +191,14 @@ is kept outside them.
   of half 0, the half-1 words inside the packet only for a difference from
   the seeded samples. `early_return` reads PROTOCOL_ERROR once and sees the
   real return's header only through the cancelled flag and the residual.
-- The bench's runs take 42 to 46 s together on a loaded machine, over the
-  40 s that sign-off advises, which slows gatesim and mutants (its note).
+- The `queue` run checks a full queue's replacement once: a preamble far
+  stronger than the noise candidates takes the place of the last entry and
+  is the fifth packet dispatched. It does not check which of several
+  entries of the smallest key is replaced (the newest), nor that a
+  candidate of equal key is dropped.
+- The bench's runs took 80 s together in the test command's run of 31
+  December, beside a 12-thread flow run, over the 40 s that sign-off
+  advises, which slows gatesim and mutants (its note).
 - The model makes a retry eligible after a cancellation since the failed
   return, where the specification and the RTL count from the dispatch. No
   case depends on it.
