@@ -60,11 +60,20 @@ Both revisions fail sign-off on one check only:
 The net over the rule (`u_banks/net25928`, ratio 261 on Metal2) was left
 by the ECO's second round, which had one diode round and no check. From
 0cc0985 that round repairs antennas as the first does and the stage stops
-on any net left over the rule; no layout from a clean checkout has run
-with it yet. Of the project's own scripts, only `check-clocks` misses, on
-the base at slow (listed); the spare share is back within 2 to 3%
-(2.83%). Release 1.0.1 (section Release) is the last release, and release
-1.1, whose targets R34 meets, has not been cut.
+on any net left over the rule. Run R35 resumed R34's build at the ECO with
+that mend: its second round left no net over the rule, and both revisions
+gave SIGNOFF PASS (runs/R35.rst); it is not a run from a clean checkout.
+Run R36, one `make signoff THREADS=12` from a clean checkout at 8f48de7
+(the flow of 0cc0985), left no net over the rule either (`ECO antenna
+nets left 0`) and reached the GDS with R35's flow figures. Sign-off's
+antenna check alone finds no net over the rule on R36's final layout;
+R36's own sign-off of the two revisions had not ended at this status, and
+it reads the list of open items of 8f48de7, which still held the row for
+R34's antenna miss that sign-off asks to remove once nothing fails under
+it (runs/R36.rst). That row has left the list. Of the project's own scripts on R34 and R35, only
+`check-clocks` misses, on the base at slow (listed); `check-spares` read
+2.83% on both, and R36's ECO the same share. Release 1.0.1 (section Release) is the last release,
+and release 1.1, whose targets R34 meets, has not been cut.
 
 The RTL carries three receiver repairs made since release 1.0.1 (the step's
 wait for the estimator, one step counter, and a return to a slot still in
@@ -85,9 +94,8 @@ route stage and the ECO where the share of their own layout does.
 ### Open items
 
 `tb/pending` holds the locked row that lets open items be listed, and
-four rows with R34's figures: sign-off's antenna miss on both revisions
-(`basalt_rx*:antenna`), and three of the project's own checks, each after
-three attempts: the clock report (`clock_report`), the ECO's full route
+three rows with R34's figures, for three of the project's own checks, each
+after three attempts: the clock report (`clock_report`), the ECO's full route
 (`eco_route`) and the flow's convergence before the ECO
 (`flow_convergence`).
 
