@@ -83,7 +83,11 @@ The row leaves the list after 8f48de7. R36's own sign-off runs at
 8f48de7 and reads the same list, so its antenna check is expected to
 fail on the row in the same way.
 
-ANTENNA2_PLACEHOLDER
+At b3607e1, whose list no longer holds the row, the same check on R36's
+final database (a worktree of its own whose build folder links to that
+file) passes::
+
+    PASS  antenna      1 of 1 items passed, 153 s
 
 The stage check ``check_spare_share`` (``flow/spare_clusters.tcl``), run
 in a scratch session on R36's final database, passes, and on a copy in

@@ -70,7 +70,8 @@ antenna check alone finds no net over the rule on R36's final layout;
 R36's own sign-off of the two revisions had not ended at this status, and
 it reads the list of open items of 8f48de7, which still held the row for
 R34's antenna miss that sign-off asks to remove once nothing fails under
-it (runs/R36.rst). That row has left the list. Of the project's own scripts on R34 and R35, only
+it (runs/R36.rst). That row has left the list, and without it the antenna
+check alone passes on R36's final layout. Of the project's own scripts on R34 and R35, only
 `check-clocks` misses, on the base at slow (listed); `check-spares` read
 2.83% on both, and R36's ECO the same share. Release 1.0.1 (section Release) is the last release,
 and release 1.1, whose targets R34 meets, has not been cut.
