@@ -8,11 +8,13 @@ antennas as the first does and stopping where a net stays over the rule.
 The machine of 31 December (15 cores of a 2.0 GHz Xeon) took about twice
 R34's time over each stage.
 
-This record is written while the run's sign-off is still going: it holds
-the flow up to the GDS, sign-off's antenna check alone on the final
-layout, and the stage check of the spare share. The sign-off of both
-revisions and the project's own scripts had not ended when it was
-written.
+The session's end cut the run during its sign-off (08:35). The sign-off
+then ran again as ``make signoff THREADS=8`` in a new worktree of main at
+9a9a522 whose build folder is a copy of R36's (31 December, 14:33; section
+Sign-off, resumed). The flow files of 9a9a522 are those of 8f48de7, and
+every stage stamp matched, so no stage of the flow or of stepping B's
+respin ran again. This is therefore not one make signoff of a clean
+checkout: the layout is R36's, and the sign-off ran in a second make.
 
 Flow up to the GDS
 ------------------
@@ -79,9 +81,10 @@ for R34's antenna miss::
     nets: 0 nets break an antenna rule
     pending/*: nothing fails under the pending row basalt_rx*:antenna: remove the row
 
-The row leaves the list after 8f48de7. R36's own sign-off runs at
-8f48de7 and reads the same list, so its antenna check is expected to
-fail on the row in the same way.
+The row leaves the list after 8f48de7. R36's own sign-off at 8f48de7,
+which reads the same list, failed its antenna check on the row in the
+same way before the session ended (``FAIL  antenna      1 of 2 items
+passed, 756 s``).
 
 At b3607e1, whose list no longer holds the row, the same check on R36's
 final database (a worktree of its own whose build folder links to that
@@ -102,10 +105,94 @@ The same check on R36's global route database read 2.85%
 (1,497,940 um2 of cells after that stage's repair), and 3.72% on a copy
 with 1,000 cells renamed, which it failed.
 
+Sign-off, resumed
+-----------------
+
+``make signoff THREADS=8`` at 9a9a522 on the copy of R36's build folder
+(14:33 to 17:52) ran the two sign-offs side by side at 4 threads each, as
+R36's make would have, and the project's own scripts on both revisions.
+A 12-thread flow run (R37) shared the machine. At about 15:54 the machine's
+memory ran out and the kernel killed stepping B's sign-off process
+(``Killed  signoff run signoff/basalt_rx_b.toml``); its KLayout DRC
+processes were stopped by hand. Its antenna check had passed before. That
+sign-off ran again alone from 17:33, on the same files (section Stepping
+B's sign-off, run again).
+
+The base::
+
+    PASS  antenna      1 of 1 items passed, 548 s
+        nets: 0 nets break an antenna rule
+    PASS  drc          3 of 3 items passed, 10532 s
+    SIGNOFF PASS basalt_rx: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its figures equal R35's: setup +0.279 ns at slow
+(``u_scheduler/retry_chosen[1]`` to ``u_scheduler/est_position[8]``),
+hold +0.078 ns at fast, 50.19 mW on the workload run, 1,511,459 um2 of
+cells, IR drop 0.129% (VDD) and 0.113% (VSS), no DRC marker, LVS clean.
+
+The project's own scripts on the base: ``check-floorplan`` passed (8
+chains, 9,506 scan flops), ``check-spares`` passed::
+
+    SPARES clusters 294 spare_cells 3402 spare_flops 250 spare_area_um2 42838 cell_area_um2 1511459 share_pct 2.83 cells_beyond_100um 0 farthest_um 99.9
+    SPARES PASS
+
+``hold-cells`` passed (1,875 cells, none listed), ``scan-sim`` and
+``reset-sim`` passed, and ``check-clocks`` missed at slow, as R34's
+(listed as ``clock_report``)::
+
+    CLOCK func slow clk registers 9422 insertion_ns 3.462 earliest_ns 3.117 skew_ns 0.345
+    CLOCK FAIL func slow clk insertion 3.462 ns over 3.0
+    CLOCK FAIL func slow clk skew 0.345 ns over 0.3
+
+At typical the clk spread is 0.247 ns and the insertion 2.250 ns, at
+fast 0.246 ns and 1.604 ns; each SRAM's A_CLK leads its registers by
+0.519 to 0.745 ns at slow. Stepping B's own scripts passed:
+``layer-compare`` (``LAYERS PASS no layer outside the metal and via
+layers differs``) and its self-test, ``respin-gates`` (22 gates and
+1 flop for ``u_banks/u_arbiter.turn``, 24 gates and 4 flops for
+``u_regs/saturation_flag``), ``check-floorplan``, ``scan-sim`` and
+``reset-sim``, with ``stepb-formal`` and ``stepb-test``. The make ended
+with ``SIGN-OFF FAILED``, on the clock report and the killed sign-off.
+
+The ECO's stop on a bad input
+-----------------------------
+
+R34's ECO database is gone with its build folder, so the stop that
+0cc0985 added could not be shown on the net that R34 left. The stop's own
+lines (``flow/eco.tcl``, from ``set antennas_left`` to the end of its
+``if``) ran in a scratch session on two of R36's databases. On the
+detailed route's database, whose 68 nets the ECO repairs, it stops::
+
+    ECO antenna nets left 68
+    Error: stop_check.tcl, 15 ECO: 68 nets over the antenna rule, see 5_eco_antenna.rpt
+
+and on the ECO's own database it passes (``ECO antenna nets left 0``).
+
+Stepping B's sign-off, run again
+--------------------------------
+
+``signoff run signoff/basalt_rx_b.toml -j 4 --record --out
+build/signoff/stepb``, the make's own line, ran again alone in the same
+worktree from 17:33, beside R37's flow. At this record's writing (20:00) it
+had passed 27 checks and failed none; among them::
+
+    PASS  antenna      1 of 1 items passed, 330 s
+    PASS  frozen       6 of 6 items passed, 911 s
+    PASS  slack        39 of 39 items passed, 1027 s
+    PASS  equiv        6 of 6 items passed, 1764 s
+    PASS  rtl          7 of 7 items passed, 2458 s
+    PASS  lvs          10 of 10 items passed, 2866 s
+    PASS  ir           2 of 2 items passed, 3504 s
+    PASS  gatesim      24 of 24 items passed, 7957 s
+
+Its timing reports read setup +0.197 ns at slow and hold +0.078 ns at
+fast (``timing/func/*/sta.tsv``), and its drop report 1.55 mV (0.13%) on
+VDD.
+
 Not run or not finished
 -----------------------
 
-* The sign-off of either revision, stepping B's respin and the project's
-  own scripts on R36's final files had not ended when this record was
-  written. R36's figures do not stand for the design's sign-off until
-  they have.
+* Stepping B's DRC and mutants had not ended at this record's writing,
+  so stepping B is not signed off on R36's layout.
+* R36 is not one make signoff of a clean checkout: its sign-off ran in a
+  second make, at 9a9a522, on its build folder.

@@ -2,7 +2,7 @@ name,figure,value
 basalt_rx,bench_cancel_cycles,8580
 basalt_rx,bench_pass_cycles,135184
 basalt_rx,bench_step_cycles,1.55498e+06
-basalt_rx,cell_area_um2,1.51145e+06
+basalt_rx,cell_area_um2,1.51146e+06
 basalt_rx,core_area_um2,8.18583e+06
 basalt_rx,die_area_um2,8.38735e+06
 basalt_rx,excepted_endpoints,4128
@@ -10,12 +10,12 @@ basalt_rx,exceptions,20
 basalt_rx,hold_slack_ns,0.078074
 basalt_rx,max_delays_ns,80
 basalt_rx,period_ns,10
-basalt_rx,power_mw,50.1938
+basalt_rx,power_mw,50.194
 basalt_rx,setup_slack_ns,0.279067
 basalt_rx,step_work_cycles,952576
 basalt_rx,synth_cells,68874
 basalt_rx,timed_endpoints,41604
-basalt_rx,wire_length_um,7.57448e+06
+basalt_rx,wire_length_um,7.57449e+06
 basalt_rx-b,bench_cancel_cycles,8580
 basalt_rx-b,bench_pass_cycles,135184
 basalt_rx-b,bench_step_cycles,1.55498e+06

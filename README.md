@@ -11,26 +11,27 @@ The design is described in `doc/`: the specification (plan, arithmetic,
 floorplan and clocking), the interface specification (ports, registers,
 resets), the design review, the model results and the integration notes.
 
-![Final layout, run R34](runs/R34_layout.png)
+![Final layout, run R36](runs/R36_layout.png)
 
-The final layout of run R34: the residual and raw SRAMs in two blocks of two
+The final layout of run R36: the residual and raw SRAMs in two blocks of two
 columns by three rows, the logic block between them, and the bank ports in
 the channels.
 
 ## Targets and results
 
-Figures of run R34 (`make signoff THREADS=12` from a clean checkout at
-45ba6df, runs/R34.rst): sign-off's for timing, power, area, IR drop, DRC
-and LVS, and the project's own scripts for the rest. Stepping B is respun on
-R34's base in the same make.
+Figures of run R36 (runs/R36.rst): `make signoff THREADS=12` from a clean
+checkout at 8f48de7, whose flow is main's, laid out the base and respun
+stepping B on it; the sign-off ran in a second `make signoff` at 9a9a522 on
+R36's build folder. Sign-off's figures for timing, power, area, IR drop,
+antennas, DRC and LVS, and the project's own scripts for the rest.
 
-| target | specification | R34 base | R34 stepping B |
+| target | specification | R36 base | R36 stepping B |
 |---|---|---|---|
 | setup at slow, 100 MHz, 5% OCV, 0.3 ns uncertainty (func, shift at 20 MHz) | slack at least 0 | +0.279 ns | +0.197 ns |
 | hold at fast, 50 ps uncertainty | slack at least 0 | +0.078 ns | +0.078 ns |
 | port budgets, APB at 50 MHz, crossings | met | met (sign-off) | met (sign-off) |
-| antenna rule | every net | **misses**: 1 net, ratio 261 against 200 | **misses**: the same net |
-| DRC, LVS | no marker, clean | 0, clean | 0, clean |
+| antenna rule | every net | 0 nets over | 0 nets over |
+| DRC, LVS | no marker, clean | 0, clean | DRC not ended; LVS clean |
 | static IR drop | at most 3% per rail | 0.129% | 0.129% |
 | outline, pin sides, keep-outs, scan chains (`check-floorplan`) | 3:1 core from 52% utilization | pass (8 chains) | pass |
 | signal layers | Metal1 to Metal5 | pass (sign-off) | pass (sign-off) |
@@ -38,43 +39,37 @@ R34's base in the same make.
 | clock spread and insertion at slow (`check-clocks`) | 0.3 ns, 3.0 ns | **misses**: 0.345 ns, 3.462 ns | not run |
 | scan shift through every chain (`scan-sim`) | every chain shifts | pass | pass |
 | no control output unknown after reset (`reset-sim`) | none unknown | pass | pass |
-| cancelling one packet, window step work (bench) | 9,000 cycles, 1,600,000 cycles | 8,580, 1,554,976 | 8,580, 1,554,976 |
-| power on the workload run (release 1.1) | at most 53.4 mW | 50.19 mW | 50.20 mW |
-| cell area (release 1.1) | at most 1,570,000 um2 | 1,511,453 um2 | 1,511,453 um2 |
+| cancelling one packet, window step work (bench) | 9,000 cycles, 1,600,000 cycles | 8,580, 1,554,976 | pass (sign-off's bench) |
+| power on the workload run (release 1.1) | at most 53.4 mW | 50.19 mW | within (sign-off's power check) |
+| cell area (release 1.1) | at most 1,570,000 um2 | 1,511,459 um2 | within (sign-off's placement check) |
 | gates a change, from spares only (`respin-gates`) | at most 30 | | 22 gates and 1 flop, 24 gates and 4 flops |
 | base layers against the base's GDS (`layer-compare`) | XOR clean | | clean (metal and via layers changed only) |
 | each change equivalent to its RTL, no cell added or moved | proved, none | | proved (equiv, rtl), none (frozen) |
-| ECO route (`eco_route`, listed) | 30 min, changed nets only | **misses**: 62 min, 94,827 nets | |
+| ECO route (`eco_route`, listed) | 30 min, changed nets only | **misses**: 156 min at 12 threads, 94,827 nets | |
 | before the ECO (`flow_convergence`, listed) | setup -0.1 ns, hold -0.02 ns | setup +0.017 ns; hold **misses**: -0.151 ns | |
 
 ## Status
 
-The design is not signed off. The last finished layout is run R34, one
-`make signoff THREADS=12` from a clean checkout at 45ba6df (its flow is
-that of 47ffaf1), with stepping B respun on R34's base in the same make.
-Both revisions fail sign-off on one check only:
+The design is not signed off: no single `make signoff` of a clean checkout
+of main has yet given SIGNOFF PASS on both revisions. The figures above are
+run R36's, whose layout comes from a clean checkout at 8f48de7 (the flow of
+main) and whose sign-off ran in a second make at 9a9a522 on its build folder
+(runs/R36.rst). There the base passes sign-off, antennas included:
 
-    SIGNOFF FAIL basalt_rx (not signed off): 28 passed; failed: antenna; not applicable: frozen, rebuilt, levels, faults, record
-    SIGNOFF FAIL basalt_rx-b (not signed off): 29 passed; failed: antenna; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS basalt_rx: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-The net over the rule (`u_banks/net25928`, ratio 261 on Metal2) was left
-by the ECO's second round, which had one diode round and no check. From
-0cc0985 that round repairs antennas as the first does and the stage stops
-on any net left over the rule. Run R35 resumed R34's build at the ECO with
-that mend: its second round left no net over the rule, and both revisions
-gave SIGNOFF PASS (runs/R35.rst); it is not a run from a clean checkout.
-Run R36, one `make signoff THREADS=12` from a clean checkout at 8f48de7
-(the flow of 0cc0985), left no net over the rule either (`ECO antenna
-nets left 0`) and reached the GDS with R35's flow figures. Sign-off's
-antenna check alone finds no net over the rule on R36's final layout;
-R36's own sign-off of the two revisions had not ended at this status, and
-it reads the list of open items of 8f48de7, which still held the row for
-R34's antenna miss that sign-off asks to remove once nothing fails under
-it (runs/R36.rst). That row has left the list, and without it the antenna
-check alone passes on R36's final layout. Of the project's own scripts on R34 and R35, only
-`check-clocks` misses, on the base at slow (listed); `check-spares` read
-2.83% on both, and R36's ECO the same share. Release 1.0.1 (section Release) is the last release,
-and release 1.1, whose targets R34 meets, has not been cut.
+Stepping B's sign-off, run again alone after the machine's memory ran out
+in the first, had passed 27 checks, antenna, LVS, timing and equivalence
+among them, and failed none; its DRC and mutants had not ended at this
+status, so stepping B is not signed off.
+
+Of the project's own scripts, only `check-clocks` misses, on the base at
+slow (listed as `clock_report`). Run R37, `make signoff THREADS=12` from a
+clean checkout at 9a9a522 with an empty build folder, is the run meant to
+sign the design off; it reached the GDS at 19:24 with R36's figures at
+every stage up to the ECO's, and its sign-off had not ended at this status
+(runs/R37.rst). Release 1.0.1 (section Release) is the last release, and release 1.1, whose targets R36 meets, has
+not been cut.
 
 The RTL carries three receiver repairs made since release 1.0.1 (the step's
 wait for the estimator, one step counter, and a return to a slot still in
@@ -95,8 +90,8 @@ route stage and the ECO where the share of their own layout does.
 ### Open items
 
 `tb/pending` holds the locked row that lets open items be listed, and
-three rows with R34's figures, for three of the project's own checks, each
-after three attempts: the clock report (`clock_report`), the ECO's full route
+three rows, for three of the project's own checks, each after three
+attempts: the clock report (`clock_report`), the ECO's full route
 (`eco_route`) and the flow's convergence before the ECO
 (`flow_convergence`).
 
@@ -139,7 +134,7 @@ is kept outside them.
   `s2_x*`, the canceller's `product_*` and `cnl_rmw_replica`) rest on its
   random runs, as its note says (R20: 242 on the base, 289 on stepping B).
   Three changes to the synthesis script did not prove them (runs/R18.rst).
-- The ECO routes the whole design again, 62 to 115 minutes, and moves the
+- The ECO routes the whole design again, 62 to 156 minutes, and moves the
   clock tree's wires (`eco_route`). An incremental route stopped on pins of
   unchanged cells (DRT-1231, runs/R24.rst), and routing apart or in the
   stage's own session was slower and not clean (R28, R30).
@@ -159,7 +154,9 @@ is kept outside them.
 - `make signoff` runs the two sign-offs side by side at 4 threads each,
   which fit the machine's 47 GB (R20: 37 GB; R27: 40.8 GB of resident
   memory summed over the run's processes; R34: 38.6 GB used on the
-  machine); at 6 each they did not (R19).
+  machine); at 6 each they did not (R19), nor at 4 each beside a 12-thread
+  flow run (R36's resumed sign-off, whose stepping B sign-off the kernel
+  killed and which ran again alone).
 - The tree stage's hold repair puts delay cells on setup-critical paths,
   which the ECO takes off again; `make hold-cells` lists those left on the
   final layout. Why the tree stage judges those paths short was not traced.
