@@ -173,26 +173,24 @@ Stepping B's sign-off, run again
 
 ``signoff run signoff/basalt_rx_b.toml -j 4 --record --out
 build/signoff/stepb``, the make's own line, ran again alone in the same
-worktree from 17:33, beside R37's flow. At this record's writing (20:00) it
-had passed 27 checks and failed none; among them::
+worktree from 17:33 to 20:13, beside R37's flow::
 
     PASS  antenna      1 of 1 items passed, 330 s
+        nets: 0 nets break an antenna rule
     PASS  frozen       6 of 6 items passed, 911 s
-    PASS  slack        39 of 39 items passed, 1027 s
     PASS  equiv        6 of 6 items passed, 1764 s
     PASS  rtl          7 of 7 items passed, 2458 s
     PASS  lvs          10 of 10 items passed, 2866 s
-    PASS  ir           2 of 2 items passed, 3504 s
-    PASS  gatesim      24 of 24 items passed, 7957 s
+    PASS  drc          3 of 3 items passed, 9554 s
+    SIGNOFF PASS basalt_rx-b: 30 passed; not applicable: rebuilt, levels, faults, record
 
-Its timing reports read setup +0.197 ns at slow and hold +0.078 ns at
-fast (``timing/func/*/sta.tsv``), and its drop report 1.55 mV (0.13%) on
-VDD.
+Its figures: setup +0.197 ns at slow, hold +0.078 ns at fast, 50.20 mW on
+the workload run, 1,511,459 um2 of cells, IR drop 0.129%, no DRC marker,
+LVS clean; the bench's 8,580 and 1,554,976 cycles. ``runs/signoff.csv``
+holds both revisions' figures from these two sign-offs.
 
 Not run or not finished
 -----------------------
 
-* Stepping B's DRC and mutants had not ended at this record's writing,
-  so stepping B is not signed off on R36's layout.
 * R36 is not one make signoff of a clean checkout: its sign-off ran in a
   second make, at 9a9a522, on its build folder.

@@ -43,5 +43,5 @@ R32,483174c,receiver repairs from a clean checkout at 12 threads; the ECO stoppe
 R33,9911ef9 to 50acce1,release 1.1 flow with the receiver repairs from a clean checkout at 12 threads; join stage stopped once (spare_gate_39_lo) and make resumed at 30dc25c; stepping B respun again at 50acce1 on a copy of the build folder,+0.350,0,+0.059,0,0,1515953,100590,"sign-off of the base: SIGNOFF PASS (power 50.64 mW, IR 0.113%); first respin of stepping B: setup -0.041 ns; second respin (50acce1): SIGNOFF PASS, setup +0.281 ns; own scripts: clock report (0.383 ns spread, 3.482 ns insertion at slow) and spare share (3.01%) miss; see R33.rst"
 R34,45ba6df (flow of 47ffaf1),spares' plan from a clean checkout at 12 threads; base and stepping B in one make signoff,+0.279,0,+0.078,0,0,1511453,100311,"sign-off of both revisions fails antenna only (u_banks/net25928 left by the ECO's second round, ratio 261); stepping B setup +0.197 ns, 22 gates and 1 flop and 24 gates and 4 flops; spare share 2.83% (check-spares PASS); own clock report misses (0.345 ns spread, 3.462 ns insertion at slow); power 50.19 mW; see R34.rst"
 R35,0cc0985,ECO onward resumed on a copy of R34's build folder at 12 threads; base and stepping B in one make signoff,+0.279,0,+0.078,0,0,1511459,100312,"not a clean checkout; the ECO's second round left no antenna net; SIGNOFF PASS basalt_rx (power 50.19 mW, IR 0.129%) and SIGNOFF PASS basalt_rx-b; spare share 2.83%; own clock report misses as in R34; see R35.rst"
-R36,8f48de7 (sign-off at 9a9a522),clean checkout at 12 threads to the GDS and stepping B's respin; sign-off in a second make signoff THREADS=8 at 9a9a522 on its build folder,+0.279,0,+0.078,0,0,1511459,100312,"ECO antenna nets left 0 (both rounds); SIGNOFF PASS basalt_rx (power 50.19 mW, IR 0.129%); stepping B sign-off killed for memory and run again alone: 27 checks passed, DRC and mutants not ended at the record; stepping B setup +0.197 ns; spare share 2.83% (check-spares PASS); own clock report misses (0.345 ns, 3.462 ns at slow); see R36.rst"
+R36,8f48de7 (sign-off at 9a9a522),clean checkout at 12 threads to the GDS and stepping B's respin; sign-off in a second make signoff THREADS=8 at 9a9a522 on its build folder,+0.279,0,+0.078,0,0,1511459,100312,"ECO antenna nets left 0 (both rounds); SIGNOFF PASS basalt_rx (power 50.19 mW, IR 0.129%); stepping B sign-off killed for memory and run again alone: SIGNOFF PASS basalt_rx-b (setup +0.197 ns, 50.20 mW); spare share 2.83% (check-spares PASS); own clock report misses (0.345 ns, 3.462 ns at slow); see R36.rst"
 R37,9a9a522,clean checkout at 12 threads; flow to the GDS,+0.067,,+0.037,0,0,1511459,,"flow figures (ECO after, flow's extraction) equal R36's at every stage; ECO antenna nets left 0; spare share 2.83%; sign-off not ended at the record; see R37.rst"

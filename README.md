@@ -31,7 +31,7 @@ antennas, DRC and LVS, and the project's own scripts for the rest.
 | hold at fast, 50 ps uncertainty | slack at least 0 | +0.078 ns | +0.078 ns |
 | port budgets, APB at 50 MHz, crossings | met | met (sign-off) | met (sign-off) |
 | antenna rule | every net | 0 nets over | 0 nets over |
-| DRC, LVS | no marker, clean | 0, clean | DRC not ended; LVS clean |
+| DRC, LVS | no marker, clean | 0, clean | 0, clean |
 | static IR drop | at most 3% per rail | 0.129% | 0.129% |
 | outline, pin sides, keep-outs, scan chains (`check-floorplan`) | 3:1 core from 52% utilization | pass (8 chains) | pass |
 | signal layers | Metal1 to Metal5 | pass (sign-off) | pass (sign-off) |
@@ -39,9 +39,9 @@ antennas, DRC and LVS, and the project's own scripts for the rest.
 | clock spread and insertion at slow (`check-clocks`) | 0.3 ns, 3.0 ns | **misses**: 0.345 ns, 3.462 ns | not run |
 | scan shift through every chain (`scan-sim`) | every chain shifts | pass | pass |
 | no control output unknown after reset (`reset-sim`) | none unknown | pass | pass |
-| cancelling one packet, window step work (bench) | 9,000 cycles, 1,600,000 cycles | 8,580, 1,554,976 | pass (sign-off's bench) |
-| power on the workload run (release 1.1) | at most 53.4 mW | 50.19 mW | within (sign-off's power check) |
-| cell area (release 1.1) | at most 1,570,000 um2 | 1,511,459 um2 | within (sign-off's placement check) |
+| cancelling one packet, window step work (bench) | 9,000 cycles, 1,600,000 cycles | 8,580, 1,554,976 | 8,580, 1,554,976 |
+| power on the workload run (release 1.1) | at most 53.4 mW | 50.19 mW | 50.20 mW |
+| cell area (release 1.1) | at most 1,570,000 um2 | 1,511,459 um2 | 1,511,459 um2 |
 | gates a change, from spares only (`respin-gates`) | at most 30 | | 22 gates and 1 flop, 24 gates and 4 flops |
 | base layers against the base's GDS (`layer-compare`) | XOR clean | | clean (metal and via layers changed only) |
 | each change equivalent to its RTL, no cell added or moved | proved, none | | proved (equiv, rtl), none (frozen) |
@@ -54,14 +54,12 @@ The design is not signed off: no single `make signoff` of a clean checkout
 of main has yet given SIGNOFF PASS on both revisions. The figures above are
 run R36's, whose layout comes from a clean checkout at 8f48de7 (the flow of
 main) and whose sign-off ran in a second make at 9a9a522 on its build folder
-(runs/R36.rst). There the base passes sign-off, antennas included:
+(runs/R36.rst). There both revisions pass sign-off, antennas included;
+stepping B's sign-off ran again alone after the machine's memory ran out
+in the first:
 
     SIGNOFF PASS basalt_rx: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-
-Stepping B's sign-off, run again alone after the machine's memory ran out
-in the first, had passed 27 checks, antenna, LVS, timing and equivalence
-among them, and failed none; its DRC and mutants had not ended at this
-status, so stepping B is not signed off.
+    SIGNOFF PASS basalt_rx-b: 30 passed; not applicable: rebuilt, levels, faults, record
 
 Of the project's own scripts, only `check-clocks` misses, on the base at
 slow (listed as `clock_report`). Run R37, `make signoff THREADS=12` from a
